@@ -1,0 +1,855 @@
+`timescale 1ns/1ps
+
+module aralia_foht_tb;
+  import foht_model::*;
+
+  string test_name = "workload";
+  real core_period = 0.941;
+  real watchdog_ns = 400000.0;
+  bit checks_on = 1'b0;
+
+  // clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_mgmt = 1'b0;
+  logic clk_rx [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic rst_core_n = 1'b0;
+  logic rst_mgmt_n = 1'b0;
+  logic rst_rx_n [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  real rx_period [4] = '{1.431, 1.431, 1.431, 1.431};
+  real rx_phase [4] = '{0.213, 0.571, 0.902, 1.318};
+  bit rx_clock_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+  bit core_clock_run = 1'b1;
+
+  // dut ports
+  logic [159:0] rx_data [4] = '{160'd0, 160'd0, 160'd0, 160'd0};
+  logic [63:0] tod = '0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [543:0] ft_in = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [543:0] ft_out;
+  wire [639:0] grp_data;
+  wire [127:0] grp_marker;
+  wire grp_valid;
+  wire txf_rpf;
+  wire txf_fcc_valid;
+  wire [1:0] txf_fcc_member;
+  wire [7:0] txf_fcc_data;
+  wire txf_osmc_valid;
+  wire [1:0] txf_osmc_member;
+  wire [7:0] txf_osmc_data;
+  wire txf_tod_valid;
+  wire [63:0] txf_tod_stamp;
+
+  aralia_foht dut (
+    .clk_rx0(clk_rx[0]), .clk_rx1(clk_rx[1]), .clk_rx2(clk_rx[2]), .clk_rx3(clk_rx[3]),
+    .rst_rx0_n(rst_rx_n[0]), .rst_rx1_n(rst_rx_n[1]), .rst_rx2_n(rst_rx_n[2]), .rst_rx3_n(rst_rx_n[3]),
+    .rx0_data(rx_data[0]), .rx1_data(rx_data[1]), .rx2_data(rx_data[2]), .rx3_data(rx_data[3]),
+    .clk_core(clk_core), .rst_core_n(rst_core_n),
+    .clk_mgmt(clk_mgmt), .rst_mgmt_n(rst_mgmt_n),
+    .tod(tod),
+    .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack), .reg_rdata(reg_rdata),
+    .ft_in(ft_in), .ft_out(ft_out),
+    .grp_data(grp_data), .grp_marker(grp_marker), .grp_valid(grp_valid),
+    .txf_rpf(txf_rpf),
+    .txf_fcc_valid(txf_fcc_valid), .txf_fcc_member(txf_fcc_member), .txf_fcc_data(txf_fcc_data),
+    .txf_osmc_valid(txf_osmc_valid), .txf_osmc_member(txf_osmc_member), .txf_osmc_data(txf_osmc_data),
+    .txf_tod_valid(txf_tod_valid), .txf_tod_stamp(txf_tod_stamp),
+    .scan_in('0), .scan_out(), .scan_en(1'b0), .test_mode(1'b0), .scan_clk(1'b0)
+  );
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+    $finish;
+  endfunction
+
+  // clock generators
+  // Edges are placed on an absolute time grid, so the 1 ps rounding of each
+  // half period never accumulates into a frequency error.
+  initial begin : core_clock
+    real next_edge;
+    real step;
+    next_edge = 0.35;
+    forever begin
+      step = next_edge - $realtime;
+      if (step > 0.0)
+        #(step);
+      if (core_clock_run)
+        clk_core = ~clk_core;
+      else begin
+        clk_core = 1'b0;
+        wait (core_clock_run);
+        next_edge = $realtime;
+      end
+      next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  initial begin : mgmt_clock
+    forever begin
+      #2.0 clk_mgmt = ~clk_mgmt;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : member
+    initial begin : member_clock
+      real next_edge;
+      real step;
+      next_edge = rx_phase[k];
+      forever begin
+        step = next_edge - $realtime;
+        if (step > 0.0)
+          #(step);
+        if (rx_clock_run[k])
+          clk_rx[k] = ~clk_rx[k];
+        else begin
+          clk_rx[k] = 1'b0;
+          wait (rx_clock_run[k]);
+          next_edge = $realtime;
+        end
+        next_edge = next_edge + rx_period[k] / 2.0;
+      end
+    end
+
+    always @(negedge clk_rx[k])
+      rx_data[k] = member_word(k);
+  end
+
+  // member streams
+  bit s_on [4];
+  bit s_mute [4];
+  logic [7:0] s_mfas [4];
+  int s_index [4];
+  int s_offset [4];
+  logic [159:0] s_prev [4];
+  overhead_t s_oh [4];
+  bit s_am_bad [4];
+  bit s_crc_bad [4];
+  logic [19:0] st_gid [4] = '{20'd0, 20'd0, 20'd0, 20'd0};
+  logic [7:0] st_pid [4] = '{8'd0, 8'd1, 8'd2, 8'd3};
+  logic [31:0] st_map [4] = '{MAP_DEFAULT, MAP_DEFAULT, MAP_DEFAULT, MAP_DEFAULT};
+  logic [7:0] st_avail [4] = '{8'd0, 8'd0, 8'd0, 8'd0};
+
+  // fault bits of one upcoming frame
+  localparam int FAULT_AM = 0;
+  localparam int FAULT_CRC = 1;
+  localparam int FAULT_GID = 2;
+  localparam int FAULT_PID = 3;
+  localparam int FAULT_MAP = 4;
+  localparam int FAULT_AVAIL = 5;
+  localparam int FAULT_MFAS = 6;
+  logic [6:0] fault [4][256];
+
+  // what each sent frame carried
+  overhead_t hist_oh [4][256];
+  bit hist_am_bad [4][256];
+  bit hist_crc_bad [4][256];
+  bit hist_oh_error [4][256];
+  real hist_time [4][256];
+
+  // line errors
+  bit ber_on = 1'b0;
+  bit errors_sent = 1'b0;
+  real ber = 2.0e-4;
+  longint err_gap [4];
+  logic [159:0] err_mask [int];
+
+  function automatic int error_key(int member, logic [7:0] mfas, int index);
+    return (member << 21) | (int'(mfas) << 13) | index;
+  endfunction
+
+  function automatic longint error_gap();
+    real u;
+    u = (real'($urandom) + 1.0) / 4294967297.0;
+    return longint'($floor($ln(u) / $ln(1.0 - ber)));
+  endfunction
+
+  function automatic logic [159:0] line_errors(int member, logic [7:0] mfas, int index);
+    logic [159:0] mask;
+    int key;
+    mask = '0;
+    while (err_gap[member] < WORD_BITS) begin
+      mask[err_gap[member]] = 1'b1;
+      err_gap[member] = err_gap[member] + 1 + error_gap();
+    end
+    err_gap[member] = err_gap[member] - WORD_BITS;
+    key = error_key(member, mfas, index);
+    if (mask != '0) begin
+      err_mask[key] = mask;
+      errors_sent = 1'b1;
+      if ((index >= OH_FIRST && index < CRC_WORD) || (index == CRC_WORD && mask[15:0] != '0))
+        hist_oh_error[member][mfas] = 1'b1;
+    end else if (err_mask.exists(key))
+      err_mask.delete(key);
+    return mask;
+  endfunction
+
+  function automatic overhead_t frame_overhead(int member, logic [7:0] mfas, logic [6:0] faults);
+    overhead_t oh;
+    logic [31:0] bits;
+    bits = mix32({member[1:0], 6'd0, mfas, 16'hc0de});
+    oh.osmc = bits[7:0];
+    oh.gid = st_gid[member] ^ (faults[FAULT_GID] ? 20'h00100 : 20'h0);
+    oh.pid = st_pid[member] ^ (faults[FAULT_PID] ? 8'h10 : 8'h0);
+    oh.map = st_map[member] ^ (faults[FAULT_MAP] ? 32'h00400000 : 32'h0);
+    oh.avail = st_avail[member] ^ (faults[FAULT_AVAIL] ? 8'h01 : 8'h0);
+    oh.fcc = {mix32(bits ^ 32'h1234), mix32(bits ^ 32'h5678)};
+    oh.mfas_error = faults[FAULT_MFAS] ? 8'h40 : 8'h00;
+    return oh;
+  endfunction
+
+  function automatic logic [159:0] member_word(int k);
+    logic [159:0] word;
+    logic [159:0] pin;
+    logic [7:0] mfas;
+    int index;
+    logic [6:0] faults;
+    if (!s_on[k]) begin
+      s_prev[k] = '0;
+      return '0;
+    end
+    mfas = s_mfas[k];
+    index = s_index[k];
+    if (index == 0) begin
+      faults = fault[k][mfas];
+      fault[k][mfas] = '0;
+      s_oh[k] = frame_overhead(k, mfas, faults);
+      s_am_bad[k] = faults[FAULT_AM];
+      s_crc_bad[k] = faults[FAULT_CRC];
+      hist_oh[k][mfas] = s_oh[k];
+      hist_am_bad[k][mfas] = faults[FAULT_AM];
+      hist_crc_bad[k][mfas] = faults[FAULT_CRC];
+      hist_oh_error[k][mfas] = 1'b0;
+      hist_time[k][mfas] = $realtime;
+    end
+    word = frame_word(k, mfas, index, s_oh[k], s_am_bad[k], s_crc_bad[k]);
+    if (ber_on)
+      word = word ^ line_errors(k, mfas, index);
+    pin = s_mute[k] ? '0 : pin_word(word, s_prev[k], s_offset[k]);
+    s_prev[k] = s_mute[k] ? '0 : word;
+    if (index == FRAME_WORDS - 1) begin
+      s_index[k] = 0;
+      s_mfas[k] = mfas + 8'd1;
+    end else
+      s_index[k] = index + 1;
+    return pin;
+  endfunction
+
+  function automatic logic [159:0] expected_word(int k, logic [7:0] mfas, int index);
+    logic [159:0] word;
+    int key;
+    word = frame_word(k, mfas, index, hist_oh[k][mfas], hist_am_bad[k][mfas], hist_crc_bad[k][mfas]);
+    if (errors_sent) begin
+      key = error_key(k, mfas, index);
+      if (err_mask.exists(key))
+        word = word ^ err_mask[key];
+    end
+    return word;
+  endfunction
+
+  // reset models, three rising edges from the pin
+  logic [2:0] core_sync = '0;
+  logic [2:0] mgmt_sync = '0;
+  always @(posedge clk_core)
+    core_sync <= {core_sync[1:0], rst_core_n};
+  wire core_up = core_sync[2];
+
+  // register port protocol
+  bit mgmt_ack_expected = 1'b0;
+  bit mgmt_write_taken = 1'b0;
+  bit mgmt_ack_seen = 1'b0;
+  always @(posedge clk_mgmt) begin
+    mgmt_ack_expected <= mgmt_sync[2] && reg_req && !mgmt_ack_seen;
+    if (mgmt_sync[2] && reg_req && !mgmt_ack_seen)
+      mgmt_write_taken <= reg_write;
+    mgmt_sync <= {mgmt_sync[1:0], rst_mgmt_n};
+  end
+
+  always @(negedge clk_mgmt) begin
+    if (checks_on) begin
+      if (reg_ack !== mgmt_ack_expected)
+        fail($sformatf("reg_ack is %b, expected %b", reg_ack, mgmt_ack_expected));
+      if (reg_ack !== 1'b1 && reg_rdata !== 32'h0)
+        fail($sformatf("reg_rdata 0x%08x without reg_ack", reg_rdata));
+      if (reg_ack === 1'b1 && mgmt_write_taken && reg_rdata !== 32'h0)
+        fail($sformatf("write acknowledge with reg_rdata 0x%08x", reg_rdata));
+    end
+    mgmt_ack_seen = reg_ack === 1'b1;
+  end
+
+  // group checker state
+  longint core_cycle = 0;
+  int core_down_cycles = 0;
+  bit chk_started = 1'b0;
+  logic [7:0] chk_mfas = '0;
+  int chk_index = 0;
+  int idle_cycles = 0;
+  int realign_count = 0;
+  logic [7:0] align_mfas [$];
+  bit allow_realign = 1'b1;
+  bit expect_no_valid = 1'b0;
+  int forbid_mfas = -1;
+  logic [639:0] hold_data = '0;
+  logic [127:0] hold_marker = '0;
+  logic [15:0] chk_crc [4];
+  bit chk_crc_valid [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [159:0] chk_oh0 [4];
+  logic [159:0] chk_oh1 [4];
+  int check_count = 0;
+  int good_check_count = 0;
+  int mismatch_count = 0;
+  bit last_check_mismatch = 1'b0;
+  longint group_words = 0;
+
+  // throughput window
+  bit tp_on = 1'b0;
+  longint tp_words = 0;
+  real tp_first = 0.0;
+  real tp_last = 0.0;
+
+  // overhead expectations
+  config_t cfg_model = config_default();
+  real cfg_settled_at = 0.0;
+  typedef struct packed {
+    logic [1:0] member;
+    logic [7:0] data;
+  } stream_byte_t;
+  stream_byte_t fcc_expect [$];
+  stream_byte_t osmc_expect [$];
+  longint fcc_due = 0;
+  longint osmc_due = 0;
+  longint rpf_fall_until = -1;
+  longint rpf_zero_at = -1;
+  longint rpf_one_at = -1;
+  bit prev_rpf = 1'b1;
+
+  // feed-through and time of day
+  logic [543:0] ft_history [2];
+  int ft_driven = 0;
+
+  function automatic void check_stream_byte(string name, bit valid, logic [1:0] member, logic [7:0] data,
+                                            ref stream_byte_t expect_queue [$], ref longint due);
+    stream_byte_t expected;
+    if (valid) begin
+      if (expect_queue.size() == 0)
+        fail($sformatf("unexpected %s byte 0x%02x from member %0d", name, data, member));
+      expected = expect_queue.pop_front();
+      if (expected.member != member || expected.data != data)
+        fail($sformatf("%s byte member %0d data 0x%02x, expected member %0d data 0x%02x",
+                       name, member, data, expected.member, expected.data));
+      due = core_cycle + 1;
+    end else if (expect_queue.size() != 0 && core_cycle >= due)
+      fail($sformatf("%s byte missing, %0d still queued", name, expect_queue.size()));
+  endfunction
+
+  function automatic void overhead_check(bit crc_ok [4]);
+    bit all_judged;
+    bit mismatch;
+    logic [159:0] oh0;
+    bit fcc_empty;
+    bit osmc_empty;
+    all_judged = 1'b1;
+    mismatch = 1'b0;
+    fcc_empty = fcc_expect.size() == 0;
+    osmc_empty = osmc_expect.size() == 0;
+    for (int k = 0; k < 4; k++) begin
+      if (!crc_ok[k])
+        all_judged = 1'b0;
+      else begin
+        oh0 = chk_oh0[k];
+        if (oh0[35:16] != cfg_model.gid || oh0[43:36] != cfg_model.pid[8*k +: 8] ||
+            oh0[75:44] != cfg_model.map || oh0[83:76] != cfg_model.avail)
+          mismatch = 1'b1;
+        for (int b = 0; b < 8; b++)
+          fcc_expect.push_back({2'(k), chk_oh1[k][8*b +: 8]});
+        osmc_expect.push_back({2'(k), oh0[15:8]});
+      end
+    end
+    if (fcc_empty)
+      fcc_due = core_cycle + 5;
+    if (osmc_empty)
+      osmc_due = core_cycle + 5;
+    check_count++;
+    if ($realtime < cfg_settled_at) begin
+      rpf_fall_until = core_cycle + 8;
+      return;
+    end
+    last_check_mismatch = mismatch;
+    if (mismatch) begin
+      mismatch_count++;
+      rpf_one_at = core_cycle + 6;
+    end else if (all_judged) begin
+      good_check_count++;
+      rpf_fall_until = core_cycle + 8;
+      rpf_zero_at = core_cycle + 8;
+    end
+  endfunction
+
+  function automatic void check_group_word();
+    logic [31:0] marker [4];
+    logic [7:0] mfas;
+    int index;
+    logic [7:0] next_mfas;
+    int next_index;
+    logic [159:0] expected;
+    bit crc_ok [4];
+    bit all_mf_start;
+
+    for (int k = 0; k < 4; k++)
+      marker[k] = grp_marker[32*k +: 32];
+    mfas = marker[0][15:8];
+    index = int'(marker[0][28:16]);
+    for (int k = 1; k < 4; k++)
+      if (marker[k][15:8] != mfas || int'(marker[k][28:16]) != index)
+        fail($sformatf("member %0d word at multiframe position %0d/%0d, member 0 at %0d/%0d",
+                       k, marker[k][15:8], marker[k][28:16], mfas, index));
+    if (index >= FRAME_WORDS)
+      fail($sformatf("word index %0d out of range", index));
+    if (forbid_mfas == int'(mfas))
+      fail($sformatf("a word of frame %0d was written after its marker missed", mfas));
+
+    // sequence
+    next_mfas = chk_mfas;
+    next_index = chk_index + 1;
+    if (next_index == FRAME_WORDS) begin
+      next_index = 0;
+      next_mfas = chk_mfas + 8'd1;
+    end
+    if (!(chk_started && mfas == next_mfas && index == next_index)) begin
+      if (!(index == 0 && mfas[2:0] == 3'd0))
+        fail($sformatf("group word %0d/%0d breaks the sequence after %0d/%0d", mfas, index, chk_mfas, chk_index));
+      if (chk_started && idle_cycles < 16)
+        fail($sformatf("realigned to %0d after only %0d idle cycles", mfas, idle_cycles));
+      if (!allow_realign && realign_count > 0)
+        fail($sformatf("unexpected realignment to multiframe %0d", mfas));
+      realign_count++;
+      align_mfas.push_back(mfas);
+      for (int k = 0; k < 4; k++)
+        chk_crc_valid[k] = 1'b0;
+    end
+    chk_started = 1'b1;
+    chk_mfas = mfas;
+    chk_index = index;
+    idle_cycles = 0;
+
+    // data, overhead and markers
+    all_mf_start = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      expected = expected_word(k, mfas, index);
+      if (grp_data[160*k +: 160] != expected)
+        fail($sformatf("member %0d word %0d/%0d data %h, expected %h", k, mfas, index,
+                       grp_data[160*k +: 160], expected));
+      if (index == OH_FIRST) begin
+        chk_crc[k] = 16'hFFFF;
+        chk_crc_valid[k] = 1'b1;
+        chk_oh0[k] = expected;
+      end
+      if (index == OH_FIRST + 1)
+        chk_oh1[k] = expected;
+      if (index >= OH_FIRST && index < CRC_WORD)
+        chk_crc[k] = crc16_word(chk_crc[k], expected);
+      crc_ok[k] = index == CRC_WORD && chk_crc_valid[k] && chk_crc[k] == expected[15:0];
+      if (marker[k] != marker_bits(mfas, index, crc_ok[k]))
+        fail($sformatf("member %0d word %0d/%0d marker %h, expected %h", k, mfas, index, marker[k],
+                       marker_bits(mfas, index, crc_ok[k])));
+      all_mf_start = all_mf_start && marker[k][1];
+    end
+    if (index == CRC_WORD && chk_crc_valid[0])
+      overhead_check(crc_ok);
+
+    // time of day
+    if (all_mf_start) begin
+      if (txf_tod_valid !== 1'b1)
+        fail($sformatf("no time stamp with multiframe start %0d", mfas));
+      if (txf_tod_stamp != tod)
+        fail($sformatf("time stamp %h, expected %h", txf_tod_stamp, tod));
+    end else if (txf_tod_valid === 1'b1)
+      fail("time stamp without a multiframe start");
+
+    hold_data = grp_data;
+    hold_marker = grp_marker;
+    group_words++;
+    if (tp_on) begin
+      if (tp_words == 0)
+        tp_first = $realtime;
+      tp_words++;
+      tp_last = $realtime;
+    end
+  endfunction
+
+  function automatic void check_core_cycle();
+    if (!core_up) begin
+      core_down_cycles++;
+      chk_started = 1'b0;
+      hold_data = '0;
+      hold_marker = '0;
+      idle_cycles = 0;
+      fcc_expect.delete();
+      osmc_expect.delete();
+      rpf_zero_at = -1;
+      rpf_one_at = -1;
+      if (core_down_cycles > 2) begin
+        if (grp_valid !== 1'b0 || txf_fcc_valid !== 1'b0 || txf_osmc_valid !== 1'b0 || txf_tod_valid !== 1'b0)
+          fail("a valid output during core reset");
+        if (txf_rpf !== 1'b1)
+          fail("txf_rpf low during core reset");
+      end
+      prev_rpf = txf_rpf;
+      return;
+    end
+    core_down_cycles = 0;
+
+    if (grp_valid === 1'b1) begin
+      if (expect_no_valid)
+        fail("group word while alignment must be refused");
+      check_group_word();
+    end else begin
+      idle_cycles++;
+      if (grp_data != hold_data || grp_marker != hold_marker)
+        fail("grp_data or grp_marker changed while grp_valid was low");
+      if (txf_tod_valid === 1'b1)
+        fail("time stamp without a group word");
+    end
+
+    check_stream_byte("FCC", txf_fcc_valid, txf_fcc_member, txf_fcc_data, fcc_expect, fcc_due);
+    check_stream_byte("OSMC", txf_osmc_valid, txf_osmc_member, txf_osmc_data, osmc_expect, osmc_due);
+
+    // remote PHY fault
+    if (rpf_one_at == core_cycle && txf_rpf !== 1'b1)
+      fail("txf_rpf not set after an overhead mismatch");
+    if (rpf_zero_at == core_cycle && txf_rpf !== 1'b0)
+      fail("txf_rpf not cleared after a good overhead check");
+    if (prev_rpf && txf_rpf === 1'b0 && core_cycle > rpf_fall_until)
+      fail("txf_rpf cleared without a good overhead check");
+    if (idle_cycles > 24 && txf_rpf !== 1'b1)
+      fail("txf_rpf low while the group is not aligned");
+    prev_rpf = txf_rpf;
+  endfunction
+
+  always @(negedge clk_core) begin
+    core_cycle++;
+    if (checks_on) begin
+      check_core_cycle();
+      if (ft_driven >= 2 && ft_out != ft_history[1])
+        fail("ft_out is not ft_in of two cycles before");
+    end
+
+    // next inputs
+    ft_history[1] = ft_history[0];
+    for (int i = 0; i < 17; i++)
+      ft_in[32*i +: 32] = $urandom;
+    ft_history[0] = ft_in;
+    ft_driven++;
+    tod = {32'(core_cycle), mix32(32'(core_cycle))};
+  end
+
+  // register access
+  logic [31:0] sh_control = CONTROL_DEFAULT;
+  logic [31:0] sh_gid = '0;
+  logic [31:0] sh_pid = PID_DEFAULT;
+  logic [31:0] sh_map = MAP_DEFAULT;
+  logic [31:0] sh_avail = '0;
+
+  function automatic void update_config_model();
+    cfg_model.gid = sh_gid[19:0];
+    cfg_model.pid = sh_pid;
+    cfg_model.map = sh_map;
+    cfg_model.avail = sh_avail[7:0];
+    cfg_settled_at = $realtime + 300.0;
+  endfunction
+
+  function automatic void shadow_defaults();
+    sh_control = CONTROL_DEFAULT;
+    sh_gid = '0;
+    sh_pid = PID_DEFAULT;
+    sh_map = MAP_DEFAULT;
+    sh_avail = '0;
+    update_config_model();
+  endfunction
+
+  function automatic logic [31:0] shadow_value(logic [15:0] addr);
+    case (addr)
+      ADDR_ID: return ID_VALUE;
+      ADDR_CONTROL: return sh_control;
+      ADDR_GID: return sh_gid;
+      ADDR_PID: return sh_pid;
+      ADDR_MAP: return sh_map;
+      ADDR_AVAIL: return sh_avail;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reg_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    int wait_cycles;
+    @(negedge clk_mgmt);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    wait_cycles = 0;
+    do begin
+      @(negedge clk_mgmt);
+      wait_cycles++;
+      if (wait_cycles > 40)
+        fail($sformatf("no acknowledge for address 0x%04x", addr));
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, 32'h0, data);
+  endtask
+
+  task automatic reg_write_word(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+    case (addr)
+      ADDR_CONTROL: sh_control = data & write_mask(addr);
+      ADDR_GID: sh_gid = data & write_mask(addr);
+      ADDR_PID: sh_pid = data;
+      ADDR_MAP: sh_map = data;
+      ADDR_AVAIL: sh_avail = data & write_mask(addr);
+      default: ;
+    endcase
+    update_config_model();
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%04x reads 0x%08x, expected 0x%08x", what, addr, data, expected));
+  endtask
+
+  task automatic reg_expect_masked(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: 0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, addr, data,
+                     expected, mask));
+  endtask
+
+  function automatic logic [31:0] status_word(logic [3:0] in_frame, logic [3:0] locked, logic [3:0] lost,
+                                              bit aligned, bit skew, bit rpf, bit mismatch);
+    return {16'h0, mismatch, rpf, skew, aligned, lost, locked, in_frame};
+  endfunction
+
+  task automatic expect_counters(int crc [4], int oof [4], int ovf [4], int align_loss, int skew_alarm,
+                                 int oh_mismatch, int member_lost, string what);
+    for (int k = 0; k < 4; k++) begin
+      if (crc[k] >= 0)
+        reg_expect(addr_crc_err(k), 32'(crc[k]), $sformatf("%s CRC_ERR_%0d", what, k));
+      if (oof[k] >= 0)
+        reg_expect(addr_oof(k), 32'(oof[k]), $sformatf("%s OOF_%0d", what, k));
+      if (ovf[k] >= 0)
+        reg_expect(addr_ovf(k), 32'(ovf[k]), $sformatf("%s OVF_%0d", what, k));
+    end
+    if (align_loss >= 0)
+      reg_expect(ADDR_ALIGN_LOSS, 32'(align_loss), {what, " ALIGN_LOSS"});
+    if (skew_alarm >= 0)
+      reg_expect(ADDR_SKEW_ALARM, 32'(skew_alarm), {what, " SKEW_ALARM"});
+    if (oh_mismatch >= 0)
+      reg_expect(ADDR_OH_MISMATCH, 32'(oh_mismatch), {what, " OH_MISMATCH"});
+    if (member_lost >= 0)
+      reg_expect(ADDR_MEMBER_LOST, 32'(member_lost), {what, " MEMBER_LOST"});
+  endtask
+
+  // stream and reset helpers
+  int lag [4] = '{0, 0, 0, 0};
+  int offset [4] = '{0, 0, 0, 0};
+
+  // Each stream begins 400 words before the marker of frame base + 1, where
+  // base + 1 is 5 modulo 8, so the group aligns at frame base + 4.
+  task automatic start_streams(int base);
+    int position;
+    for (int k = 0; k < 4; k++) begin
+      position = base * FRAME_WORDS + (FRAME_WORDS - 400) - lag[k];
+      s_mfas[k] = 8'(position / FRAME_WORDS);
+      s_index[k] = position % FRAME_WORDS;
+      s_offset[k] = offset[k];
+      s_prev[k] = '0;
+      s_on[k] = 1'b1;
+    end
+  endtask
+
+  task automatic wait_position(int k, int mfas, int index);
+    while (!(s_on[k] && s_mfas[k] == 8'(mfas) && s_index[k] == index))
+      @(posedge clk_rx[k]);
+  endtask
+
+  task automatic wait_alignment(int mfas, real timeout_ns);
+    int count;
+    real start;
+    count = realign_count;
+    start = $realtime;
+    while (realign_count == count) begin
+      #10;
+      if ($realtime - start > timeout_ns)
+        fail($sformatf("no alignment at multiframe %0d", mfas));
+    end
+    if (align_mfas[$] != 8'(mfas))
+      fail($sformatf("aligned at frame %0d, expected %0d", align_mfas[$], mfas));
+  endtask
+
+  task automatic hold_member_reset(int k, int cycles);
+    @(negedge clk_rx[k]);
+    rst_rx_n[k] = 1'b0;
+    repeat (cycles) @(negedge clk_rx[k]);
+    rst_rx_n[k] = 1'b1;
+  endtask
+
+  task automatic restart_members(int base);
+    for (int k = 0; k < 4; k++)
+      rst_rx_n[k] = 1'b0;
+    for (int k = 0; k < 4; k++)
+      s_on[k] = 1'b0;
+    #80;
+    for (int k = 0; k < 4; k++) begin
+      @(negedge clk_rx[k]);
+      rst_rx_n[k] = 1'b1;
+    end
+    #10;
+    start_streams(base);
+  endtask
+
+  // spread of the multiframe starts of frame mfas, in core cycles
+  function automatic real start_spread(int mfas);
+    real first;
+    real last;
+    first = hist_time[0][mfas];
+    last = first;
+    for (int k = 1; k < 4; k++) begin
+      if (hist_time[k][mfas] < first)
+        first = hist_time[k][mfas];
+      if (hist_time[k][mfas] > last)
+        last = hist_time[k][mfas];
+    end
+    return (last - first) / core_period;
+  endfunction
+
+  task automatic power_on_reset(bit hold_request);
+    #200;
+    if (hold_request) begin
+      @(negedge clk_mgmt);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = ADDR_ID;
+    end
+    checks_on = 1'b1;
+    fork
+      begin
+        @(negedge clk_mgmt);
+        rst_mgmt_n = 1'b1;
+      end
+      begin
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        @(negedge clk_rx[0]);
+        rst_rx_n[0] = 1'b1;
+      end
+      begin
+        @(negedge clk_rx[1]);
+        rst_rx_n[1] = 1'b1;
+      end
+      begin
+        @(negedge clk_rx[2]);
+        rst_rx_n[2] = 1'b1;
+      end
+      begin
+        @(negedge clk_rx[3]);
+        rst_rx_n[3] = 1'b1;
+      end
+    join
+  endtask
+
+  int none [4] = '{-1, -1, -1, -1};
+  int zeros [4] = '{0, 0, 0, 0};
+
+  `include "aralia_foht_tests.svh"
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.941;
+    for (int k = 0; k < 4; k++) begin
+      s_on[k] = 1'b0;
+      s_mute[k] = 1'b0;
+      s_mfas[k] = '0;
+      s_index[k] = 0;
+      s_offset[k] = 0;
+      s_prev[k] = '0;
+      s_am_bad[k] = 1'b0;
+      s_crc_bad[k] = 1'b0;
+      err_gap[k] = 0;
+      chk_crc[k] = '0;
+      chk_oh0[k] = '0;
+      chk_oh1[k] = '0;
+      for (int f = 0; f < 256; f++) begin
+        fault[k][f] = '0;
+        hist_am_bad[k][f] = 1'b0;
+        hist_crc_bad[k][f] = 1'b0;
+        hist_oh_error[k][f] = 1'b0;
+        hist_time[k][f] = 0.0;
+      end
+    end
+    ft_history[0] = '0;
+    ft_history[1] = '0;
+    case (test_name)
+      "workload": watchdog_ns = 60000.0;
+      "offsets": watchdog_ns = 160000.0;
+      "skew": watchdog_ns = 140000.0;
+      "reset_member": watchdog_ns = 90000.0;
+      "reset_core": watchdog_ns = 170000.0;
+      "reset_mgmt": watchdog_ns = 60000.0;
+      "clock_loss": watchdog_ns = 60000.0;
+      "overhead": watchdog_ns = 80000.0;
+      "line_errors": watchdog_ns = 60000.0;
+      "relock": watchdog_ns = 90000.0;
+      "overflow": watchdog_ns = 50000.0;
+      "registers": watchdog_ns = 20000.0;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+      end
+    join_none
+
+    power_on_reset(test_name == "registers");
+    case (test_name)
+      "workload": test_workload();
+      "offsets": test_offsets();
+      "skew": test_skew();
+      "reset_member": test_reset_member();
+      "reset_core": test_reset_core();
+      "reset_mgmt": test_reset_mgmt();
+      "clock_loss": test_clock_loss();
+      "overhead": test_overhead();
+      "line_errors": test_line_errors();
+      "relock": test_relock();
+      "overflow": test_overflow();
+      "registers": test_registers();
+      default: ;
+    endcase
+    #20;
+    if (fcc_expect.size() != 0 || osmc_expect.size() != 0)
+      fail("FCC or OSMC bytes still queued at the end");
+    $display("checked %0d group words, %0d overhead checks, %0d alignments", group_words, check_count,
+             realign_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

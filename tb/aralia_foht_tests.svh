@@ -1,0 +1,579 @@
+  localparam logic [31:0] STATUS_RUNNING = 32'h000010FF;
+
+  task automatic test_workload();
+    real gbps;
+    lag = '{0, 17, 31, 9};
+    offset = '{0, 3, 7, 12};
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    allow_realign = 1'b0;
+
+    // lockstep rate after the backlog has drained
+    wait_position(0, 8, 2000);
+    tp_on = 1'b1;
+    wait_position(0, 11, 2000);
+    tp_on = 1'b0;
+    gbps = real'(tp_words - 1) * 640.0 / (tp_last - tp_first);
+    $display("FIGURE group_gbps %0.2f", gbps);
+    if (gbps < 447.0)
+      fail($sformatf("group throughput %0.2f Gb/s", gbps));
+
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "workload STATUS");
+    expect_counters(zeros, zeros, zeros, 0, 0, 0, 0, "workload");
+    if (good_check_count < 3)
+      fail($sformatf("only %0d good overhead checks", good_check_count));
+  endtask
+
+  task automatic test_offsets();
+    int sets [4][4];
+    sets = '{'{0, 5, 10, 15}, '{1, 6, 11, 12}, '{2, 7, 8, 13}, '{3, 4, 9, 14}};
+    lag = '{0, 23, 11, 40};
+    for (int round = 0; round < 4; round++) begin
+      offset = sets[round];
+      if (round == 0)
+        start_streams(4);
+      else
+        restart_members(8 * round + 4);
+      wait_alignment(8 * round + 8, 25000.0);
+
+      // three markers in frame since the lock
+      wait_position(0, 8 * round + 9, 500);
+      reg_expect(ADDR_STATUS, STATUS_RUNNING, $sformatf("offsets round %0d STATUS", round));
+      expect_counters(none, zeros, zeros, round, 0, 0, 0, $sformatf("offsets round %0d", round));
+    end
+
+    // three missed markers on member 2, in frame since frame 30
+    wait_position(2, 34, 3000);
+    reg_expect(addr_oof(2), 0, "in frame through five markers");
+    fault[2][35] = 7'b0000001;
+    fault[2][36] = 7'b0000001;
+    fault[2][37] = 7'b0000001;
+    forbid_mfas = 37;
+    wait_position(2, 36, 3000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "two missed markers STATUS");
+    reg_expect(addr_oof(2), 0, "two missed markers OOF_2");
+    wait_position(2, 37, 300);
+    reg_expect(ADDR_STATUS, status_word(4'hB, 4'hB, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third missed marker STATUS");
+    reg_expect(addr_oof(2), 1, "third missed marker OOF_2");
+    reg_expect(ADDR_ALIGN_LOSS, 4, "third missed marker ALIGN_LOSS");
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf low after loss of frame");
+    wait_position(2, 38, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hB, 32'hF, "one good marker");
+    wait_position(2, 39, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "two good markers");
+    expect_counters(none, '{0, 0, 1, 0}, zeros, 4, 0, 0, 0, "offsets end");
+  endtask
+
+  // The last member's start opens a second window after the first fails, so
+  // the alarm is expected at the first multiframe start.
+  task automatic wait_skew_alarm(int mfas, string what);
+    logic [31:0] status;
+    wait_position(3, mfas, 1000);
+    reg_read(ADDR_STATUS, status);
+    if (status !== status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b1, 1'b1, 1'b0))
+      fail($sformatf("%s: STATUS 0x%08x, skew alarm expected", what, status));
+  endtask
+
+  task automatic test_skew();
+    real spread;
+
+    // 150 ns
+    lag = '{0, 0, 0, 105};
+    offset = '{2, 9, 4, 13};
+    expect_no_valid = 1'b1;
+    start_streams(4);
+    wait_position(3, 8, 10);
+    spread = start_spread(8);
+    $display("skew %0.1f ns, %0.1f core cycles", spread * core_period, spread);
+    if (window_complete((spread - 4.0) * core_period, core_period))
+      fail("150 ns case too close to the limit");
+    wait_skew_alarm(8, "150 ns");
+    expect_counters(none, zeros, zeros, 0, 1, 0, 0, "150 ns");
+
+    // 120 ns
+    lag = '{0, 0, 0, 83};
+    restart_members(12);
+    expect_no_valid = 1'b0;
+    wait_alignment(16, 25000.0);
+    spread = start_spread(16);
+    $display("skew %0.1f ns, %0.1f core cycles", spread * core_period, spread);
+    if (!window_complete((spread + 4.0) * core_period, core_period))
+      fail("120 ns case too close to the limit");
+    wait_position(3, 16, 2000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "120 ns STATUS");
+    expect_counters(none, zeros, zeros, 0, 1, 0, 0, "120 ns");
+
+    // 190 ns
+    lag = '{0, 0, 0, 132};
+    restart_members(20);
+    expect_no_valid = 1'b1;
+    wait_position(3, 24, 10);
+    spread = start_spread(24);
+    $display("skew %0.1f ns, %0.1f core cycles", spread * core_period, spread);
+    if (window_complete((spread - 4.0) * core_period, core_period))
+      fail("190 ns case too close to the limit");
+    wait_skew_alarm(24, "190 ns");
+    expect_counters(none, zeros, zeros, 1, 2, 0, 0, "190 ns");
+  endtask
+
+  task automatic test_reset_member();
+    int crc [4];
+    lag = '{0, 12, 25, 6};
+    offset = '{4, 9, 2, 0};
+    crc = '{1, 2, 1, 2};
+    for (int k = 0; k < 4; k++)
+      fault[k][6] = 7'b0000010;
+    fault[1][7] = 7'b0000010;
+    fault[3][7] = 7'b0000010;
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    wait_position(0, 8, 1500);
+    expect_counters(crc, zeros, zeros, 0, 0, 0, 0, "before member resets");
+
+    // members 0 to 2 alone, each after its odd or even number of CRC errors
+    for (int k = 0; k < 3; k++) begin
+      wait_position(k, 9 + k / 2, (k % 2) * 2500 + 100);
+      hold_member_reset(k, 40);
+      reg_expect(addr_crc_err(k), 32'(crc[k]), $sformatf("first cycle after member %0d reset", k));
+      reg_expect(ADDR_ALIGN_LOSS, 1, $sformatf("first cycle after member %0d reset", k));
+      repeat (10) @(negedge clk_mgmt);
+      reg_expect(addr_crc_err(k), 32'(crc[k]), $sformatf("ten cycles after member %0d reset", k));
+      reg_expect_masked(ADDR_STATUS, 32'h0, 32'(1 << k), $sformatf("member %0d in reset", k));
+    end
+
+    // member 3 takes the marker of frame 13 in the third cycle after its pin rises
+    wait_position(3, 12, 4300);
+    @(negedge clk_rx[3]);
+    rst_rx_n[3] = 1'b0;
+    wait_position(3, 12, 4349);
+    @(negedge clk_rx[3]);
+    rst_rx_n[3] = 1'b1;
+    reg_expect(addr_crc_err(3), 32'(crc[3]), "first cycle after member 3 reset");
+    repeat (10) @(negedge clk_mgmt);
+    reg_expect(addr_crc_err(3), 32'(crc[3]), "ten cycles after member 3 reset");
+
+    wait_alignment(16, 30000.0);
+    wait_position(0, 16, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "after member resets STATUS");
+    expect_counters(crc, zeros, zeros, 1, 0, 0, 0, "after member resets");
+  endtask
+
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (40) @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic test_reset_core();
+    lag = '{0, 30, 14, 45};
+    offset = '{1, 11, 6, 0};
+
+    // member 2 comes up a frame late and misses the start of frame 8
+    start_streams(4);
+    s_mute[2] = 1'b1;
+    wait_position(2, 5, FRAME_WORDS - 400);
+    s_mute[2] = 1'b0;
+    wait_position(0, 9, 100);
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "before core reset");
+    if (realign_count != 0)
+      fail("aligned although member 2 missed the multiframe start");
+
+    // toggles now 1, 1, 0, 1
+    core_reset_pulse();
+    wait_alignment(16, 50000.0);
+    wait_position(0, 16, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "after first core reset");
+
+    // toggles now 0, 0, 1, 0, reset while aligned
+    core_reset_pulse();
+    wait_alignment(24, 50000.0);
+    wait_position(0, 24, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "after second core reset");
+    expect_counters(zeros, zeros, zeros, -1, 0, 0, 0, "after core resets");
+  endtask
+
+  task automatic read_defaults(string what);
+    logic [15:0] addresses [7];
+    addresses = '{ADDR_ID, ADDR_CONTROL, ADDR_GID, ADDR_PID, ADDR_MAP, ADDR_AVAIL, ADDR_ALIGN_LOSS};
+    foreach (addresses[i])
+      reg_expect(addresses[i], reset_value(addresses[i]), what);
+    expect_counters(zeros, zeros, zeros, 0, 0, 0, 0, what);
+  endtask
+
+  // a read held high across the release is taken in the third cycle
+  task automatic mgmt_reset_with_request(logic [15:0] addr);
+    int cycles;
+    @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b0;
+    repeat (8) @(negedge clk_mgmt);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = addr;
+    repeat (32) @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b1;
+    shadow_defaults();
+    cycles = 0;
+    do begin
+      @(negedge clk_mgmt);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 10);
+    if (cycles != 4)
+      fail($sformatf("held request acknowledged %0d cycles after the reset pin rose", cycles));
+    if (reg_rdata !== reset_value(addr))
+      fail($sformatf("first read after management reset 0x%08x", reg_rdata));
+    reg_req = 1'b0;
+    reg_addr = '0;
+    read_defaults("first cycles after management reset");
+    repeat (10) @(negedge clk_mgmt);
+    read_defaults("ten cycles after management reset");
+  endtask
+
+  task automatic test_reset_mgmt();
+    for (int k = 0; k < 4; k++)
+      st_gid[k] = 20'h5A5A5;
+    reg_write_word(ADDR_GID, 32'h5A5A5);
+    lag = '{0, 8, 19, 27};
+    offset = '{5, 0, 14, 8};
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    wait_position(0, 8, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "written GID STATUS");
+
+    // after one write, the core returns to the default GID
+    mgmt_reset_with_request(ADDR_CONTROL);
+    wait_position(0, 9, 1000);
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b1, 1'b0, 1'b1, 1'b1), "default GID STATUS");
+    reg_expect(ADDR_OH_MISMATCH, 1, "default GID OH_MISMATCH");
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf low with the default GID");
+
+    // after two writes, member 3 returns to rx_enable
+    reg_write_word(ADDR_GID, 32'h5A5A5);
+    reg_write_word(ADDR_CONTROL, 32'h17);
+    #300;
+    reg_expect_masked(ADDR_STATUS, status_word(4'h7, 4'h7, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), 32'h7FFF,
+                      "member 3 disabled STATUS");
+    mgmt_reset_with_request(ADDR_PID);
+    wait_position(3, 11, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "member 3 enabled by default");
+    reg_expect(ADDR_CONFIG_STATUS, 0, "after management reset CONFIG_STATUS");
+  endtask
+
+  task automatic test_clock_loss();
+    lag = '{0, 10, 20, 30};
+    offset = '{3, 8, 1, 15};
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    wait_position(1, 8, 600);
+
+    // member 1 clock stops, lost within 16 core cycles and the synchronizers
+    rx_clock_run[1] = 1'b0;
+    repeat (LOST_CYCLES + 12) @(negedge clk_core);
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf low after member 1 clock stopped");
+    if (idle_cycles < 4)
+      fail("group words after member 1 clock stopped");
+    #8;
+    reg_expect_masked(ADDR_STATUS, 32'h00000200, 32'h00000200, "member 1 lost in time");
+    #100;
+    reg_expect(ADDR_STATUS, status_word(4'hD, 4'hD, 4'h2, 1'b0, 1'b0, 1'b1, 1'b0), "member 1 lost");
+    reg_expect(ADDR_MEMBER_LOST, 1, "member 1 lost");
+    reg_expect(ADDR_ALIGN_LOSS, 1, "member 1 lost");
+    rst_rx_n[1] = 1'b0;
+    #200;
+    reg_expect(ADDR_STATUS, status_word(4'hD, 4'hD, 4'h2, 1'b0, 1'b0, 1'b1, 1'b0), "member 1 lost in reset");
+    rx_clock_run[1] = 1'b1;
+    repeat (40) @(negedge clk_rx[1]);
+    rst_rx_n[1] = 1'b1;
+    #100;
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'h00000F00, "member 1 clock back");
+    reg_expect(ADDR_MEMBER_LOST, 1, "member 1 clock back");
+
+    // two writes while member 2 is stopped, the newer disables it
+    rx_clock_run[2] = 1'b0;
+    #60;
+    reg_write_word(ADDR_CONTROL, 32'h1F);
+    reg_write_word(ADDR_CONTROL, 32'h1B);
+    reg_expect_masked(ADDR_CONFIG_STATUS, 32'h4, 32'h4, "update pending for stopped member 2");
+    rx_clock_run[2] = 1'b1;
+    #300;
+    reg_expect(ADDR_CONFIG_STATUS, 0, "member 2 clock back");
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'h4, "member 2 disabled");
+
+    // The pending word reaches the member before the newer one, so member 2
+    // is disabled for a few cycles here and must relock on its own markers.
+    rx_clock_run[2] = 1'b0;
+    #60;
+    reg_write_word(ADDR_CONTROL, 32'h1B);
+    reg_write_word(ADDR_CONTROL, 32'h1F);
+    reg_expect_masked(ADDR_CONFIG_STATUS, 32'h4, 32'h4, "second update pending for stopped member 2");
+    rx_clock_run[2] = 1'b1;
+    #300;
+    reg_expect(ADDR_CONFIG_STATUS, 0, "member 2 clock back again");
+    reg_expect(ADDR_MEMBER_LOST, 3, "after two stops of member 2");
+
+    // member 0 reset, then a write at once
+    wait_position(0, 8, 4000);
+    hold_member_reset(0, 40);
+    reg_write_word(ADDR_CONTROL, 32'h1E);
+    #200;
+    reg_expect(ADDR_CONFIG_STATUS, 0, "write after member 0 reset");
+    wait_position(2, 10, 300);
+    reg_expect_masked(ADDR_STATUS, 32'h4, 32'h5, "member 2 enabled, member 0 disabled");
+    reg_expect(addr_oof(0), 0, "member 0 reset");
+  endtask
+
+  task automatic test_overhead();
+    lag = '{0, 14, 3, 22};
+    offset = '{7, 2, 12, 5};
+    fault[1][8] = 7'b0000110;
+    fault[0][10] = 7'b0000100;
+    fault[2][11] = 7'b0001000;
+    fault[0][11] = 7'b0000010;
+    fault[3][12] = 7'b0010000;
+    fault[1][12] = 7'b0100000;
+    fault[2][13] = 7'b0000010;
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    allow_realign = 1'b0;
+
+    // member 1 not judged, so RPF stays set
+    wait_position(0, 8, 1000);
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf cleared with member 1 not judged");
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b1, 1'b0, 1'b1, 1'b0), "frame 8 STATUS");
+    expect_counters('{0, 1, 0, 0}, zeros, zeros, 0, 0, 0, 0, "frame 8");
+
+    wait_position(0, 9, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "frame 9 STATUS");
+
+    // GID, PID with a CRC error, MAP and AVAIL
+    wait_position(0, 10, 1000);
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b1, 1'b0, 1'b1, 1'b1), "GID mismatch STATUS");
+    reg_expect(ADDR_OH_MISMATCH, 1, "GID mismatch");
+    wait_position(0, 11, 1000);
+    reg_expect(ADDR_OH_MISMATCH, 2, "PID mismatch");
+    wait_position(0, 12, 1000);
+    reg_expect(ADDR_OH_MISMATCH, 3, "MAP and AVAIL mismatch");
+
+    // member 2 not judged, so RPF stays set
+    wait_position(0, 13, 1000);
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf cleared with member 2 not judged");
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b1, 1'b0, 1'b1, 1'b0), "frame 13 STATUS");
+    expect_counters('{1, 1, 1, 0}, zeros, zeros, 0, 0, 3, 0, "frame 13");
+    reg_write_word(ADDR_OH_MISMATCH, 32'h0);
+    reg_write_word(addr_crc_err(1), 32'hFFFF);
+    expect_counters('{1, 0, 1, 0}, zeros, zeros, 0, 0, 0, 0, "after clear");
+
+    wait_position(0, 14, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "frame 14 STATUS");
+    if (mismatch_count != 3)
+      fail($sformatf("%0d mismatched checks seen", mismatch_count));
+
+    // three wrong MFAS values on member 3 drop its multiframe lock
+    fault[3][15] = 7'b1000000;
+    fault[3][16] = 7'b1000000;
+    fault[3][17] = 7'b1000000;
+    wait_position(3, 16, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "two wrong MFAS values");
+    wait_position(3, 17, 1000);
+    if (txf_rpf !== 1'b1)
+      fail("txf_rpf low after loss of multiframe lock");
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'h7, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third wrong MFAS value");
+    reg_expect(ADDR_ALIGN_LOSS, 1, "third wrong MFAS value");
+  endtask
+
+  task automatic test_line_errors();
+    int crc [4];
+    ber_on = 1'b1;
+    for (int k = 0; k < 4; k++)
+      err_gap[k] = error_gap();
+    lag = '{0, 21, 9, 36};
+    offset = '{6, 13, 0, 10};
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    allow_realign = 1'b0;
+    wait_position(0, 11, 1000);
+    for (int k = 0; k < 4; k++) begin
+      crc[k] = 0;
+      for (int f = 6; f <= 11; f++)
+        crc[k] += int'(hist_crc_bad[k][f] || hist_oh_error[k][f]);
+    end
+    $display("%0d words with line errors, CRC errors %0d %0d %0d %0d", err_mask.size(), crc[0], crc[1], crc[2],
+             crc[3]);
+    expect_counters(crc, zeros, zeros, 0, 0, 0, 0, "line errors");
+    reg_expect_masked(ADDR_STATUS, STATUS_RUNNING, 32'hBFFF, "line errors STATUS");
+  endtask
+
+  task automatic test_relock();
+    real spread;
+    rx_period = '{1.431 * (1.0 + 5.0e-6), 1.431 * (1.0 - 4.0e-6), 1.431 * (1.0 + 2.0e-6), 1.431 * (1.0 - 6.0e-6)};
+
+    // no skew
+    lag = '{0, 0, 0, 0};
+    offset = '{8, 3, 14, 1};
+    start_streams(4);
+    wait_alignment(8, 25000.0);
+    wait_position(0, 8, 2000);
+    expect_counters(none, zeros, zeros, 0, 0, 0, 0, "no skew");
+
+    // 60 ns, realigned after align_enable falls and rises
+    reg_write_word(ADDR_CONTROL, 32'h0F);
+    lag = '{0, 42, 20, 10};
+    restart_members(12);
+    reg_write_word(ADDR_CONTROL, 32'h1F);
+    wait_alignment(16, 25000.0);
+    wait_position(0, 16, 2000);
+    expect_counters(none, zeros, zeros, 1, 0, 0, 0, "60 ns");
+
+    // 120 ns
+    lag = '{0, 83, 40, 61};
+    restart_members(20);
+    wait_alignment(24, 25000.0);
+    spread = start_spread(24);
+    $display("skew %0.1f ns, %0.1f core cycles", spread * core_period, spread);
+    if (!window_complete((spread + 4.0) * core_period, core_period))
+      fail("120 ns case too close to the limit");
+    wait_position(0, 24, 2000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "120 ns STATUS");
+    expect_counters(none, zeros, zeros, 2, 0, 0, 0, "120 ns");
+  endtask
+
+  task automatic test_overflow();
+    lag = '{0, 40, 20, 60};
+    offset = '{10, 1, 5, 14};
+    start_streams(4);
+
+    // core stopped before alignment
+    wait_position(0, 7, 2000);
+    core_clock_run = 1'b0;
+    #400;
+    expect_counters(none, zeros, '{1, 1, 1, 1}, 0, 0, 0, 0, "core stopped");
+    core_clock_run = 1'b1;
+    wait_alignment(8, 15000.0);
+    wait_position(0, 8, 2000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "after overflow STATUS");
+
+    // core stopped twice in one frame while aligned
+    core_clock_run = 1'b0;
+    #400;
+    core_clock_run = 1'b1;
+    #100;
+    core_clock_run = 1'b0;
+    #400;
+    core_clock_run = 1'b1;
+    #200;
+    expect_counters(none, zeros, '{2, 2, 2, 2}, 1, 0, 0, 0, "aligned overflow");
+    reg_expect_masked(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), 32'h7FFF,
+                      "aligned overflow STATUS");
+  endtask
+
+  task automatic reg_burst(logic [15:0] addresses [$], bit write, logic [31:0] wdata);
+    int cycles;
+    bit first;
+    logic [31:0] data;
+    @(negedge clk_mgmt);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_wdata = wdata;
+    foreach (addresses[i]) begin
+      reg_addr = addresses[i];
+      first = i == 0;
+      cycles = 0;
+      do begin
+        @(negedge clk_mgmt);
+        cycles++;
+      end while (reg_ack !== 1'b1 && cycles < 10);
+      if (cycles != (first ? 1 : 2))
+        fail($sformatf("back-to-back transfer to 0x%04x took %0d cycles", addresses[i], cycles));
+      data = reg_rdata;
+      if (!write && data !== shadow_value(addresses[i]))
+        fail($sformatf("back-to-back read of 0x%04x gave 0x%08x", addresses[i], data));
+    end
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endtask
+
+  task automatic test_registers();
+    logic [15:0] mapped [$];
+    logic [15:0] unmapped [$];
+    logic [15:0] writable [$];
+    logic [31:0] patterns [$];
+    int cycles;
+
+    // read held across the power-on release
+    cycles = 0;
+    do begin
+      @(negedge clk_mgmt);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 20);
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+      fail($sformatf("first read after power-on reset gave 0x%08x", reg_rdata));
+    reg_req = 1'b0;
+    reg_addr = '0;
+
+    // reset values
+    mapped = '{ADDR_ID, ADDR_CONTROL, ADDR_GID, ADDR_PID, ADDR_MAP, ADDR_AVAIL, ADDR_CONFIG_STATUS, ADDR_STATUS,
+               ADDR_ALIGN_LOSS, ADDR_SKEW_ALARM, ADDR_OH_MISMATCH, ADDR_MEMBER_LOST};
+    for (int k = 0; k < 4; k++) begin
+      mapped.push_back(addr_crc_err(k));
+      mapped.push_back(addr_oof(k));
+      mapped.push_back(addr_ovf(k));
+    end
+    foreach (mapped[i])
+      reg_expect(mapped[i], reset_value(mapped[i]), "reset value");
+    unmapped = '{16'h0002, 16'h001C, 16'h0024, 16'h0040, 16'h00FC, 16'h010C, 16'h013C, 16'h0150, 16'h0204,
+                 16'h1004, 16'h8020, 16'hFFFC};
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, "unmapped address");
+
+    // write and read back
+    writable = '{ADDR_CONTROL, ADDR_GID, ADDR_PID, ADDR_MAP, ADDR_AVAIL};
+    patterns = '{32'hFFFFFFFF, 32'hA5A5A5A5, 32'h5A5A5A5A, 32'h00000000, 32'h12345678};
+    foreach (patterns[p]) begin
+      foreach (writable[i])
+        reg_write_word(writable[i], patterns[p]);
+      foreach (writable[i])
+        reg_expect(writable[i], shadow_value(writable[i]), $sformatf("pattern %0d read back", p));
+    end
+
+    // read-only, unmapped and counter writes change nothing
+    foreach (unmapped[i])
+      reg_write_word(unmapped[i], 32'hFFFFFFFF);
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_write_word(ADDR_STATUS, 32'hFFFFFFFF);
+    reg_write_word(ADDR_CONFIG_STATUS, 32'hFFFFFFFF);
+    for (int k = 0; k < 4; k++)
+      reg_write_word(addr_crc_err(k), 32'hFFFFFFFF);
+    reg_write_word(ADDR_MEMBER_LOST, 32'hFFFFFFFF);
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, "unmapped address after write");
+    foreach (writable[i])
+      reg_expect(writable[i], shadow_value(writable[i]), "after other writes");
+    reg_expect(ADDR_ID, ID_VALUE, "ID after write");
+    for (int k = 0; k < 4; k++)
+      reg_expect(addr_crc_err(k), 32'h0, "counter after write");
+
+    // back-to-back transfers with the request held high
+    reg_burst('{ADDR_CONTROL, ADDR_GID, ADDR_AVAIL}, 1'b1, 32'h0000_0013);
+    sh_control = 32'h13;
+    sh_gid = 32'h13;
+    sh_avail = 32'h13;
+    reg_burst('{ADDR_ID, ADDR_CONTROL, ADDR_GID, ADDR_PID, ADDR_MAP, ADDR_AVAIL, 16'h0100}, 1'b0, 32'h0);
+
+    // defaults back, every update delivered
+    reg_write_word(ADDR_CONTROL, CONTROL_DEFAULT);
+    reg_write_word(ADDR_GID, 32'h0);
+    reg_write_word(ADDR_PID, PID_DEFAULT);
+    reg_write_word(ADDR_MAP, MAP_DEFAULT);
+    reg_write_word(ADDR_AVAIL, 32'h0);
+    #200;
+    reg_expect(ADDR_CONFIG_STATUS, 32'h0, "updates delivered");
+    foreach (mapped[i])
+      reg_expect(mapped[i], reset_value(mapped[i]), "defaults restored");
+  endtask
