@@ -197,7 +197,7 @@ Register map
    * - 0x0018
      - ``CONFIG_STATUS``
      - read
-     - 0
+     - 0x1F
      - 3:0 update pending for member K; 4 update pending for the core
    * - 0x0020
      - ``STATUS``
@@ -245,6 +245,12 @@ Unused bits read zero. ``STATUS`` bits come through synchronizers and lag the
 logic by up to three ``clk_mgmt`` cycles. In-frame and multiframe-locked bits
 read 0 for a member that is lost or in reset. After all resets ``STATUS``
 reads 0x4000 (RPF set, nothing in frame).
+
+After a management reset every domain is sent the default configuration once,
+so that a domain whose clock was stopped through the reset also returns to the
+defaults. ``CONFIG_STATUS`` therefore reads 0x1F after the reset and clears as
+the domains acknowledge, about 25 ``clk_mgmt`` cycles after the pin rises when
+all clocks run. A domain whose clock is stopped keeps its bit set.
 
 Counters are 16 bits and stop at 0xFFFF. Any write to a counter clears it.
 

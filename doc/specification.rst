@@ -150,9 +150,10 @@ form a 320-bit window, previous word in bits 159:0. At each of the 16 symbol
 offsets ``o`` the search compares window bits ``10*o`` to
 ``10*o + MARKER_BITS - 1`` with the first ``MARKER_BITS`` bits of
 ``AM_PATTERN``. An offset matches when at most ``MARKER_BITS / 16`` (rounded
-down) bits differ. With 64 bits, four mismatches are allowed. At a raw bit
-error rate of 2e-4 a good marker then fails with a probability near 2e-12,
-while a random 64-bit word passes with a probability near 4e-14 an offset.
+down) bits differ. The block compares 63 bits, so three mismatches are
+allowed. At a raw bit error rate of 2e-4 a good marker then fails with a
+probability near 1e-9, while a random word passes at one offset with a
+probability near 5e-15.
 
 When several offsets match in one window the lowest one is taken. A match at
 offset ``o`` means that word 0 of a frame is window bits ``10*o`` to
@@ -494,7 +495,10 @@ from its own acknowledge toggle, and then inverts the acknowledge. Because the
 receiver compares levels, not edges, an update that arrives while its clock is
 stopped or while it is in reset is taken as soon as it runs again. Writes made
 while an update is pending mark the copy stale again, so the newest word
-follows the acknowledge. ``CONFIG_STATUS`` shows the pending updates.
+follows the acknowledge. ``CONFIG_STATUS`` shows the pending updates. After
+its own reset the management domain sends the defaults to every domain once,
+so that a domain whose clock was stopped through that reset also returns to
+them.
 
 Event counters
 ~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 module aralia_foht #(
-  parameter MARKER_BITS = 64,
-  parameter SCAN_CHAINS = 20
+  parameter MARKER_BITS = 63,
+  parameter SCAN_CHAINS = 26
 ) (
   input                    clk_rx0,
   input                    clk_rx1,

@@ -189,8 +189,13 @@ module group_aligner (
         load_gray <= to_gray(load_binary);
       end
 
-      // fill level
-      wire [7:0] occupancy = write_binary - read_binary;
+      // fill level, one cycle late, from registered copies of both pointers
+      reg  [7:0] read_binary_held;
+
+      always @(posedge clk)
+        read_binary_held <= read_binary;
+
+      wire [7:0] occupancy = write_binary_held - read_binary_held;
 
       assign deep[k] = occupancy >= OVERFLOW_WORDS;
 

@@ -121,10 +121,12 @@ module reg_port (
   wire [4:0] cfg_idle = ~(cfg_update ^ cfg_ack);
   wire [4:0] cfg_send = cfg_stale & cfg_idle & ~domain_in_reset & ~{5{rst_late}};
 
-  // a write in the cycle of a send leaves the copy stale, so the newer value follows
+  // a write in the cycle of a send leaves the copy stale, so the newer value follows.
+  // every domain starts stale, so one whose clock was stopped through a management
+  // reset still receives the defaults once its clock returns
   always @(posedge clk) begin
     if (rst)
-      cfg_stale <= 5'd0;
+      cfg_stale <= 5'h1f;
     else
       cfg_stale <= cfg_written | domain_in_reset | (cfg_stale & ~cfg_send);
   end
