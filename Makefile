@@ -1,0 +1,122 @@
+THREADS ?= 8
+BUILD ?= build/flow
+DESIGN ?= design.json
+MARKER_BITS ?=
+SCAN_CHAINS ?=
+
+export THREADS BUILD DESIGN MARKER_BITS SCAN_CHAINS
+export TMPDIR = /tmp
+
+YOSYS = yosys
+PYTHON_EXE ?= python3
+OPENROAD = openroad -no_init -exit
+SIGNOFF = signoff
+
+rtl_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+settings = flow/settings.tcl
+constraints = constraints/func.sdc constraints/shift.sdc constraints/ports.sdc constraints/scan_chains.tcl
+
+synth_inputs = flow/synth.tcl $(settings) $(DESIGN) $(rtl_files)
+floorplan_inputs = flow/floorplan.tcl $(settings) $(BUILD)/1_synth.v
+place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl $(constraints) $(BUILD)/2_floorplan.odb
+global_inputs = $(place_inputs) flow/ci_check.tcl
+cts_inputs = flow/cts.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/3_place.odb
+route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts.odb
+finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_route.odb
+gds_inputs = flow/gds.py $(BUILD)/6_final.def
+views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+
+.PHONY: synth floorplan place ci-flow early check-floorplan clean-flow ci picture FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/aralia_foht.lef
+
+# each stage reruns only when the contents of its inputs change
+$(BUILD)/%.hash: FORCE
+	@mkdir -p $(BUILD)
+	@{ sha256sum $($*_inputs); echo "MARKER_BITS=$(MARKER_BITS) SCAN_CHAINS=$(SCAN_CHAINS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
+$(BUILD)/place.hash $(BUILD)/global.hash: $(BUILD)/2_floorplan.odb
+$(BUILD)/cts.hash: $(BUILD)/3_place.odb
+$(BUILD)/route.hash: $(BUILD)/4_cts.odb
+$(BUILD)/finish.hash: $(BUILD)/5_route.odb
+$(BUILD)/gds.hash $(BUILD)/views.hash: $(BUILD)/6_final.odb
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.hash
+	$(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+	cat $(BUILD)/1_synth_cells.rpt
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.hash
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	cat $(BUILD)/2_floorplan.rpt
+
+$(BUILD)/3_place.odb: $(BUILD)/place.hash
+	$(OPENROAD) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
+	cat $(BUILD)/3_place_timing.rpt
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	cat $(BUILD)/4_cts_clocks.rpt $(BUILD)/4_cts_timing.rpt
+
+$(BUILD)/5_route.odb: $(BUILD)/route.hash
+	$(OPENROAD) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
+	cat $(BUILD)/5_global_m6.rpt $(BUILD)/5_route_clocks.rpt $(BUILD)/5_route_timing.rpt
+
+# fill, final database, netlist, DEF and parasitics
+$(BUILD)/6_final.odb: $(BUILD)/finish.hash
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+
+$(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	$(PYTHON_EXE) flow/gds.py $(BUILD) > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	tail -1 $(BUILD)/6_final_gds.log
+
+# hand-off views: abstract, timing model and constraints, one corner a session
+$(BUILD)/views/aralia_foht.lef: $(BUILD)/views.hash $(BUILD)/6_final.gds
+	CORNER=slow MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }
+	CORNER=fast MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
+	CORNER=slow MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift.log 2>&1 || { tail -20 $(BUILD)/views_shift.log; exit 1; }
+	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/views/
+	ls $(BUILD)/views
+
+# ci: through placement, then the constraint, macro and supply checks
+$(BUILD)/3_global.odb: $(BUILD)/global.hash
+	PLACE_STOP=global $(OPENROAD) flow/place.tcl > $(BUILD)/3_global.log 2>&1 || { tail -20 $(BUILD)/3_global.log; exit 1; }
+
+ci-flow: $(BUILD)/3_place.odb
+	for mode in func shift; do \
+	  CHECK_DB=$(BUILD)/3_place.odb MODE=$$mode $(OPENROAD) flow/ci_check.tcl > $(BUILD)/ci_check_$$mode.log 2>&1; \
+	  grep -E "^(FAIL|ci_check)" $(BUILD)/ci_check_$$mode.log; \
+	  grep -q "^ci_check passed" $(BUILD)/ci_check_$$mode.log || exit 1; \
+	done
+
+early: $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/aralia_foht.toml --early $(BUILD)/3_place.odb
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# continuous integration: function checks, the flow through global placement, the early sign-off and the floorplan targets
+ci:
+	$(SIGNOFF) run signoff/aralia_foht.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	$(MAKE) ci-flow
+	$(SIGNOFF) run signoff/aralia_foht.toml --early $(BUILD)/3_place.odb -j $(THREADS)
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# a small picture of the placed block, for the records
+picture: $(BUILD)/3_place.odb
+	echo "read_db $(BUILD)/3_place.odb; write_def $(BUILD)/3_place.def" > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
+	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png 500

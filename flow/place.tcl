@@ -1,0 +1,65 @@
+source flow/settings.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+
+# database and constraints at the slow corner
+read_db $build/2_floorplan.odb
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+# clock nets are estimated on M5, which the tree will use
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+
+# global placement
+global_placement -timing_driven -density $place_density
+set block [ord::get_db_block]
+
+# scan chains by location
+source scripts/scan_stitch.tcl
+set file [open $build/3_place_scan.rpt w]
+puts $file [format "%-5s %-40s %6s  %s" chain domain flops "first / last"]
+foreach line $report {
+  lassign $line chain root count first last
+  puts $file [format "%-5d %-40s %6d  %s / %s" $chain $root $count $first $last]
+}
+close $file
+
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  global_connect
+  write_db $build/3_global.odb
+  exit
+}
+
+# ports, electrical repair, setup repair
+buffer_ports
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# reports
+set file [open $build/3_place_timing.rpt w]
+puts $file [format "%-10s %10s %12s" clock wns_ps tns_ps]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set wns [get_property [find_timing_paths -path_group $name] slack]
+  set tns 0.0
+  foreach path [find_timing_paths -path_group $name -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  puts $file [format "%-10s %10.1f %12.1f" $name $wns $tns]
+}
+close $file
+report_checks -group_path_count 5 -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/3_place_paths.rpt
+foreach clock [all_clocks] {
+  report_checks -path_group [get_name $clock] -group_path_count 10 -endpoint_path_count 1 -digits 1 > $build/3_place_paths_[get_name $clock].rpt
+}
+report_design_area
+
+global_connect
+write_db $build/3_place.odb
