@@ -34,7 +34,8 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
      - A gated register with a reset value is enabled by its function or its
        domain's reset.
      - bench run registers (defaults in the first accepted cycle); the
-       four-state simulation (not yet built)
+       four-state simulation (``make four-state``), which fails when the
+       reset is taken out of either gate's enable
    * - R3
      - At 190 ns of skew the earliest member overwrites its multiframe-start
        word, and lockstep reads pair words a buffer lap apart with no alarm.

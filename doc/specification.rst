@@ -613,8 +613,42 @@ pins to its own macros.
 Macros use R0 or MY only and sit on the placement grid. They block M1 to M4,
 so east-west signals cross them on M6, and the feed-through crosses on M5 and
 M7. ``ft_in[i]`` and ``ft_out[i]`` share an x position, and the feed-through
-pins spread over the whole north and south edges. The derived sizes are
-recorded with the floorplan run in runs/.
+pins spread over the whole north and south edges.
+
+.. list-table:: Derived sizes (placement run 003)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - cell area with scan flops
+     - 7,863 um2
+     - synthesized netlist after the scan swap
+   * - macro area
+     - 3,371 um2
+     - 12 x 8.36 um x 33.6 um
+   * - core
+     - 132.5 x 159.0 um (21,074 um2)
+     - (cells + macros) / (0.54 - 0.007 for taps), height 1.2 x width, on
+       the site and row grid
+   * - die
+     - 136.6 x 163.4 um
+     - core plus about 2 um on each side
+   * - member band
+     - 39.8 um
+     - a quarter of the core height; a macro is 33.6 um
+   * - member zone
+     - 45 um
+     - from the west core edge to lane 0
+   * - SRAM column
+     - 3 x 8.36 um plus an 8.64 um pin channel between lanes 0 and 1
+     - lane 2 stands against lane 1's back
+   * - core zone
+     - about 54 um
+     - the rest of the core width
+
+Because the core is taller than the 142 um that four rows of macros need, the
+member bands are used and the fallback field of four columns is not.
 
 Power grid
 ~~~~~~~~~~

@@ -178,7 +178,7 @@ foreach input $chains {
     lappend broken "$input: ends at $link"
   } elseif {[dict size $roots] != 1} {
     lappend broken "$input: [dict size $roots] clock domains"
-  } elseif {[regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [$last getName]]} {
+  } elseif {[regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$last getName]]]} {
     lappend broken "$input: ends on [$last getName]"
   }
 }

@@ -67,7 +67,7 @@ foreach root [dict keys $domains] {
 }
 
 proc first_stage {inst} {
-  return [regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [$inst getName]]
+  return [regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]]
 }
 
 # the flop that a synchronizer's first stage feeds, directly or through one inverter

@@ -1,0 +1,19 @@
+# four-state run of the RTL and shift run of the placed netlist
+SIM_BUILD ?= $(BUILD)/sim
+FOUR_STATE_RTL ?= $(rtl_files)
+FOUR_STATE_CELLS ?= tests/four_state/cells_asap7_strict.v
+SCAN_DB ?= $(BUILD)/3_place.odb
+SCAN_REPORT ?= $(SCAN_DB:.odb=_scan.rpt)
+
+.PHONY: four-state scan-shift
+
+four-state:
+	@mkdir -p $(SIM_BUILD)
+	iverilog -g2012 -o $(SIM_BUILD)/four_state.vvp -s four_state_tb \
+	  $(FOUR_STATE_RTL) sim/fakeregfile_128x64.v $(FOUR_STATE_CELLS) tests/four_state/four_state_tb.sv
+	timeout 600 vvp -n $(SIM_BUILD)/four_state.vvp > $(SIM_BUILD)/four_state.log 2>&1; \
+	  status=$$?; cat $(SIM_BUILD)/four_state.log; \
+	  [ $$status -eq 0 ] && grep -q "^FOUR-STATE PASS" $(SIM_BUILD)/four_state.log
+
+scan-shift: $(SCAN_DB)
+	tests/scan/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(SIM_BUILD)/scan_shift $(THREADS)

@@ -1,0 +1,291 @@
+source flow/settings.tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/clock_report.rpt"}]
+
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+set failures 0
+proc say {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+proc result {check ok detail} {
+  global failures
+  say [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
+  if {!$ok} {
+    incr failures
+  }
+}
+proc finish {} {
+  global failures report
+  if {$failures} {
+    say "clock_report: $failures failed"
+    close $report
+    exit 1
+  }
+  say "clock_report: passed"
+  close $report
+  exit 0
+}
+
+# limits in ps, with no insertion limit for clk_mgmt
+set skew_limit 80.0
+set insertion_limit 350.0
+set clocks {clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_mgmt}
+set insertion_limited {clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3}
+
+# inputs
+say "Clock trees of aralia_foht"
+say ""
+say "database $database"
+say "mode $mode, corner SS"
+result "database" [file isfile $database] $database
+if {$spef ne ""} {
+  result "parasitics file" [file isfile $spef] $spef
+}
+# the skew and insertion targets are set for the functional clocks only
+result "mode" [expr {$mode eq "func"}] $mode
+if {$failures} {
+  finish
+}
+
+# database and constraints at the slow corner
+read_db $database
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+# with this set, the port budgets take their reference pins from the tree and every clock is propagated
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# parasitics
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set unannotated {}
+if {$spef ne ""} {
+  read_spef $spef
+  say "parasitics from $spef"
+  # a net that the file misses would be timed with its pin loads alone, so such nets fail the measure
+  sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+  }
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set unannotated [get_full_name $pin] 1
+    } elseif {[get_ports -quiet $name] ne ""} {
+      dict set unannotated $name 1
+    }
+  }
+} elseif {$routed} {
+  result "parasitics" 0 "the database is routed, so give its extracted SPEF"
+  finish
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  say "parasitics estimated from placement, clock nets on $clock_wire_layer"
+}
+
+# path-based skew, without the uncertainty that the report adds
+sta::with_output_to_variable skew_text {
+  report_clock_skew -setup -digits 1
+}
+set path_skew {}
+foreach line [split $skew_text "\n"] {
+  if {[regexp {^Clock (\S+)} $line -> name]} {
+    set uncertainty 0.0
+  }
+  regexp {(-?[0-9.]+) clock uncertainty} $line -> uncertainty
+  if {[regexp {(-?[0-9.]+) setup skew} $line -> total]} {
+    dict set path_skew $name [expr {$total - $uncertainty}]
+  }
+}
+
+# the clock network of one clock, from its port through the mux, gates and buffers to the sinks
+proc clock_network {clock} {
+  global block
+  set port [$block findBTerm [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set cells {}
+  set sinks {}
+  set macros 0
+  set others {}
+  set queue [list [$port getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![sta::is_clock $pin]} continue
+      set carried 0
+      set driving 0
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set driving 1
+        set out_pin [get_pins -quiet "[$inst getName]/[[$output getMTerm] getName]"]
+        if {$out_pin ne "" && [sta::is_clock $out_pin]} {
+          set carried 1
+          lappend queue [$output getNet]
+        }
+      }
+      if {$carried} {
+        lappend cells $inst
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend sinks $pin
+        incr macros
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+      } elseif {$driving} {
+        lappend others $pin
+      }
+    }
+  }
+  return [list $cells $sinks $macros $others]
+}
+
+# the edge on which a sink captures or launches
+proc active_edge {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set active rise
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" setup hold}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
+}
+
+# late latency of the active edge from the clock port
+proc latency {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [active_edge $pin]
+  set latest ""
+  set paths [$vertex path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} continue
+    if {$name ne $clock} continue
+    set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge])}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# insertion delay and skew of each clock
+sta::worst_slack_cmd max
+say ""
+say [format "%-9s %6s %6s %7s %7s %7s %7s %7s %7s" clock pins macros buffers min_ps max_ps mean_ps skew_ps path_ps]
+set figures {}
+set problems {}
+foreach clock $clocks {
+  if {[get_clocks -quiet $clock] eq ""} {
+    dict set problems $clock "not in the constraints"
+    continue
+  }
+  lassign [clock_network $clock] cells sinks macros others
+  set buffers 0
+  foreach inst $cells {
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      incr buffers
+    }
+  }
+  set times {}
+  set unmeasured 0
+  foreach pin $sinks {
+    set time [latency $pin $clock]
+    if {$time eq ""} {
+      incr unmeasured
+    } else {
+      lappend times $time
+    }
+  }
+  if {![llength $sinks]} {
+    dict set problems $clock "no register or macro clock pin found"
+    continue
+  }
+  set bare 0
+  foreach inst $cells {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set driver [get_full_name [get_cells [$inst getName]]]/[[$output getMTerm] getName]
+      if {[dict exists $unannotated $driver]} {
+        incr bare
+      }
+    }
+  }
+  if {[dict exists $unannotated $clock]} {
+    incr bare
+  }
+  if {$bare} {
+    dict set problems $clock "$bare clock nets without parasitics"
+    continue
+  }
+  if {!$buffers} {
+    dict set problems $clock "no clock tree"
+    say [format "%-9s %6d %6d %7d %7s" $clock [llength $sinks] $macros $buffers "unbuffered, nothing but the mux and gates"]
+    continue
+  }
+  if {$unmeasured} {
+    dict set problems $clock "$unmeasured clock pins without a propagated arrival"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set skew [expr {$high - $low}]
+  set by_path [expr {[dict exists $path_skew $clock] ? [format %.1f [dict get $path_skew $clock]] : "-"}]
+  say [format "%-9s %6d %6d %7d %7.1f %7.1f %7.1f %7.1f %7s" $clock [llength $sinks] $macros $buffers $low $high $mean $skew $by_path]
+  dict set figures $clock [list $high $skew]
+  if {[llength $others]} {
+    say "  note: $clock also reaches [llength $others] pins that are no clock pin of a register or macro, for example [get_full_name [lindex $others 0]]"
+  }
+}
+
+# targets
+say ""
+say "Latencies are late arrivals of the active edge at SS, with the 5% late derate, from the clock port through the clock"
+say "mux to every register and macro clock pin. skew_ps is the spread of those latencies over the clock (global skew) and"
+say "is held to the limit. path_ps is the worst setup skew that report_clock_skew finds between the clock pins of one"
+say "path (registers and clock gates), with reconvergence credit and without uncertainty, for reference only."
+say ""
+foreach clock $clocks {
+  if {[dict exists $problems $clock]} {
+    result $clock 0 [dict get $problems $clock]
+    continue
+  }
+  lassign [dict get $figures $clock] insertion skew
+  result "$clock skew" [expr {$skew <= $skew_limit}] [format "%.1f ps, limit %.0f" $skew $skew_limit]
+  if {$clock in $insertion_limited} {
+    result "$clock insertion" [expr {$insertion <= $insertion_limit}] [format "%.1f ps, limit %.0f" $insertion $insertion_limit]
+  } else {
+    say [format "     %-28s %.1f ps, no limit" "$clock insertion" $insertion]
+  }
+}
+finish
