@@ -34,6 +34,7 @@ package foht_model;
   localparam logic [31:0] PID_DEFAULT = 32'h03020100;
   localparam logic [31:0] MAP_DEFAULT = 32'h03020100;
   localparam logic [31:0] STATUS_AFTER_RESET = 32'h00004000;
+  localparam logic [31:0] CONFIG_STATUS_AFTER_RESET = 32'h0000001F;
 
   // status fields
   localparam int STATUS_ALIGNED = 12;
@@ -77,9 +78,15 @@ package foht_model;
       ADDR_CONTROL: return CONTROL_DEFAULT;
       ADDR_PID: return PID_DEFAULT;
       ADDR_MAP: return MAP_DEFAULT;
+      ADDR_CONFIG_STATUS: return CONFIG_STATUS_AFTER_RESET;
       ADDR_STATUS: return STATUS_AFTER_RESET;
       default: return 32'h0;
     endcase
+  endfunction
+
+  // value once every domain has taken the defaults sent after a management reset
+  function automatic logic [31:0] settled_value(logic [15:0] addr);
+    return addr == ADDR_CONFIG_STATUS ? 32'h0 : reset_value(addr);
   endfunction
 
   // counters saturate, and a clear in the cycle of an event leaves one
@@ -188,12 +195,12 @@ package foht_model;
 
   // a frame word before line errors; index 0 to 4351
   function automatic logic [159:0] frame_word(int member, logic [7:0] mfas, int index, overhead_t oh,
-                                               bit am_bad, bit crc_bad);
+                                               bit am_bad, bit crc_bad, logic [119:0] marker_errors);
     logic [159:0] word;
     logic [15:0] crc;
     word = '0;
     if (index == 0) begin
-      word[119:0] = AM_PATTERN;
+      word[119:0] = AM_PATTERN ^ marker_errors;
       if (am_bad)
         word[31:0] = ~word[31:0];
     end else if (index >= OH_FIRST && index < CRC_WORD)
@@ -205,6 +212,15 @@ package foht_model;
     end else if (index >= PAYLOAD_FIRST)
       word = filler_word(member, mfas, index);
     return word;
+  endfunction
+
+  // mismatches between the marker and window bits 10*o to 10*o + marker_bits - 1
+  function automatic int marker_mismatches(logic [319:0] window, int o, int marker_bits);
+    logic [119:0] bits;
+    logic [119:0] mask;
+    bits = 120'(window >> (10 * o));
+    mask = (120'd1 << marker_bits) - 120'd1;
+    return $countones((bits ^ AM_PATTERN) & mask);
   endfunction
 
   // the pin word of a member whose frame starts 10*offset bits into the word

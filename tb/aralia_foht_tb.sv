@@ -1,7 +1,13 @@
 `timescale 1ns/1ps
 
-module aralia_foht_tb;
+// MARKER_BITS must equal the default of aralia_foht: the bench never
+// overrides the design's parameters and cannot read them.
+module aralia_foht_tb #(
+  parameter int MARKER_BITS = 63
+);
   import foht_model::*;
+
+  localparam int MARKER_ALLOWANCE = MARKER_BITS / 16;
 
   string test_name = "workload";
   real core_period = 0.941;
@@ -151,6 +157,21 @@ module aralia_foht_tb;
   bit hist_oh_error [4][256];
   real hist_time [4][256];
 
+  // marker errors and fake markers
+  // Fake marker j of a frame is the whole marker pattern placed in words
+  // FAKE_FIRST + FAKE_SPACING*j and the next, between zero words, so that the
+  // search sees it at window offset j whatever the stream offset.
+  localparam int FAKE_FIRST = FRAME_WORDS - 360;
+  localparam int FAKE_SPACING = 20;
+  logic [119:0] marker_error_plan [4][256];
+  logic [119:0] s_marker_errors [4];
+  logic [119:0] hist_marker_errors [4][256];
+  logic [159:0] fake_words [int];
+  int fake_plan [int];
+  bit search_check = 1'b0;
+  logic [159:0] s_prev_pin [4];
+  int near_misses [4] = '{0, 0, 0, 0};
+
   // line errors
   bit ber_on = 1'b0;
   bit errors_sent = 1'b0;
@@ -188,6 +209,129 @@ module aralia_foht_tb;
     return mask;
   endfunction
 
+  // exactly MARKER_ALLOWANCE errors among the compared bits, spread or in a run
+  function automatic logic [119:0] error_pattern(int member, int o, bit clustered);
+    logic [119:0] mask;
+    logic [31:0] hash;
+    int step;
+    int first;
+    mask = '0;
+    hash = mix32({8'(member), 8'(o), 7'd0, clustered, 8'h3c});
+    if (clustered) begin
+      first = int'(hash % 32'(MARKER_BITS - MARKER_ALLOWANCE + 1));
+      for (int i = 0; i < MARKER_ALLOWANCE; i++)
+        mask[first + i] = 1'b1;
+    end else begin
+      step = MARKER_BITS / MARKER_ALLOWANCE;
+      first = int'(hash % 32'(step));
+      for (int i = 0; i < MARKER_ALLOWANCE; i++)
+        mask[first + i * step] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  // the same with one error too many, placed next to the others in odd rounds
+  function automatic logic [119:0] one_error_more(logic [119:0] mask, int member, int o, int round);
+    int position;
+    int lowest;
+    int highest;
+    lowest = -1;
+    highest = -1;
+    for (int i = 0; i < MARKER_BITS; i++)
+      if (mask[i]) begin
+        if (lowest < 0)
+          lowest = i;
+        highest = i;
+      end
+    if (round % 2 == 1 && lowest > 0)
+      position = lowest - 1;
+    else if (round % 2 == 1 && highest < MARKER_BITS - 1)
+      position = highest + 1;
+    else begin
+      position = int'(mix32({8'(member), 8'(o), 8'(round), 8'h5e}) % 32'(MARKER_BITS));
+      while (mask[position])
+        position = (position + 1) % MARKER_BITS;
+    end
+    mask[position] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic logic [119:0] fake_errors(int member, int o, int round);
+    return one_error_more(error_pattern(member, o, round % 2 == 1), member, o, round);
+  endfunction
+
+  function automatic int word_key(int member, logic [7:0] mfas, int index);
+    return (member << 21) | (int'(mfas) << 13) | index;
+  endfunction
+
+  // Fake j sits at symbol (j - stream offset) mod 16 of its two words, so that
+  // the search sees it at window offset j, in the window whose previous word
+  // holds its start.
+  task automatic arm_fakes(int member, logic [7:0] mfas, int round, int stream_offset);
+    int first;
+    int symbol;
+    logic [119:0] errors;
+    logic [319:0] span;
+    for (int j = 0; j < 16; j++) begin
+      first = FAKE_FIRST + FAKE_SPACING * j;
+      symbol = (j - stream_offset + 16) % 16;
+      errors = fake_errors(member, j, round);
+      span = '0;
+      span[10 * symbol +: 120] = AM_PATTERN ^ errors;
+      fake_words[word_key(member, mfas, first - 1)] = '0;
+      fake_words[word_key(member, mfas, first)] = span[159:0];
+      fake_words[word_key(member, mfas, first + 1)] = span[319:160];
+      fake_words[word_key(member, mfas, first + 2)] = '0;
+      fake_plan[word_key(member, mfas, first + (symbol + stream_offset < 16 ? 1 : 2))] = 256 * j + $countones(errors);
+    end
+  endtask
+
+  function automatic bit is_fake(int member, logic [7:0] mfas, int index);
+    return index >= FAKE_FIRST - 1 && fake_words.exists(word_key(member, mfas, index));
+  endfunction
+
+  // Reference search over the windows around markers and fakes: the only
+  // near matches (at most one error more than allowed) must be the planned
+  // ones, with exactly the planned error count. Payload windows are left out
+  // for speed; random data comes that near with a probability below 1e-12.
+  // The check has its own process, because Verilator clears the wide locals
+  // of every function inlined into a process each time that process runs.
+  event search_due [4];
+  logic [319:0] search_window [4];
+  int search_planned [4];
+  int search_mfas [4];
+  int search_index [4];
+
+  for (genvar k = 0; k < 4; k++) begin : reference_search
+    always @(search_due[k]) begin
+      int count;
+      for (int o = 0; o < 16; o++) begin
+        count = marker_mismatches(search_window[k], o, MARKER_BITS);
+        if (o == search_planned[k] / 256) begin
+          if (count != search_planned[k] % 256)
+            fail($sformatf("stimulus: member %0d marker at offset %0d has %0d errors, planned %0d", k, o, count,
+                           search_planned[k] % 256));
+          if (count > MARKER_ALLOWANCE)
+            near_misses[k]++;
+        end else if (count <= MARKER_ALLOWANCE + 1)
+          fail($sformatf("stimulus: member %0d word %0d/%0d has an unplanned near match at offset %0d", k,
+                         search_mfas[k], search_index[k], o));
+      end
+    end
+  end
+
+  function automatic void request_search_check(int k, logic [7:0] mfas, int index, logic [159:0] pin);
+    search_window[k] = {pin, s_prev_pin[k]};
+    search_planned[k] = -256;
+    if (index == 1 && !s_am_bad[k])
+      search_planned[k] = 256 * s_offset[k] + $countones(s_marker_errors[k]);
+    else if (fake_plan.exists(word_key(k, mfas, index)))
+      search_planned[k] = fake_plan[word_key(k, mfas, index)];
+    search_mfas[k] = int'(mfas);
+    search_index[k] = index;
+    -> search_due[k];
+  endfunction
+
   function automatic overhead_t frame_overhead(int member, logic [7:0] mfas, logic [6:0] faults);
     overhead_t oh;
     logic [31:0] bits;
@@ -210,6 +354,7 @@ module aralia_foht_tb;
     logic [6:0] faults;
     if (!s_on[k]) begin
       s_prev[k] = '0;
+      s_prev_pin[k] = '0;
       return '0;
     end
     mfas = s_mfas[k];
@@ -220,17 +365,26 @@ module aralia_foht_tb;
       s_oh[k] = frame_overhead(k, mfas, faults);
       s_am_bad[k] = faults[FAULT_AM];
       s_crc_bad[k] = faults[FAULT_CRC];
+      s_marker_errors[k] = marker_error_plan[k][mfas];
+      marker_error_plan[k][mfas] = '0;
+      hist_marker_errors[k][mfas] = s_marker_errors[k];
       hist_oh[k][mfas] = s_oh[k];
       hist_am_bad[k][mfas] = faults[FAULT_AM];
       hist_crc_bad[k][mfas] = faults[FAULT_CRC];
       hist_oh_error[k][mfas] = 1'b0;
       hist_time[k][mfas] = $realtime;
     end
-    word = frame_word(k, mfas, index, s_oh[k], s_am_bad[k], s_crc_bad[k]);
+    if (is_fake(k, mfas, index))
+      word = fake_words[word_key(k, mfas, index)];
+    else
+      word = frame_word(k, mfas, index, s_oh[k], s_am_bad[k], s_crc_bad[k], s_marker_errors[k]);
     if (ber_on)
       word = word ^ line_errors(k, mfas, index);
     pin = s_mute[k] ? '0 : pin_word(word, s_prev[k], s_offset[k]);
     s_prev[k] = s_mute[k] ? '0 : word;
+    if (search_check && (index <= 2 || index >= FAKE_FIRST - 2))
+      request_search_check(k, mfas, index, pin);
+    s_prev_pin[k] = pin;
     if (index == FRAME_WORDS - 1) begin
       s_index[k] = 0;
       s_mfas[k] = mfas + 8'd1;
@@ -242,7 +396,11 @@ module aralia_foht_tb;
   function automatic logic [159:0] expected_word(int k, logic [7:0] mfas, int index);
     logic [159:0] word;
     int key;
-    word = frame_word(k, mfas, index, hist_oh[k][mfas], hist_am_bad[k][mfas], hist_crc_bad[k][mfas]);
+    if (is_fake(k, mfas, index))
+      word = fake_words[word_key(k, mfas, index)];
+    else
+      word = frame_word(k, mfas, index, hist_oh[k][mfas], hist_am_bad[k][mfas], hist_crc_bad[k][mfas],
+                        hist_marker_errors[k][mfas]);
     if (errors_sent) begin
       key = error_key(k, mfas, index);
       if (err_mask.exists(key))
@@ -262,7 +420,9 @@ module aralia_foht_tb;
   bit mgmt_ack_expected = 1'b0;
   bit mgmt_write_taken = 1'b0;
   bit mgmt_ack_seen = 1'b0;
+  longint mgmt_cycle = 0;
   always @(posedge clk_mgmt) begin
+    mgmt_cycle++;
     mgmt_ack_expected <= mgmt_sync[2] && reg_req && !mgmt_ack_seen;
     if (mgmt_sync[2] && reg_req && !mgmt_ack_seen)
       mgmt_write_taken <= reg_write;
@@ -637,6 +797,18 @@ module aralia_foht_tb;
                      expected, mask));
   endtask
 
+  // every pending configuration update taken, within a bound in clk_mgmt cycles
+  task automatic wait_config_delivered(int bound, string what);
+    logic [31:0] pending;
+    int start;
+    start = int'(mgmt_cycle);
+    do begin
+      reg_read(ADDR_CONFIG_STATUS, pending);
+      if (int'(mgmt_cycle) - start > bound)
+        fail($sformatf("%s: CONFIG_STATUS still 0x%02x after %0d cycles", what, pending, bound));
+    end while (pending != 32'h0);
+  endtask
+
   function automatic logic [31:0] status_word(logic [3:0] in_frame, logic [3:0] locked, logic [3:0] lost,
                                               bit aligned, bit skew, bit rpf, bit mismatch);
     return {16'h0, mismatch, rpf, skew, aligned, lost, locked, in_frame};
@@ -678,6 +850,15 @@ module aralia_foht_tb;
       s_prev[k] = '0;
       s_on[k] = 1'b1;
     end
+  endtask
+
+  // member k back in step with member 0, lag[k] words behind
+  task automatic resync_stream(int k);
+    int position;
+    position = int'(s_mfas[0]) * FRAME_WORDS + s_index[0] - lag[k];
+    s_mfas[k] = 8'(position / FRAME_WORDS);
+    s_index[k] = position % FRAME_WORDS;
+    s_prev[k] = '0;
   endtask
 
   task automatic wait_position(int k, int mfas, int index);
@@ -735,6 +916,37 @@ module aralia_foht_tb;
     return (last - first) / core_period;
   endfunction
 
+  // power-on release, each pin on its own clock
+  // These stay out of the main process: Verilator splits that long process
+  // into several functions and then loses the join of a fork inside it.
+  bit release_pins = 1'b0;
+  initial begin
+    wait (release_pins);
+    @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b1;
+  end
+
+  initial begin
+    wait (release_pins);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : member_release
+    initial begin
+      wait (release_pins);
+      @(negedge clk_rx[k]);
+      rst_rx_n[k] = 1'b1;
+    end
+  end
+
+  bit watchdog_armed = 1'b0;
+  initial begin
+    wait (watchdog_armed);
+    #(watchdog_ns);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+  end
+
   task automatic power_on_reset(bit hold_request);
     #200;
     if (hold_request) begin
@@ -744,32 +956,8 @@ module aralia_foht_tb;
       reg_addr = ADDR_ID;
     end
     checks_on = 1'b1;
-    fork
-      begin
-        @(negedge clk_mgmt);
-        rst_mgmt_n = 1'b1;
-      end
-      begin
-        @(negedge clk_core);
-        rst_core_n = 1'b1;
-      end
-      begin
-        @(negedge clk_rx[0]);
-        rst_rx_n[0] = 1'b1;
-      end
-      begin
-        @(negedge clk_rx[1]);
-        rst_rx_n[1] = 1'b1;
-      end
-      begin
-        @(negedge clk_rx[2]);
-        rst_rx_n[2] = 1'b1;
-      end
-      begin
-        @(negedge clk_rx[3]);
-        rst_rx_n[3] = 1'b1;
-      end
-    join
+    release_pins = 1'b1;
+    wait (rst_mgmt_n && rst_core_n && rst_rx_n[0] && rst_rx_n[1] && rst_rx_n[2] && rst_rx_n[3]);
   endtask
 
   int none [4] = '{-1, -1, -1, -1};
@@ -791,6 +979,8 @@ module aralia_foht_tb;
       s_prev[k] = '0;
       s_am_bad[k] = 1'b0;
       s_crc_bad[k] = 1'b0;
+      s_marker_errors[k] = '0;
+      s_prev_pin[k] = '0;
       err_gap[k] = 0;
       chk_crc[k] = '0;
       chk_oh0[k] = '0;
@@ -801,31 +991,28 @@ module aralia_foht_tb;
         hist_crc_bad[k][f] = 1'b0;
         hist_oh_error[k][f] = 1'b0;
         hist_time[k][f] = 0.0;
+        marker_error_plan[k][f] = '0;
+        hist_marker_errors[k][f] = '0;
       end
     end
     ft_history[0] = '0;
     ft_history[1] = '0;
     case (test_name)
       "workload": watchdog_ns = 60000.0;
-      "offsets": watchdog_ns = 160000.0;
+      "offsets": watchdog_ns = 300000.0;
       "skew": watchdog_ns = 140000.0;
       "reset_member": watchdog_ns = 90000.0;
       "reset_core": watchdog_ns = 170000.0;
-      "reset_mgmt": watchdog_ns = 60000.0;
+      "reset_mgmt": watchdog_ns = 110000.0;
       "clock_loss": watchdog_ns = 60000.0;
-      "overhead": watchdog_ns = 80000.0;
+      "overhead": watchdog_ns = 120000.0;
       "line_errors": watchdog_ns = 60000.0;
       "relock": watchdog_ns = 90000.0;
       "overflow": watchdog_ns = 50000.0;
       "registers": watchdog_ns = 20000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
-      end
-    join_none
+    watchdog_armed = 1'b1;
 
     power_on_reset(test_name == "registers");
     case (test_name)

@@ -24,45 +24,90 @@
       fail($sformatf("only %0d good overhead checks", good_check_count));
   endtask
 
-  task automatic test_offsets();
-    int sets [4][4];
-    sets = '{'{0, 5, 10, 15}, '{1, 6, 11, 12}, '{2, 7, 8, 13}, '{3, 4, 9, 14}};
-    lag = '{0, 23, 11, 40};
-    for (int round = 0; round < 4; round++) begin
-      offset = sets[round];
-      if (round == 0)
-        start_streams(4);
-      else
-        restart_members(8 * round + 4);
-      wait_alignment(8 * round + 8, 25000.0);
+  // rx_enable of one member, then of every member, cleared while in frame
+  task automatic leave_frame(int member);
+    reg_write_word(ADDR_CONTROL, CONTROL_DEFAULT & ~(32'd1 << member));
+    wait_config_delivered(40, $sformatf("rx_enable %0d cleared", member));
+    repeat (4) @(negedge clk_mgmt);
+    reg_expect_masked(ADDR_STATUS, 32'hF & ~(32'd1 << member), 32'hF, $sformatf("rx_enable %0d cleared", member));
+    reg_write_word(ADDR_CONTROL, 32'h10);
+    wait_config_delivered(40, "rx_enable cleared");
+    repeat (4) @(negedge clk_mgmt);
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'hFF, "rx_enable cleared");
+    for (int k = 0; k < 4; k++)
+      s_on[k] = 1'b0;
+    reg_write_word(ADDR_CONTROL, CONTROL_DEFAULT);
+    wait_config_delivered(40, "rx_enable set");
+  endtask
 
-      // three markers in frame since the lock
-      wait_position(0, 8 * round + 9, 500);
-      reg_expect(ADDR_STATUS, STATUS_RUNNING, $sformatf("offsets round %0d STATUS", round));
-      expect_counters(none, zeros, zeros, round, 0, 0, 0, $sformatf("offsets round %0d", round));
+  // Every member locks at every offset, on markers with exactly the allowed
+  // number of errors, past one fake marker at every offset with one error too
+  // many. A fake taken for a marker delays the lock by a frame.
+  task automatic test_offsets();
+    int base;
+    int last;
+    logic [119:0] good [4];
+    logic [119:0] bad [4];
+    search_check = 1'b1;
+    lag = '{0, 23, 11, 40};
+    for (int round = 0; round < 16; round++) begin
+      base = 8 * round + 4;
+      for (int k = 0; k < 4; k++) begin
+        offset[k] = (round + 5 * k) % 16;
+        arm_fakes(k, 8'(base), round, offset[k]);
+        marker_error_plan[k][base + 1] = error_pattern(k, offset[k], 1'b0);
+        marker_error_plan[k][base + 2] = error_pattern(k, offset[k], 1'b1);
+        near_misses[k] = 0;
+      end
+      if (round > 0)
+        leave_frame(round % 4);
+      start_streams(base);
+
+      wait_position(0, base + 1, 300);
+      reg_expect_masked(ADDR_STATUS, 32'h0, 32'hF, $sformatf("round %0d first marker", round));
+      wait_position(0, base + 2, 300);
+      reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, $sformatf("round %0d second marker", round));
+      for (int k = 0; k < 4; k++)
+        if (near_misses[k] != 16)
+          fail($sformatf("round %0d member %0d passed %0d fake markers", round, k, near_misses[k]));
+
+      // group data at every offset
+      if (round % 4 == 3) begin
+        wait_alignment(base + 4, 25000.0);
+        wait_position(0, base + 4, 600);
+        reg_expect(ADDR_STATUS, STATUS_RUNNING, $sformatf("round %0d STATUS", round));
+        expect_counters(none, zeros, zeros, round / 4, 0, 0, 0, $sformatf("round %0d", round));
+      end
     end
 
-    // three missed markers on member 2, in frame since frame 30
-    wait_position(2, 34, 3000);
-    reg_expect(addr_oof(2), 0, "in frame through five markers");
-    fault[2][35] = 7'b0000001;
-    fault[2][36] = 7'b0000001;
-    fault[2][37] = 7'b0000001;
-    forbid_mfas = 37;
-    wait_position(2, 36, 3000);
+    // in frame, two markers with one error too many then a good one keep the
+    // frame, three lose it and their frame is not written
+    last = 8 * 15 + 8;
+    for (int k = 0; k < 4; k++) begin
+      good[k] = error_pattern(k, offset[k], 1'b1);
+      bad[k] = one_error_more(error_pattern(k, offset[k], 1'b0), k, offset[k], 0);
+      marker_error_plan[k][last + 1] = bad[k];
+      marker_error_plan[k][last + 2] = bad[k];
+      marker_error_plan[k][last + 3] = good[k];
+      marker_error_plan[k][last + 4] = bad[k];
+      marker_error_plan[k][last + 5] = bad[k];
+      marker_error_plan[k][last + 6] = bad[k];
+    end
+    forbid_mfas = last + 6;
+    wait_position(3, last + 2, 300);
     reg_expect(ADDR_STATUS, STATUS_RUNNING, "two missed markers STATUS");
-    reg_expect(addr_oof(2), 0, "two missed markers OOF_2");
-    wait_position(2, 37, 300);
-    reg_expect(ADDR_STATUS, status_word(4'hB, 4'hB, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third missed marker STATUS");
-    reg_expect(addr_oof(2), 1, "third missed marker OOF_2");
-    reg_expect(ADDR_ALIGN_LOSS, 4, "third missed marker ALIGN_LOSS");
+    wait_position(3, last + 5, 300);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "two more missed markers STATUS");
+    expect_counters(none, zeros, zeros, 3, 0, 0, 0, "two more missed markers");
+    wait_position(3, last + 6, 300);
+    reg_expect(ADDR_STATUS, status_word(4'h0, 4'h0, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third missed marker STATUS");
+    expect_counters(none, '{1, 1, 1, 1}, zeros, 4, 0, 0, 0, "third missed marker");
     if (txf_rpf !== 1'b1)
       fail("txf_rpf low after loss of frame");
-    wait_position(2, 38, 300);
-    reg_expect_masked(ADDR_STATUS, 32'hB, 32'hF, "one good marker");
-    wait_position(2, 39, 300);
+    wait_position(3, last + 7, 300);
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'hF, "one good marker");
+    wait_position(3, last + 8, 300);
     reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "two good markers");
-    expect_counters(none, '{0, 0, 1, 0}, zeros, 4, 0, 0, 0, "offsets end");
   endtask
 
   // The last member's start opens a second window after the first fails, so
@@ -202,18 +247,21 @@
     expect_counters(zeros, zeros, zeros, 0, 0, 0, 0, what);
   endtask
 
-  // a read held high across the release is taken in the third cycle
+  // A read held high across the release is taken in the third cycle. The
+  // core and the members hold the defaults within three of their cycles of
+  // the pin falling, so the model switches almost at once.
   task automatic mgmt_reset_with_request(logic [15:0] addr);
     int cycles;
     @(negedge clk_mgmt);
     rst_mgmt_n = 1'b0;
+    shadow_defaults();
+    cfg_settled_at = $realtime + 8.0;
     repeat (8) @(negedge clk_mgmt);
     reg_req = 1'b1;
     reg_write = 1'b0;
     reg_addr = addr;
     repeat (32) @(negedge clk_mgmt);
     rst_mgmt_n = 1'b1;
-    shadow_defaults();
     cycles = 0;
     do begin
       @(negedge clk_mgmt);
@@ -230,40 +278,96 @@
     read_defaults("ten cycles after management reset");
   endtask
 
+  // The pin falls about 20 group words before the overhead check of the next
+  // frame, well before the management domain's own late reset (16 cycles)
+  // could carry the defaults to the core as an ordinary update.
+  task automatic mgmt_reset_across_check(logic [15:0] addr, string what);
+    int mismatches;
+    logic [7:0] frame;
+    frame = chk_mfas;
+    while (!(chk_started && chk_mfas == frame && chk_index >= FRAME_WORDS - 8))
+      @(negedge clk_core);
+    mismatches = mismatch_count;
+    mgmt_reset_with_request(addr);
+    if (mismatch_count != mismatches + 1)
+      fail($sformatf("%s: no overhead check against the defaults during the reset", what));
+    if (txf_rpf !== 1'b1)
+      fail($sformatf("%s: txf_rpf low with the default GID", what));
+    wait_config_delivered(40, what);
+  endtask
+
   task automatic test_reset_mgmt();
+    int frame;
     for (int k = 0; k < 4; k++)
       st_gid[k] = 20'h5A5A5;
-    reg_write_word(ADDR_GID, 32'h5A5A5);
     lag = '{0, 8, 19, 27};
     offset = '{5, 0, 14, 8};
+
+    // two writes that change the core's configuration
+    reg_write_word(ADDR_GID, 32'h12345);
+    reg_write_word(ADDR_GID, 32'h5A5A5);
     start_streams(4);
     wait_alignment(8, 25000.0);
     wait_position(0, 8, 1000);
     reg_expect(ADDR_STATUS, STATUS_RUNNING, "written GID STATUS");
-
-    // after one write, the core returns to the default GID
-    mgmt_reset_with_request(ADDR_CONTROL);
-    wait_position(0, 9, 1000);
+    mgmt_reset_across_check(ADDR_CONFIG_STATUS, "after two writes");
+    wait_position(0, 10, 1000);
     reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b1, 1'b0, 1'b1, 1'b1), "default GID STATUS");
     reg_expect(ADDR_OH_MISMATCH, 1, "default GID OH_MISMATCH");
-    if (txf_rpf !== 1'b1)
-      fail("txf_rpf low with the default GID");
 
-    // after two writes, member 3 returns to rx_enable
+    // one write
     reg_write_word(ADDR_GID, 32'h5A5A5);
-    reg_write_word(ADDR_CONTROL, 32'h17);
-    #300;
-    reg_expect_masked(ADDR_STATUS, status_word(4'h7, 4'h7, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), 32'h7FFF,
-                      "member 3 disabled STATUS");
-    mgmt_reset_with_request(ADDR_PID);
-    wait_position(3, 11, 300);
-    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "member 3 enabled by default");
-    reg_expect(ADDR_CONFIG_STATUS, 0, "after management reset CONFIG_STATUS");
+    wait_position(0, 11, 1000);
+    reg_expect(ADDR_STATUS, STATUS_RUNNING, "GID written again STATUS");
+    mgmt_reset_across_check(ADDR_CONTROL, "after one write");
+    wait_position(0, 13, 1000);
+    reg_expect(ADDR_OH_MISMATCH, 1, "default GID again OH_MISMATCH");
+
+    // member 2 disabled, its clock stopped through the reset
+    reg_write_word(ADDR_CONTROL, 32'h1B);
+    wait_config_delivered(40, "member 2 disabled");
+    repeat (4) @(negedge clk_mgmt);
+    reg_expect_masked(ADDR_STATUS, 32'hB, 32'hF, "member 2 disabled");
+    rx_clock_run[2] = 1'b0;
+    #100;
+    mgmt_reset_with_request(ADDR_CONFIG_STATUS);
+    reg_expect(ADDR_CONFIG_STATUS, 32'h4, "member 2 stopped after management reset");
+    resync_stream(2);
+    rx_clock_run[2] = 1'b1;
+    wait_config_delivered(40, "member 2 clock back");
+    frame = int'(s_mfas[2]);
+    wait_position(2, frame + 2, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "member 2 enabled by default");
   endtask
 
   task automatic test_clock_loss();
     lag = '{0, 10, 20, 30};
     offset = '{3, 8, 1, 15};
+
+    // A 9 ns stop leaves at most 13 core cycles between activity changes,
+    // short of the 16 that mark a member lost.
+    #100;
+    for (int k = 0; k < 4; k++) begin
+      rx_clock_run[k] = 1'b0;
+      #9;
+      rx_clock_run[k] = 1'b1;
+      #25;
+    end
+    #100;
+    reg_expect(ADDR_MEMBER_LOST, 0, "short clock stops");
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'h00000F00, "short clock stops");
+
+    // every member lost at once, each loss counted
+    for (int k = 0; k < 4; k++)
+      rx_clock_run[k] = 1'b0;
+    #40;
+    reg_expect_masked(ADDR_STATUS, 32'h00000F00, 32'h00000F00, "all clocks stopped");
+    for (int k = 0; k < 4; k++)
+      rx_clock_run[k] = 1'b1;
+    #40;
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'h00000F00, "all clocks back");
+    reg_expect(ADDR_MEMBER_LOST, 4, "all clocks stopped");
+    reg_write_word(ADDR_MEMBER_LOST, 32'h0);
     start_streams(4);
     wait_alignment(8, 25000.0);
     wait_position(1, 8, 600);
@@ -373,17 +477,30 @@
     if (mismatch_count != 3)
       fail($sformatf("%0d mismatched checks seen", mismatch_count));
 
-    // three wrong MFAS values on member 3 drop its multiframe lock
-    fault[3][15] = 7'b1000000;
-    fault[3][16] = 7'b1000000;
-    fault[3][17] = 7'b1000000;
+    // three wrong MFAS values on every member drop multiframe lock
+    for (int k = 0; k < 4; k++) begin
+      fault[k][15] = 7'b1000000;
+      fault[k][16] = 7'b1000000;
+      fault[k][17] = 7'b1000000;
+    end
     wait_position(3, 16, 1000);
     reg_expect(ADDR_STATUS, STATUS_RUNNING, "two wrong MFAS values");
     wait_position(3, 17, 1000);
     if (txf_rpf !== 1'b1)
       fail("txf_rpf low after loss of multiframe lock");
-    reg_expect(ADDR_STATUS, status_word(4'hF, 4'h7, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third wrong MFAS value");
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'h0, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "third wrong MFAS value");
     reg_expect(ADDR_ALIGN_LOSS, 1, "third wrong MFAS value");
+
+    // MFAS 0x51, 0x12, 0x53, 0x14 never step by one; 0x15 then gives lock
+    for (int k = 0; k < 4; k++)
+      fault[k][19] = 7'b1000000;
+    for (int frame = 18; frame <= 20; frame++) begin
+      wait_position(3, frame, 1000);
+      reg_expect(ADDR_STATUS, status_word(4'hF, 4'h0, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0),
+                 $sformatf("MFAS jump in frame %0d", frame));
+    end
+    wait_position(3, 21, 1000);
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "consecutive MFAS values");
   endtask
 
   task automatic test_line_errors();
@@ -517,6 +634,10 @@
     reg_req = 1'b0;
     reg_addr = '0;
 
+    // defaults sent to every domain once
+    reg_expect(ADDR_CONFIG_STATUS, CONFIG_STATUS_AFTER_RESET, "right after power-on reset");
+    wait_config_delivered(40, "defaults after power-on reset");
+
     // reset values
     mapped = '{ADDR_ID, ADDR_CONTROL, ADDR_GID, ADDR_PID, ADDR_MAP, ADDR_AVAIL, ADDR_CONFIG_STATUS, ADDR_STATUS,
                ADDR_ALIGN_LOSS, ADDR_SKEW_ALARM, ADDR_OH_MISMATCH, ADDR_MEMBER_LOST};
@@ -526,7 +647,7 @@
       mapped.push_back(addr_ovf(k));
     end
     foreach (mapped[i])
-      reg_expect(mapped[i], reset_value(mapped[i]), "reset value");
+      reg_expect(mapped[i], settled_value(mapped[i]), "reset value");
     unmapped = '{16'h0002, 16'h001C, 16'h0024, 16'h0040, 16'h00FC, 16'h010C, 16'h013C, 16'h0150, 16'h0204,
                  16'h1004, 16'h8020, 16'hFFFC};
     foreach (unmapped[i])
@@ -575,5 +696,5 @@
     #200;
     reg_expect(ADDR_CONFIG_STATUS, 32'h0, "updates delivered");
     foreach (mapped[i])
-      reg_expect(mapped[i], reset_value(mapped[i]), "defaults restored");
+      reg_expect(mapped[i], settled_value(mapped[i]), "defaults restored");
   endtask
