@@ -26,7 +26,7 @@ finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_route.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
-.PHONY: synth floorplan place ci-flow early check-floorplan clean-flow ci picture FORCE
+.PHONY: synth floorplan place ci-flow early check-floorplan clean-flow ci placed-picture FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -36,6 +36,7 @@ route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/aralia_foht.lef
+picture: $(BUILD)/aralia_foht.png
 
 # each stage reruns only when the contents of its inputs change
 $(BUILD)/%.hash: FORCE
@@ -80,11 +81,15 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 	$(PYTHON_EXE) flow/gds.py $(BUILD) > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 	tail -1 $(BUILD)/6_final_gds.log
 
+$(BUILD)/aralia_foht.png: flow/picture.py $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/picture.py $(BUILD)
+
 # hand-off views: abstract, timing model and constraints, one corner a session
 $(BUILD)/views/aralia_foht.lef: $(BUILD)/views.hash $(BUILD)/6_final.gds
 	CORNER=slow MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }
 	CORNER=fast MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
-	CORNER=slow MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift.log 2>&1 || { tail -20 $(BUILD)/views_shift.log; exit 1; }
+	CORNER=slow MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift_slow.log 2>&1 || { tail -20 $(BUILD)/views_shift_slow.log; exit 1; }
+	CORNER=fast MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift_fast.log 2>&1 || { tail -20 $(BUILD)/views_shift_fast.log; exit 1; }
 	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/views/
 	ls $(BUILD)/views
 
@@ -116,7 +121,10 @@ ci:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 # a small picture of the placed block, for the records
-picture: $(BUILD)/3_place.odb
+placed-picture: $(BUILD)/3_place.odb
 	echo "read_db $(BUILD)/3_place.odb; write_def $(BUILD)/3_place.def" > $(BUILD)/picture.tcl
 	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log 2>&1
 	$$PYTHON_EXE scripts/layout_picture.py $(BUILD)/3_place.def $(BUILD)/3_place.png 500
+
+include mk/reports.mk
+include mk/verify.mk
