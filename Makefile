@@ -128,3 +128,4 @@ placed-picture: $(BUILD)/3_place.odb
 
 include mk/reports.mk
 include mk/verify.mk
+include mk/signoff.mk

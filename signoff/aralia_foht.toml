@@ -1,10 +1,14 @@
-include = "signoff/aralia_foht.limits.toml"
+include = ["signoff/aralia_foht.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"

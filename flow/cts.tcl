@@ -1,0 +1,215 @@
+source flow/settings.tcl
+source flow/timing.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+read_corners
+
+# database and constraints at both corners
+read_db $build/3_place.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the clock mux at the root of a clock net, through any buffers
+proc clock_root {net} {
+  set driver [net_driver $net]
+  while {[string match BUF* [[$driver getMaster] getName]]} {
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+# nets of a tree that clock registers directly, below buffers only, so gated branches are left out
+proc tree_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[tree_leaves $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      set sinks 1
+    }
+  }
+  if {$sinks} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# clock muxes at their ports
+# placement leaves each mux near the middle of its domain, where the port's weak driver and long wire
+# cost up to 150 ps of insertion, so each mux moves next to its pin and the tree starts there
+set core [$block getCoreArea]
+set muxes {}
+foreach bterm [$block getBTerms] {
+  set mux ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match *clock_mux.u_select [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $mux setLocation $x $y
+  lappend muxes [$bterm getName] $mux
+}
+detailed_placement
+foreach {port mux} $muxes {
+  $mux setPlacementStatus FIRM
+}
+
+# sram clock pins
+# the tree builder would put the macros on a tree of their own, clocked well ahead of the registers
+# that talk to them, so their clock pins leave the net here and join the register tree below
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set root [clock_root $net]
+    lappend sram_pins [list $iterm $root]
+    $iterm disconnect
+  }
+}
+
+# clock trees
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# trunk drivers
+# each tree is rooted at the middle of its sinks, far from the port, and the mux alone would drive
+# that wire slowly, so a strong buffer beside the mux takes it
+set trunk_buffer BUFx24_ASAP7_75t_SL
+foreach {port mux} $muxes {
+  lassign [$mux getLocation] x y
+  insert_buffer -net [[[$mux findITerm Y] getNet] getName] -buffer_cell $trunk_buffer -buffer_name ${port}_trunk \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# sram clock pins onto the nearest leaf of their own tree, one pin a leaf
+set used {}
+foreach pair $sram_pins {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [tree_leaves [[$root findITerm Y] getNet]] {
+    if {[lsearch -exact $used $leaf] >= 0} continue
+    set driver [net_driver $leaf]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  lappend used $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# constraints again, with the port budgets at the built tree's mean arrival
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_clock_report $build/4_cts_clocks_before_repair.rpt
+
+# scan clock balance
+# in shift every tree hangs from scan_clk, and the timer still checks hold at every D pin, where a
+# crossing from a member meets the later core tree, so delay cells ahead of each mux's scan input
+# bring every tree to the arrival of the latest one
+create_clock -name scan_balance -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_balance]
+proc arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set latency {}
+foreach {port mux} $muxes {
+  set name [$mux getName]
+  set tree [expr {[mean_arrival [clock_sinks $port]] - [arrival $name/A1]}]
+  dict set tree_of $port $tree
+  dict set latency $port [expr {[arrival $name/B1] + $tree}]
+}
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+puts "shift latency before balance: $latency"
+set delay_cells {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set tolerance 10
+foreach {port mux} $muxes {
+  set name [$mux getName]
+  set tree [dict get $tree_of $port]
+  lassign [$mux getLocation] x y
+  while {[arrival $name/B1] + $tree < $target - $tolerance} {
+    insert_buffer -load_pins [get_pins $name/B1] -buffer_cell [lindex $delay_cells 0] -buffer_name ${port}_scan_delay \
+      -net_name ${port}_scan_delay -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # a cell that overshoots is swapped for the next smaller one
+    set cell [get_cells -of_objects [get_nets -of_objects [get_pins $name/B1]] -filter "ref_name =~ HB*"]
+    foreach smaller [lrange $delay_cells 1 end] {
+      if {[arrival $name/B1] + $tree <= $target + $tolerance} break
+      replace_cell $cell [lindex [get_lib_cells */$smaller] 0]
+    }
+  }
+  dict set latency $port [expr {[arrival $name/B1] + $tree}]
+}
+puts "shift latency after balance: $latency"
+delete_clock [get_clocks scan_balance]
+
+# scan enable
+# func holds scan_en at 0, so placement left its 10,900 loads on the port unbuffered, and shift
+# times it as a signal, so the net is repaired here with the case lifted
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup and hold at both corners
+# the hold margin covers the few ps by which hold in the chip's flat timing came out worse than the block's own
+set setup_margin 0
+set hold_margin 10
+set hold_buffer_percent 20
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+write_timing_report $build/4_cts_timing.rpt
+write_clock_report $build/4_cts_clocks.rpt
+write_path_reports $build/4_cts
+report_design_area
+
+global_connect
+write_db $build/4_cts.odb
