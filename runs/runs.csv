@@ -3,3 +3,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,46735e3,synthesis,,,,,,10364.5,MARKER_BITS sweep; 63 gives 49583 cells
 003a,46735e3,placement,14.9 (core),0,,,,,ideal clocks; overflow check worst
 003b,9c1e44c,placement,152.8 (core),0,,,,11511,ideal clocks; overflow check registered
+004,bd991b3+,routed,102.1 (core; SS),0,-8.4 (core; FF),0,0,,clock core insertion 350.8 ps and skew 80.5 ps
