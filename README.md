@@ -22,22 +22,27 @@ flat synthesis, so logic cells are light grey.
 
 ## Targets
 
-Figures from commit `COMMIT`, run names as in [runs/](runs/runs.csv).
+Figures from commit `6c1f5f0` and the runs named, which are recorded in
+[runs/](runs/runs.csv). The routed figures come from run 004's database
+(`make ... BUILD=build/backend`), judged by `signoff` in run 005.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cells at first synthesis | about 50,000 | 49,583 (`MARKER_BITS` 63) | 002 |
 | Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | bench `test=workload` |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +14.9 ps | 003 |
-| Member WNS at placement | at least -72 ps | +404.7 ps (worst member) | 003 |
-| Utilization at floorplan | 54% | 53.87% | 003 |
-| Setup and hold, both modes, SS and FF, routed | no violation | not routed yet | |
-| Clock skew per domain | at most 80 ps | no clock tree yet | |
-| Insertion delay, core and members | at most 350 ps | no clock tree yet | |
-| Gray buses, launch to first synchronizer | at most 600 ps | constrained by `set_max_delay`; not measured after routing | |
-| Gray buses, bit skew | at most 250 ps | not measured yet | |
-| SLVT share of cells | at most 28% | 6.3% at synthesis | 002 |
-| Static IR drop per rail | at most 2% | not run | |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +152.8 ps | 003 |
+| Member WNS at placement | at least -72 ps | +391.8 ps (worst member) | 003 |
+| Utilization at floorplan | 54% | 53.90% | 003 |
+| Setup, func, SS, routed | no violation | met (core +102.1 ps) | 004, 005 |
+| Hold, func, FF, routed | no violation | -8.0 ps at 22 feed-through inputs | 005 (open) |
+| Setup and hold, shift | no violation | reset bound -223 ps, hold -63 ps | 005 (open) |
+| Clock skew per domain | at most 80 ps | members 25.7 to 34.0, mgmt 10.4, core 80.5 ps | 005 (core open) |
+| Insertion delay, core and members | at most 350 ps | members at most 233.6, core 350.8 ps | 005 (core open) |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 120.9 ps | 005 |
+| Gray buses, bit skew | at most 250 ps | at most 55.1 ps | 005 |
+| SLVT share of cells | at most 28% | 3.41% | 005 |
+| Static IR drop per rail | at most 2% | VDD 2.27%, VSS 2.40% | 005 (open) |
+| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | 004, 005 |
 
 ## Build and test
 
@@ -50,6 +55,9 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make check-floorplan     # utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers
     make early               # signoff run --early on the placed database
     make placed-picture      # a picture of the placed block (runs/placed.png)
+    make cts route finish gds views picture   # clock trees to GDS and the hand-off views
+    make signoff             # every stage to GDS, then signoff run and the project's own checks
+    make four-state scan-shift gray-report clock-report cell-share   # the project's own checks alone
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,mutants`,
 then the flow through placement with its constraint, macro and supply checks in
@@ -74,10 +82,16 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 ## Status
 
 Closed: specification, interface and review; RTL of every unit at full size;
-reference model and bench (twelve runs pass); synthesis, floorplan, scan
-stitching and placement at the real 941 ps core clock, meeting the placement
-timing targets; CI through placement.
+reference model and bench (twelve runs pass, 26 of 30 and 18 of 20 mutants
+caught, 99.6% of lines and 98.4% of branches covered); synthesis, floorplan,
+scan stitching and placement at the real 941 ps core clock, meeting the
+placement timing targets; CI through placement; a first route and a first
+whole sign-off run.
 
-Open: clock trees, routing, GDS and the full sign-off; the hand-off views; the
-Gray bus, clock and IR reports after routing. The design is not signed off.
-Open items stand in `signoff/pending` and `tb/pending`.
+Open, with figures in `signoff/pending`: hold at FF after routing, timing in
+the shift mode, the scan clock's slew at the clock muxes, IR drop, and the core
+clock tree's insertion and skew. No ECO has run yet, the RTL is not frozen and
+the design is not signed off. `make signoff` rebuilds every stage to GDS and
+runs the command and the project's own checks; it has not yet run end to end
+from a clean checkout. The hand-off views are built by `make views` and were
+not checked against the layout.
