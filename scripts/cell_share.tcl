@@ -1,32 +1,6 @@
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/cell_share.rpt"}]
-
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
-set failures 0
-proc say {text} {
-  global report
-  puts $text
-  puts $report $text
-}
-proc result {check ok detail} {
-  global failures
-  say [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
-  if {!$ok} {
-    incr failures
-  }
-}
-proc finish {} {
-  global failures report
-  if {$failures} {
-    say "cell_share: $failures failed"
-    close $report
-    exit 1
-  }
-  say "cell_share: passed"
-  close $report
-  exit 0
-}
+set report_name cell_share
+source scripts/report_common.tcl
 
 set slvt_limit 28.0
 set thresholds {L LVT R RVT SL SLVT SRAM SRAM}

@@ -3,34 +3,8 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/clock_report.rpt"}]
-
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
-set failures 0
-proc say {text} {
-  global report
-  puts $text
-  puts $report $text
-}
-proc result {check ok detail} {
-  global failures
-  say [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
-  if {!$ok} {
-    incr failures
-  }
-}
-proc finish {} {
-  global failures report
-  if {$failures} {
-    say "clock_report: $failures failed"
-    close $report
-    exit 1
-  }
-  say "clock_report: passed"
-  close $report
-  exit 0
-}
+set report_name clock_report
+source scripts/report_common.tcl
 
 # limits in ps, with no insertion limit for clk_mgmt
 set skew_limit 80.0

@@ -3,34 +3,8 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "build/reports/gray_report.rpt"}]
-
-file mkdir [file dirname $report_file]
-set report [open $report_file w]
-set failures 0
-proc say {text} {
-  global report
-  puts $text
-  puts $report $text
-}
-proc result {check ok detail} {
-  global failures
-  say [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $check $detail]
-  if {!$ok} {
-    incr failures
-  }
-}
-proc finish {} {
-  global failures report
-  if {$failures} {
-    say "gray_report: $failures failed"
-    close $report
-    exit 1
-  }
-  say "gray_report: passed"
-  close $report
-  exit 0
-}
+set report_name gray_report
+source scripts/report_common.tcl
 
 # limits in ps
 set delay_limit 600.0
@@ -102,6 +76,8 @@ if {$spef ne ""} {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
+    # the tree builder's dummy loads drive nothing, so they have nothing to annotate
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] <= 1} continue
     if {$pin ne ""} {
       dict set unannotated [get_full_name $pin] 1
       if {[sta::is_clock $pin]} {
