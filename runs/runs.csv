@@ -4,3 +4,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003a,46735e3,placement,14.9 (core),0,,,,,ideal clocks; overflow check worst
 003b,9c1e44c,placement,152.8 (core),0,,,,11511,ideal clocks; overflow check registered
 004,bd991b3+,routed,102.1 (core; SS),0,-8.4 (core; FF),0,0,,clock core insertion 350.8 ps and skew 80.5 ps
+005,aba729b,GDS and whole sign-off run,-223 (shift reset bound; func setup met),,-63 (shift; func FF -8.0),0,0,9152.6,24 checks pass; ir slack clocks electrical record open

@@ -89,8 +89,12 @@ placement timing targets; CI through placement; a first route and a first
 whole sign-off run.
 
 Open, with figures in `signoff/pending`: hold at FF after routing, timing in
-the shift mode, the scan clock's slew at the clock muxes, IR drop, and the core
-clock tree's insertion and skew. No ECO has run yet, the RTL is not frozen and
+the shift mode, the scan clock's slew at the clock muxes, IR drop, the core
+clock tree's insertion and skew and its port registers' spread (the
+feed-through stages), one clock pin's slew, and the first recorded figures
+(`runs/signoff.csv`). The whole sign-off run 005 gave SIGNOFF FAIL with 24
+checks passed, among them bench, gate simulation, coverage, mutants,
+equivalence, crossings, routing, DRC and LVS. No ECO has run yet, the RTL is not frozen and
 the design is not signed off. `make signoff` rebuilds every stage to GDS and
 runs the command and the project's own checks; it has not yet run end to end
 from a clean checkout. The hand-off views are built by `make views` and were
