@@ -86,14 +86,16 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
      - minor
      - Each member's macros sit in its own band; the column field is a
        fallback, checked at global route.
-     - global route run record (not yet run)
+     - run 004: no overflow at global route, M6 over the SRAM column at 20
+       to 35% of its tracks
    * - R10
      - A stock clock tree in LVT plus the clock mux and a gate exceeds 350 ps
        of insertion.
      - minor
      - SLVT clock path, BUFx12 with clock wire RC on M5, insertion measured
        from the port through the mux.
-     - clock skew and insertion script (not yet built)
+     - scripts/clock_report.tcl after routing (run 005): members at most
+       234 ps; the core tree at 350.8 ps is still open
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late
