@@ -18,7 +18,8 @@ The placed block (run 003b): members 0 to 3 in bands from north to south
 band, the core units to the east (aligner violet, output stage brown,
 overhead unit pink, register port olive) and the feed-through flops (cyan)
 along the north and south edges. Only flops keep their unit's name after
-flat synthesis, so logic cells are light grey.
+flat synthesis, so logic cells are light grey. The routed block of run 004 is
+in [runs/routed.png](runs/routed.png).
 
 ## Targets
 
