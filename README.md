@@ -23,9 +23,11 @@ in [runs/routed.png](runs/routed.png).
 
 ## Targets
 
-Figures from commit `6c1f5f0` and the runs named, which are recorded in
-[runs/](runs/runs.csv). The routed figures come from run 004's database
-(`make ... BUILD=build/backend`), judged by `signoff` in run 005.
+Figures from the runs named, recorded in [runs/](runs/runs.csv), on the RTL of
+commit `9c1e44c` (unchanged since) and the flow and sign-off configuration of
+commit `aba729b`; the table was brought up to date at commit `f80f07c`. The
+routed figures come from run 004's database (`make ... BUILD=build/backend`),
+judged by `signoff` in run 005.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +45,7 @@ Figures from commit `6c1f5f0` and the runs named, which are recorded in
 | Gray buses, bit skew | at most 250 ps | at most 55.1 ps | 005 |
 | SLVT share of cells | at most 28% | 3.41% | 005 |
 | Static IR drop per rail | at most 2% | VDD 2.27%, VSS 2.40% | 005 (open) |
-| Routing, DRC, LVS | clean | 0 router violations; drc and lvs pass | 004, 005 |
+| Routing, DRC, LVS | clean | 0 router violations; drc passes; lvs passes (pins traced through metal, the kit has no device deck) | 004, 005 |
 
 ## Build and test
 
@@ -76,7 +78,9 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `sim/` | simulation model of the SRAM macro and stand-ins for three kit cells |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `scripts/` | synthesis, floorplan, placement, scan stitching and checks |
+| `flow/`, `scripts/` | one script a stage from synthesis to GDS and views, scan stitching, reports and checks |
+| `tests/` | the four-state and scan shift simulations |
+| `mk/` | make targets of the project's own checks and of `make signoff` |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -95,8 +99,9 @@ clock tree's insertion and skew and its port registers' spread (the
 feed-through stages), one clock pin's slew, and the first recorded figures
 (`runs/signoff.csv`). The whole sign-off run 005 gave SIGNOFF FAIL with 24
 checks passed, among them bench, gate simulation, coverage, mutants,
-equivalence, crossings, routing, DRC and LVS. No ECO has run yet, the RTL is not frozen and
-the design is not signed off. `make signoff` rebuilds every stage to GDS and
+equivalence, crossings, routing, DRC and LVS, with 133.6 mW on the bench
+workload. No ECO has run yet, the RTL is not frozen and the design is not
+signed off. `make signoff` rebuilds every stage to GDS and
 runs the command and the project's own checks; it has not yet run end to end
 from a clean checkout. The hand-off views are built by `make views` and were
 not checked against the layout.
