@@ -24,7 +24,8 @@ place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl $(func_constra
 global_inputs = $(place_inputs) constraints/shift.sdc flow/ci_check.tcl
 cts_inputs = flow/cts.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
-eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_route.odb
+eco_shift_inputs = flow/eco.tcl flow/scan_balance.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
+eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
 finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_eco_func.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
@@ -52,7 +53,8 @@ $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
 $(BUILD)/place.hash $(BUILD)/global.hash: $(BUILD)/2_floorplan.odb
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb
 $(BUILD)/route.hash: $(BUILD)/4_cts.odb
-$(BUILD)/eco_func.hash: $(BUILD)/5_route.odb
+$(BUILD)/eco_shift.hash: $(BUILD)/5_route.odb
+$(BUILD)/eco_func.hash: $(BUILD)/5_eco_shift.odb
 $(BUILD)/finish.hash: $(BUILD)/5_eco_func.odb
 $(BUILD)/gds.hash $(BUILD)/views.hash: $(BUILD)/6_final.odb
 
@@ -76,11 +78,17 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(OPENROAD) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
 	cat $(BUILD)/5_global_m6.rpt $(BUILD)/5_route_clocks.rpt $(BUILD)/5_route_timing.rpt
 
-# post-route ECO on the routed database: hold and clock pin slew in func
-# flow/eco.tcl takes the mode as a variable; a round in shift (13 scan inputs miss hold at their first flop)
-# is not yet in the chain, since every round routes the whole block again (about 45 minutes)
+# post-route ECO on the routed database, one round a mode, both on the routed parasitics
+# shift: the scan clock's delay chains sized to the mean arrival, then hold; its cells are placed and
+# globally routed only. func: slew, hold and clock pin slew; then the whole block is routed again in
+# detail if either round changed a cell (about 45 minutes)
+$(BUILD)/5_eco_shift.odb: $(BUILD)/eco_shift.hash
+	MODE=shift ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_shift.log 2>&1 || { tail -20 $(BUILD)/5_eco_shift.log; exit 1; }
+	cat $(BUILD)/eco_shift_before_timing.rpt $(BUILD)/eco_shift_after_timing.rpt
+
 $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
-	MODE=func ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef \
+	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_func.log 2>&1 || { tail -20 $(BUILD)/5_eco_func.log; exit 1; }
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
 

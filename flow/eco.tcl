@@ -1,9 +1,10 @@
 # post-route timing ECO on the routed database, one mode a session
-# ECO_IN and ECO_OUT name the databases, ECO_SPEF the input's extracted parasitics and ECO_SPEF_OUT the
-# output's; MODE names the constraints
-# with the routed parasitics read at both corners, hold is repaired in the mode, each clock pin whose
-# slew is over the limit gets a stronger leaf driver, and only the new and changed cells are placed
-# and their nets routed again
+# ECO_IN and ECO_OUT name the databases, ECO_SPEF the routed database's extracted parasitics and, in func,
+# ECO_SPEF_OUT the output's; MODE names the constraints
+# shift runs first: the scan clock's delay chains are sized so that every tree's mean arrival meets the
+# mean over all six, then hold is repaired in shift; its cells are placed and globally routed, and the
+# database goes on unrouted in detail. func then repairs slew, hold and the clock pins' slew, places its
+# cells, and routes the whole block again in detail if either round changed a cell
 source flow/settings.tcl
 source flow/timing.tcl
 set build $::env(BUILD)
@@ -28,50 +29,71 @@ set in_spef $::env(ECO_SPEF)
 read_spef -corner slow $in_spef
 read_spef -corner fast $in_spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-write_timing_report $build/eco_${mode}_before_timing.rpt
 
-# the cells as routed: each one's master and place, to find what the repair changes
+# the cells as they come in: each one's master and place, to find what the round changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# hold
-# the routing stage repairs hold at global route with a 10 ps margin; this round mends what detailed
-# routing left below zero on the extracted parasitics. A margin here costs a whole new detailed route
-# (every signal net, about 45 minutes), which 922 buffers at a 12 ps margin did not repay: sign-off
-# found no func hold miss on the routed database without them
-set hold_margin 0
-repair_timing -hold -hold_margin $hold_margin -verbose
-
-# clock pin slew
-# after the hold repair, since the timer's parasitics go stale once a cell is swapped outside a repair
-# the sign-off limit on a clock pin's slew is 60 ps at TT; the leaf drivers are sized here on the
-# slow corner's slew against this project's own bound for it, which keeps every pin under the limit
-# at TT with margin
-set clock_slew_bound_ss 75
-set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set resized 0
-foreach clock [all_clocks] {
-  foreach pin [clock_sinks [get_name $clock]] {
-    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
-    if {$slew <= $clock_slew_bound_ss} continue
-    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-    set master [get_property $driver ref_name]
-    set index [lsearch -exact $stronger $master]
-    if {$index < 0 || $index == [llength $stronger] - 1} {
-      puts [format "clock pin %s: slew %.1f ps, driver %s (%s) not sized" [get_full_name $pin] $slew [get_full_name $driver] $master]
-      continue
-    }
-    replace_cell $driver [lindex [get_lib_cells */[lindex $stronger [expr {$index + 1}]]] 0]
-    incr resized
-    puts [format "clock pin %s: slew %.1f ps, driver %s from %s to %s" [get_full_name $pin] $slew [get_full_name $driver] \
-      $master [lindex $stronger [expr {$index + 1}]]]
-  }
+if {$mode eq "shift"} {
+  source flow/scan_balance.tcl
 }
-puts "clock leaf drivers sized: $resized"
+
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+write_timing_report $build/eco_${mode}_before_timing.rpt
+
+if {$mode eq "shift"} {
+  # hold in shift
+  # with the trees at one mean, what still misses is a port's path to the first flop of a tree that runs
+  # late, and a flop's path to an output port from a tree that runs early; the scan inputs and the member
+  # data inputs are the ports that the sign-off run found below zero. The 5 ps margin is for the new
+  # detailed route, whose wires differ from the ones extracted here
+  set hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin -verbose
+} else {
+  # slew and capacitance
+  # one feed-through net crossing the die from a small inverter missed the 320 ps slew limit after
+  # detailed routing; the repair works to 90% of each limit, since the wires that the new detailed route
+  # lays differ from the ones extracted here
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+  # hold
+  # the routing stage repairs hold at global route with a 10 ps margin; this round mends what detailed
+  # routing left below zero or nearly so on the extracted parasitics (run 006 met hold at FF by 0.3 ps).
+  # The block is routed again in detail whenever either round changed a cell, so the margin costs no
+  # route of its own; 5 ps covers the difference between this extraction and the new route's
+  set hold_margin 5
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # clock pin slew
+  # after the hold repair, since the timer's parasitics go stale once a cell is swapped outside a repair
+  # the sign-off limit on a clock pin's slew is 60 ps at TT; the leaf drivers are sized here on the
+  # slow corner's slew against this project's own bound for it, which keeps every pin under the limit
+  # at TT with margin
+  set clock_slew_bound_ss 75
+  set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  set resized 0
+  foreach clock [all_clocks] {
+    foreach pin [clock_sinks [get_name $clock]] {
+      set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+      if {$slew <= $clock_slew_bound_ss} continue
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set master [get_property $driver ref_name]
+      set index [lsearch -exact $stronger $master]
+      if {$index < 0 || $index == [llength $stronger] - 1} {
+        puts [format "clock pin %s: slew %.1f ps, driver %s (%s) not sized" [get_full_name $pin] $slew [get_full_name $driver] $master]
+        continue
+      }
+      replace_cell $driver [lindex [get_lib_cells */[lindex $stronger [expr {$index + 1}]]] 0]
+      incr resized
+      puts [format "clock pin %s: slew %.1f ps, driver %s from %s to %s" [get_full_name $pin] $slew [get_full_name $driver] \
+        $master [lindex $stronger [expr {$index + 1}]]]
+    }
+  }
+  puts "clock leaf drivers sized: $resized"
+}
 
 # placement of new and resized cells only
 # every cell that was there before is locked, so legalization moves only what the repair added; the
@@ -107,8 +129,27 @@ foreach name [dict keys $before] {
 }
 puts "eco: $changed cells new, changed or removed"
 
-# a round that changed nothing keeps the routed database as it is
-if {$changed == 0} {
+# cells that an earlier round of this stage changed, kept in the database
+set property [odb::dbIntProperty_find $block eco_changed]
+if {$property eq "NULL"} {
+  set earlier 0
+  set property [odb::dbIntProperty_create $block eco_changed 0]
+} else {
+  set earlier [$property getValue]
+}
+$property setValue [expr {$earlier + $changed}]
+puts "eco: $earlier cells changed by an earlier round"
+
+# shift's round places and globally routes its cells; func's round routes them in detail
+if {$mode eq "shift"} {
+  global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
+  write_db $out_db
+  write_timing_report $build/eco_${mode}_after_timing.rpt
+  exit
+}
+
+# a stage that changed nothing keeps the routed database as it is
+if {$changed + $earlier == 0} {
   global_route -end_incremental
   write_db $out_db
   file copy -force $in_spef $::env(ECO_SPEF_OUT)

@@ -31,6 +31,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt
 check_placement -verbose
+# the repair's buffers join the supply nets here, so the routed database is whole for any check
+global_connect
 estimate_parasitics -global_routing
 write_timing_report $build/5_global_timing.rpt
 write_clock_report $build/5_global_clocks.rpt
