@@ -1,12 +1,16 @@
 # scan clock balance on the routed database, sourced by the ECO's shift round before its constraints
 # in shift, scan_clk reaches the six trees through the delay chains that the tree stage put ahead of each
-# mux's scan input. That stage balanced them on placement estimates, and after routing the member and
-# management trees ran up to 90 ps (FF) and 135 ps (SS) later than the mean over all registers, which the
-# port budgets of shift count from; every port path into a late tree then missed hold.
-# Here each chain cell is sized, among SLVT delay cells and buffers, so that every tree's mean arrival
-# meets the mean over all registers at both corners, on the routed parasitics. The core tree has no chain
-# and stays as it is; the non-SLVT buffers that placement put on scan_clk ahead of the muxes become SLVT,
-# like the chains, so that the paths to every tree scale alike from FF to SS.
+# mux's scan input. That stage balanced them on placement estimates; on run 006's routed parasitics the
+# member trees' mean arrivals were 38 to 50 ps (FF) and 100 to 120 ps (SS) later than the core tree's,
+# and the port budgets of shift count from the mean over all registers, so every port path into a
+# member tree missed hold.
+# Here each chain cell is sized, among SLVT delay cells and buffers, so that each tree's mean arrival
+# meets the core tree's (which has no chain) at FF and at SS, on the routed parasitics; the mean over all
+# registers then meets it too. The non-SLVT buffers that placement put on scan_clk ahead of the muxes
+# become SLVT, like the chains, so that the paths to every tree scale alike from FF to SS.
+# Registers that scan_clk's rising edge does not reach in the timer (those behind clock gates, which
+# the timer reaches only through the falling edge while scan_en holds the gates open) are left out of
+# the means, as the port budgets' mean leaves them out.
 
 # scan_clk alone, as in shift, for the arrivals; the mode's constraints are read after the balance
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -185,38 +189,65 @@ proc balance_print {label state} {
 set state [balance_state $trees $total]
 balance_print before $state
 
-# coordinate descent: each chain cell in turn takes the size that brings the worst tree nearest the
-# mean (then the sum of squares), until a pass changes nothing
-set sizes {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set moved 0
-  dict for {port tree} $trees {
+# the target: the mean of the trees without a chain (the core tree), which nothing here can move; when
+# every other tree meets it at both corners, the mean over all registers meets it too
+set fixed {0.0 0.0}
+set fixed_count 0
+dict for {port tree} $trees {
+  if {[llength [dict get $tree chain]]} continue
+  set mean [dict get [lindex $state 3] $port]
+  set count [dict get $tree count]
+  set fixed [list [expr {[lindex $fixed 0] + $count * [lindex $mean 0]}] [expr {[lindex $fixed 1] + $count * [lindex $mean 1]}]]
+  incr fixed_count $count
+}
+if {$fixed_count == 0} {
+  error "scan balance: every tree has a chain, so none sets the target"
+}
+set target [list [expr {[lindex $fixed 0] / $fixed_count}] [expr {[lindex $fixed 1] / $fixed_count}]]
+puts [format "scan balance: target %.1f ps FF, %.1f ps SS" {*}$target]
+
+# a tree's distance from the target: the worse corner, plus a tenth of the other, so that a size that
+# helps one corner without hurting the other still counts
+proc balance_error {tree target} {
+  lassign [balance_arrivals [dict get $tree input]] e l
+  lassign [dict get $tree offset] oe ol
+  set fast [expr {abs($e + $oe - [lindex $target 0])}]
+  set slow [expr {abs($l + $ol - [lindex $target 1])}]
+  return [expr {max($fast, $slow) + 0.1 * min($fast, $slow)}]
+}
+
+# coordinate descent, tree by tree: each chain cell in turn takes the size, among SLVT delay cells and
+# buffers, that brings its tree nearest the target, until a pass changes nothing
+set sizes {HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+dict for {port tree} $trees {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set moved 0
     foreach name [dict get $tree chain] {
       set cell [get_cells $name]
-      set best [get_property $cell ref_name]
-      lassign [balance_state $trees $total] best_worst best_squares
+      set was [get_property $cell ref_name]
+      set best $was
+      set best_error [balance_error $tree $target]
       foreach size $sizes {
-        if {$size eq [get_property $cell ref_name]} continue
-        set was [get_property $cell ref_name]
+        if {$size eq $was} continue
         replace_cell $cell [lindex [get_lib_cells */$size] 0]
-        lassign [balance_state $trees $total] worst squares
-        if {$worst < $best_worst - 0.05 || ($worst < $best_worst + 0.05 && $squares < $best_squares - 0.05)} {
+        set error [balance_error $tree $target]
+        if {$error < $best_error - 0.05} {
           set best $size
-          set best_worst $worst
-          set best_squares $squares
+          set best_error $error
         }
-        replace_cell $cell [lindex [get_lib_cells */$was] 0]
       }
-      if {$best ne [get_property $cell ref_name]} {
-        replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      if {$best ne $was} {
         incr moved
       }
     }
+    if {$moved == 0} break
   }
-  set state [balance_state $trees $total]
-  balance_print "pass $pass, $moved cells sized" $state
-  if {$moved == 0} break
+  puts [format "scan balance: %s within %.1f ps of the target after %d passes" $port [balance_error $tree $target] $pass]
 }
+set state [balance_state $trees $total]
+balance_print after $state
 dict for {port tree} $trees {
   set names {}
   foreach name [dict get $tree chain] {
