@@ -81,7 +81,7 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 # post-route ECO on the routed database, one round a mode, both on the routed parasitics
 # shift: the scan clock's delay chains sized to the mean arrival, then hold; its cells are placed and
 # globally routed only. func: slew, hold and clock pin slew; then the whole block is routed again in
-# detail if either round changed a cell (about 45 minutes)
+# detail if either round changed a cell (74 minutes of detailed routing in run 007)
 $(BUILD)/5_eco_shift.odb: $(BUILD)/eco_shift.hash
 	MODE=shift ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_shift.log 2>&1 || { tail -20 $(BUILD)/5_eco_shift.log; exit 1; }

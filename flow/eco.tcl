@@ -172,6 +172,32 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $destroyed nets destroyed"
 global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
+
+# every net of two pins or more needs routing guides, or detailed routing lays only stubs; in run 007
+# three nets of this round's hold buffers had none after the incremental global route, which was started
+# after the repair, and stayed open. Such a round is globally routed again as a whole, with the routing
+# stage's settings, and a net still without guides stops the stage
+proc unguided_nets {block} {
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  return $unguided
+}
+set unguided [unguided_nets $block]
+puts "eco: [llength $unguided] nets without routing guides after the incremental global route: [lrange $unguided 0 9]"
+if {[llength $unguided]} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  global_route -congestion_iterations 100 -congestion_report_file $build/eco_${mode}_congestion_full.rpt -verbose
+  set unguided [unguided_nets $block]
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets without routing guides after a whole global route: [lrange $unguided 0 9]"
+  }
+}
 global_connect
 
 detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
