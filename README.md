@@ -18,7 +18,7 @@ The placed block (run 006): members 0 to 3 in bands from north to south
 band, the core units to the east (aligner violet, output stage brown,
 overhead unit pink, register port olive) and the feed-through flops (cyan)
 along the north and south edges. Only flops keep their unit's name after
-flat synthesis, so logic cells are light grey. The routed block of run 006,
+flat synthesis, so logic cells are light grey. The routed block of run 007,
 M5 to M7 and the grid, is in [runs/routed.png](runs/routed.png).
 
 ## Targets
@@ -26,11 +26,10 @@ M5 to M7 and the grid, is in [runs/routed.png](runs/routed.png).
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since); a later RTL
 change needs a reason from a report, a review or a failing test. The die
 outline is 136.62 x 163.35 um (22,317 um2, `die_area_um2` of the sign-off
-run). Figures are from run 006 (`runs/006-closure.rst`), made in one build folder
-by make with the files of commit `232007f` up to routing and by the Makefile's
-stage commands with the files of commit `5c219d7` from the ECO to GDS (the
-run record says why), and judged by `signoff` with the configuration of
-commit `5c219d7`.
+run). Figures are from run 007 (`runs/007-clean-signoff.rst`): `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, with the files of commit `8fb29d4`
+(the clone started at `67213b0` and was brought to `8fb29d4`, which changes
+only a script that the ECO stage reads, before make reached that stage).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,21 +38,21 @@ commit `5c219d7`.
 | Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | 006 |
 | Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | 006 |
 | Utilization at floorplan | 54% | 53.90% | 006 |
-| Setup, func, SS, routed | no violation | met, +61.5 ps (SS) | 006 |
-| Hold, func, FF, routed | no violation | met, +0.3 ps (FF; +19.1 ps at SS) | 006 |
-| Setup, shift | no violation | met (reset bound +379.6 ps at SS) | 006 |
-| Hold, shift | no violation | -65.5 ps at SS, up to 654 input port paths | 006 (open) |
-| Clock skew per domain | at most 80 ps | members 28.4 to 36.6, mgmt 9.6, core 61.0 ps | 006 |
-| Insertion delay, core and members | at most 350 ps | members at most 231.7, core 312.1 ps | 006 |
-| Port register spread, per clock | at most 5% of the period | core 38.5 ps (limit 47), members at most 12.5 ps | 006 |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 124.9 ps | 006 |
-| Gray buses, bit skew | at most 250 ps | at most 54.2 ps | 006 |
-| SLVT share of cells | at most 28% | 3.42% | 006 |
-| Clock pin slew at TT | at most 60 ps | at most 52.7 ps | 006 |
-| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | 006 |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | one feed-through net, 0.334 ns of slew at SS (limit 0.32) | 006 (open) |
-| Routing, DRC, LVS | clean | 0 router violations; drc passes; lvs passes (pins traced through metal, the kit has no device deck) | 006 |
-| Power (bench workload, TT) | reported | 133.6 mW at TT on the bench workload, with 3 mW added for each SRAM | 006 |
+| Setup, func, SS, routed | no violation | met, +66.0 ps (SS) | 007 |
+| Hold, func, routed | no violation | met, +3.6 ps (FF; +12.6 ps at TT, +26.4 ps at SS) | 007 |
+| Setup, shift | no violation | met, +376.4 ps (SS) | 007 |
+| Hold, shift | no violation | -1.4 ps at SS (2 endpoints), -1.2 ps at FF (5); TT met | 007 (open) |
+| Clock skew per domain | at most 80 ps | members 27.7 to 36.3, mgmt 10.2, core 61.3 ps | 007 |
+| Insertion delay, core and members | at most 350 ps | members at most 231.6, core 312.1 ps | 007 |
+| Port register spread, per clock | at most 5% of the period | core 38.5 ps at SS (limit 47), members at most 13.3 ps | 007 |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 119.6 ps | 007 |
+| Gray buses, bit skew | at most 250 ps | at most 49.0 ps | 007 |
+| SLVT share of cells | at most 28% | 3.37% of 62,589 cells | 007 |
+| Clock pin slew at TT | at most 60 ps | at most 54.1 ps | 007 |
+| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | 007 |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.286 ns at SS (limit 0.32) | 007 |
+| Routing, DRC, LVS | clean | 0 router violations and drc passes; 3 nets open (routing, lvs and parasitics fail on them) | 007 (open) |
+| Power (bench workload, TT) | reported | 133.96 mW at TT on the bench workload, with 3 mW added for each SRAM | 007 |
 
 ## Build and test
 
@@ -100,25 +99,37 @@ frozen at `9c1e44c` with the die outline; reference model and bench (twelve
 runs pass, 26 of 30 and 18 of 20 mutants caught, 99.6% of lines and 98.4% of
 branches covered, coverage in CI since the freeze); synthesis, floorplan,
 grid, scan stitching, placement, clock trees, routing, the post-route ECO
-stage (it found nothing to mend on run 006), fill and GDS; CI through
-placement.
+stage, fill and GDS; CI through placement; `make signoff` end to end from a
+clean clone (run 007).
 
-Run 006's whole sign-off run (`signoff run ... --record`, commit `5c219d7`,
-figures in `runs/signoff.csv`) gave SIGNOFF OPEN: 26 checks pass, and the two that fail (slack, electrical) fail only on items in the pending list. Two items stay open in
-`signoff/pending`, with their figures:
+The ECO stage has two rounds on the routed parasitics: in shift, the scan
+clock's delay chains are sized so that each tree's mean arrival meets the
+core tree's at FF and SS (`flow/scan_balance.tcl`), then hold is repaired;
+in func, slew and capacitance, hold with a 5 ps margin and the clock pins'
+slew; then the whole block is routed again in detail.
 
-- hold in the shift mode on input port paths (up to 654 endpoints, worst
-  -65.5 ps at SS): each port's minimum delay counts from the scan clock's mean
-  arrival over all six trees, and the member trees arrive later. The ECO's
-  shift round, which would buffer these paths, is not yet in the chain.
-- slew on one feed-through net at SS, 0.334 ns against 0.32 ns; the ECO
-  round does not yet run `repair_design`.
+Run 007's whole sign-off run (`make signoff SIGNOFF_FLAGS=--record` in a
+clean clone, figures in `runs/signoff.csv`) gave SIGNOFF FAIL: 22 checks
+pass. Slew is now met, and the electrical check failed only on its stale
+pending row, which is removed. Open, in `signoff/pending` with their figures:
+
+- hold in shift: 2 endpoints at SS (-1.4 ps) and 5 at FF (-1.2 ps), against
+  654 endpoints and -65.5 ps in run 006; the repair's 5 ps margin did not
+  cover every endpoint after the new detailed route.
+- three open nets (routing, lvs and parasitics fail on them): three of the
+  func round's nine hold buffers drive nets that the round's incremental
+  global route left without guides. `flow/eco.tcl` now routes the block
+  globally again when any net lacks guides after the incremental route, and
+  stops if any still does; this has not yet run.
 
 The shift mode drops the hold check on paths from registers to scan flops'
 D pins, since with `scan_en` high no scan flop samples D; `make d-unsampled`
 proves that from the kit's Liberty and runs in CI and in `make signoff`.
 
-Not yet done: `make signoff` end to end from a clean checkout (run 006 was
-made stage by stage in one build folder; `runs/006-closure.rst` says how),
-and a check of the hand-off views (`make views`) against the layout. The
-design is not signed off.
+Known weaknesses: about 1,050 hold buffers of the shift round sit on input
+paths and delay them in func too (func setup still +66.0 ps); in shift the
+timer gives no rising scan_clk edge to the 1,633 registers behind clock gates,
+so their shift paths are not timed on the edge the silicon uses (the scan
+shift simulation covers their function only); the hand-off views (`make
+views`) have not been checked against the layout. The design is not signed
+off.
