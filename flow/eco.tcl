@@ -36,6 +36,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# the incremental global route starts before any edit, so that every net that a sizing, a repair or
+# the legalization touches or creates is routed again globally; started after the repair (run 007), it
+# missed three new hold buffers' nets that legalization did not move, and those nets stayed open
+global_route -start_incremental
+
 if {$mode eq "shift"} {
   source flow/scan_balance.tcl
 }
@@ -48,9 +53,10 @@ if {$mode eq "shift"} {
   # hold in shift
   # with the trees at one mean, what still misses is a port's path to the first flop of a tree that runs
   # late, and a flop's path to an output port from a tree that runs early; the scan inputs and the member
-  # data inputs are the ports that the sign-off run found below zero. The 5 ps margin is for the new
-  # detailed route, whose wires differ from the ones extracted here
-  set hold_margin 5
+  # data inputs are the ports that the sign-off run found below zero. The margin is for the new
+  # detailed route, whose wires differ from the ones extracted here: with 5 ps, run 007's sign-off found
+  # seven endpoints missing by up to 1.4 ps, so the route moved them by up to 6.4 ps; 10 ps covers that
+  set hold_margin 10
   repair_timing -hold -hold_margin $hold_margin -verbose
 } else {
   # slew and capacitance
@@ -98,7 +104,6 @@ if {$mode eq "shift"} {
 # placement of new and resized cells only
 # every cell that was there before is locked, so legalization moves only what the repair added; the
 # global router follows the nets that placement changes
-global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -175,8 +180,9 @@ global_route -end_incremental -congestion_report_file $build/eco_${mode}_congest
 
 # every net of two pins or more needs routing guides, or detailed routing lays only stubs; in run 007
 # three nets of this round's hold buffers had none after the incremental global route, which was started
-# after the repair, and stayed open. Such a round is globally routed again as a whole, with the routing
-# stage's settings, and a net still without guides stops the stage
+# after the repair, and stayed open. The incremental route now starts before the edits; should a net
+# still lack guides, the block is globally routed again as a whole, with the routing stage's settings,
+# and a net still without guides then stops the stage
 proc unguided_nets {block} {
   set unguided {}
   foreach net [$block getNets] {
