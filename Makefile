@@ -30,7 +30,7 @@ finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_eco_func.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
-.PHONY: synth floorplan place eco ci-flow early check-floorplan clean-flow ci placed-picture FORCE
+.PHONY: synth floorplan place eco ci-flow early check-floorplan check-views clean-flow ci placed-picture FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -113,6 +113,13 @@ $(BUILD)/views/aralia_foht.lef: $(BUILD)/views.hash $(BUILD)/6_final.gds
 	CORNER=fast MODE=shift $(OPENROAD) flow/views.tcl > $(BUILD)/views_shift_fast.log 2>&1 || { tail -20 $(BUILD)/views_shift_fast.log; exit 1; }
 	cp $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds $(BUILD)/views/
 	ls $(BUILD)/views
+
+# the views against the layout: outline, pins, supplies, timing models and netlist ports; then the
+# same checks on copies with known defects, each of which must fail
+check-views: $(BUILD)/views/aralia_foht.lef
+	DB=$(BUILD)/6_final.odb PINS=$(BUILD)/views_pins.txt $(OPENROAD) scripts/view_pins.tcl > $(BUILD)/views_pins.log 2>&1 || { tail -5 $(BUILD)/views_pins.log; exit 1; }
+	python3 scripts/check_views.py $(BUILD)/views_pins.txt $(BUILD)/views $(BUILD)/check_views.rpt
+	python3 scripts/check_views.py --self-test $(BUILD)/views_pins.txt $(BUILD)/views $(BUILD)/check_views_selftest.rpt
 
 # ci: through placement, then the constraint, macro and supply checks
 $(BUILD)/3_global.odb: $(BUILD)/global.hash

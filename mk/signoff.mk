@@ -15,4 +15,5 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) gray-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) cell-share DB=$(FINAL_DB) || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status

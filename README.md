@@ -68,7 +68,7 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make cts route eco finish gds views picture   # clock trees, routing, post-route ECO, GDS and the hand-off views
     make signoff             # every stage to GDS, then signoff run and the project's own checks
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv
-    make four-state d-unsampled scan-shift gray-report clock-report cell-share   # the project's own checks alone
+    make four-state d-unsampled scan-shift gray-report clock-report cell-share check-views   # the project's own checks alone
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
 then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
