@@ -30,5 +30,11 @@ if {$mode eq "func"} {
   write_timing_model -library_name aralia_foht_$corner -cell_name aralia_foht $build/views/aralia_foht_$corner.lib
 }
 if {$mode eq "func" && $corner eq "slow"} {
+  # the clock ports, the six of func and scan_clk of shift, are marked as clocks in the abstract; the
+  # database keeps every port a signal and this session does not write it
+  set block [ord::get_db_block]
+  foreach name {clk_core clk_mgmt clk_rx0 clk_rx1 clk_rx2 clk_rx3 scan_clk} {
+    [$block findBTerm $name] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $build/views/aralia_foht.lef
 }

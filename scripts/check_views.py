@@ -7,8 +7,9 @@ usage: check_views.py PINS VIEWS REPORT
 PINS is the layout's outline and pin list written by scripts/view_pins.tcl from the final
 database; VIEWS is the folder that flow/views.tcl writes. Checked:
   - the abstract (aralia_foht.lef): macro name, size equal to the die, the same signal pins
-    with the same directions, and each pin's shapes equal to the layout's, on the same layers
-    and on the die's edge; supply pins VDD and VSS present as POWER and GROUND
+    with the same directions, the clock ports marked USE CLOCK, and each pin's shapes equal to
+    the layout's, on the same layers and on the die's edge; supply pins VDD and VSS present as
+    POWER and GROUND with the layout's shapes
   - the timing models (aralia_foht_slow.lib, aralia_foht_fast.lib): cell name, the same pins
     and directions, a clock attribute on each clock port, and the fast model faster than the
     slow one on every clock tree and clock-to-output arc (a model written with both corners
@@ -185,6 +186,8 @@ def check(pins_path, views, say):
         if len(a) != len(b) or not all(same_box(x, y) for x, y in zip(a, b)):
             wrong_shape.append(n)
     result(not wrong_shape, "lef pin shapes", f"{len(wrong_shape)} pins differ from the layout {wrong_shape[:5]}")
+    not_clock = [c for c in CLOCKS + ["scan_clk"] if c not in lef or lef[c][1] != "clock"]
+    result(not not_clock, "lef clock pins", f"USE CLOCK missing on {not_clock}")
     off_edge = sorted(n for n, p in lef_signals.items() if not all(on_edge(s, die) for s in p[2]))
     result(not off_edge, "lef pins on the edge", f"{len(off_edge)} pins not on the die edge {off_edge[:5]}")
     for supply, use in SUPPLIES.items():
