@@ -128,8 +128,11 @@ proves that from the kit's Liberty and runs in CI and in `make signoff`.
 
 Known weaknesses: about 1,050 hold buffers of the shift round sit on input
 paths and delay them in func too (func setup still +66.0 ps); in shift the
-timer gives no rising scan_clk edge to the 1,633 registers behind clock gates,
-so their shift paths are not timed on the edge the silicon uses (the scan
-shift simulation covers their function only); the hand-off views (`make
-views`) have not been checked against the layout. The design is not signed
+flow's timer gives no rising scan_clk edge to the 1,633 registers behind
+clock gates, so the flow's shift hold repair does not see their paths: the
+kit's clock gate Liberty conditions the gate's CLK-to-GCLK arc on
+`(ENA) + (!ENA * SE)`, and OpenSTA passes no rising edge through it with
+`scan_en` held at 1 by case analysis (the sign-off command times these
+registers, as its help on closing says; the scan shift simulation covers
+their function). The design is not signed
 off.
