@@ -12,7 +12,51 @@ set mode $::env(MODE)
 set in_db $::env(ECO_IN)
 set out_db $::env(ECO_OUT)
 set_thread_count $::env(THREADS)
-read_corners
+
+# in shift, the kit's sequential views are read from run-time copies whose clock gates pass the clock
+# unconditionally: the clock gates (ICGx*) condition their CLK-to-GCLK arcs on "(ENA) + (!ENA * SE)",
+# and OpenSTA passes no rising edge through a gate whose SE is held at 1 by case analysis, so that in
+# run 007 the 1,633 registers behind gates had no scan_clk arrival here and their shift paths were
+# neither balanced nor repaired. In shift the gate is transparent whatever ENA is, so the arc without
+# its condition is the one the silicon uses. The copies differ from the kit's files only in those lines
+proc unconditioned_gate_lib {lib dir} {
+  set copy $dir/[file tail $lib]
+  file mkdir $dir
+  set in [open $lib r]
+  set text [read $in]
+  close $in
+  set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+  if {$count == 0} {
+    error "unconditioned_gate_lib: no clock gate condition in $lib"
+  }
+  set out [open $copy w]
+  puts -nonewline $out $text
+  close $out
+  puts "unconditioned_gate_lib: $count clock gate arcs without condition in $copy"
+  return $copy
+}
+if {$mode eq "shift"} {
+  # read_corners of flow/timing.tcl, with the copies in place of the sequential files
+  define_corners slow fast
+  foreach lib [kit_libs SS] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set lib [unconditioned_gate_lib $lib $build/shift_libs]
+    }
+    read_liberty -corner slow $lib
+  }
+  read_liberty -corner slow $sram_lib
+  foreach lib [kit_libs FF] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      set lib [unconditioned_gate_lib $lib $build/shift_libs]
+    }
+    read_liberty -corner fast $lib
+  }
+  suppress_message STA 1140
+  read_liberty -corner fast $sram_lib
+  unsuppress_message STA 1140
+} else {
+  read_corners
+}
 
 read_db $in_db
 set block [ord::get_db_block]
