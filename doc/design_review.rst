@@ -97,7 +97,9 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
        from the port through the mux.
      - scripts/clock_report.tcl after routing (run 005): members at most
        234 ps, the core tree at 350.8 ps; run 006, with ``clk_core`` at the
-       middle of the north edge: members at most 231.7 ps, core 312.1 ps
+       middle of the north edge: members at most 231.7 ps, core 312.1 ps;
+       run 008: after the tree stage members at most 233.6 ps, core
+       323.2 ps; after routing members at most 232.1 ps, core 311.8 ps
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late
