@@ -101,7 +101,31 @@ if {$mode eq "shift"} {
   # detailed route, whose wires differ from the ones extracted here: with 5 ps, run 007's sign-off found
   # seven endpoints missing by up to 1.4 ps, so the route moved them by up to 6.4 ps; 10 ps covers that
   set hold_margin 10
+  # the data inputs' paths are timed against one register's arrival, the one nearest the mean over all
+  # six trees (the reference pin that the shift constraints choose), and share only the scan clock port
+  # with their capture register's tree, so that a new route moves them with both trees' whole latency:
+  # in run 008 every endpoint that the new route left below 5 ps (35 of them, four below zero, by up to
+  # 2.1 ps) was a data input's path, moved by up to 12.1 ps, while every other endpoint kept 5 ps or more.
+  # For the repair the data inputs' minimum input delay is lowered by a further 12 ps, so that their paths
+  # are repaired to 22 ps; it is set back before the timing report
+  set input_hold_extra 12
+  set chosen [array names ::clock_arrival::chosen scan_clk,*]
+  if {[llength $chosen] != 1} {
+    error "eco: the shift constraints chose [llength $chosen] reference pins for scan_clk, not one"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    # the shift constraints' own list of data inputs
+    if {[get_full_name $port] ni {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_core clk_mgmt rst_rx0_n rst_rx1_n rst_rx2_n
+                                  rst_rx3_n rst_core_n rst_mgmt_n test_mode}} {
+      lappend data_inputs $port
+    }
+  }
+  puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
+  set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
   repair_timing -hold -hold_margin $hold_margin -verbose
+  set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
 } else {
   # slew and capacitance
   # one feed-through net crossing the die from a small inverter missed the 320 ps slew limit after
@@ -113,8 +137,10 @@ if {$mode eq "shift"} {
   # the routing stage repairs hold at global route with a 10 ps margin; this round mends what detailed
   # routing left below zero or nearly so on the extracted parasitics (run 006 met hold at FF by 0.3 ps).
   # The block is routed again in detail whenever either round changed a cell, so the margin costs no
-  # route of its own; 5 ps covers the difference between this extraction and the new route's
-  set hold_margin 5
+  # route of its own; with 5 ps, run 008's new route left func hold at FF at +2.6 ps (first_stage to
+  # ft_out registers, moved by up to 2.4 ps), and 8 ps keeps twice that move in hand; on run 008's final
+  # database 23 endpoints lay under 8 ps at FF
+  set hold_margin 8
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # clock pin slew
