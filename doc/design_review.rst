@@ -99,7 +99,8 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
        234 ps, the core tree at 350.8 ps; run 006, with ``clk_core`` at the
        middle of the north edge: members at most 231.7 ps, core 312.1 ps;
        run 008: after the tree stage members at most 233.6 ps, core
-       323.2 ps; after routing members at most 232.1 ps, core 311.8 ps
+       323.2 ps; after routing members at most 232.1 ps, core 311.8 ps;
+       run 009, after routing: members at most 231.9 ps, core 311.5 ps
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late

@@ -1,15 +1,15 @@
 name,figure,value
 aralia_foht,bench_group_gbps,447.24
-aralia_foht,cell_area_um2,9271.79
+aralia_foht,cell_area_um2,9367.87
 aralia_foht,core_area_um2,21074
 aralia_foht,die_area_um2,22316.9
 aralia_foht,excepted_endpoints,10331
 aralia_foht,exceptions,21
-aralia_foht,hold_slack_ns,-0.00213
+aralia_foht,hold_slack_ns,0.00641
 aralia_foht,max_delays_ns,0.6
 aralia_foht,period_ns,0.941
-aralia_foht,power_mw,134.275
-aralia_foht,setup_slack_ns,0.057008
+aralia_foht,power_mw,134.802
+aralia_foht,setup_slack_ns,0.053208
 aralia_foht,synth_cells,49633
 aralia_foht,timed_endpoints,48394
-aralia_foht,wire_length_um,446111
+aralia_foht,wire_length_um,454846

@@ -18,7 +18,7 @@ The placed block (run 006): members 0 to 3 in bands from north to south
 band, the core units to the east (aligner violet, output stage brown,
 overhead unit pink, register port olive) and the feed-through flops (cyan)
 along the north and south edges. Only flops keep their unit's name after
-flat synthesis, so logic cells are light grey. The routed block of run 008,
+flat synthesis, so logic cells are light grey. The routed block of run 009,
 M5 to M7 and the grid, is in [runs/routed.png](runs/routed.png).
 
 ## Targets
@@ -26,10 +26,11 @@ M5 to M7 and the grid, is in [runs/routed.png](runs/routed.png).
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since); a later RTL
 change needs a reason from a report, a review or a failing test. The die
 outline is 136.62 x 163.35 um (22,317 um2, `die_area_um2` of the sign-off
-run). Figures are from run 008 (`runs/008-clean-signoff.rst`): `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone, with the files of commit `d1e70f2`
-(the clone started at `ff6ce82` and was brought to `d1e70f2` while make was
-routing; the commits between change no file that a finished stage read).
+run). Figures are from run 009 (`runs/009-clean-signoff.rst`): `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, with the files of commit `c155cdc`
+(the clone started at `b19fa56` and was brought to `a9f9c6f` while make was
+routing and to `c155cdc` before the sign-off command started; the commits
+between change no file that a finished stage read).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,22 +39,22 @@ routing; the commits between change no file that a finished stage read).
 | Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | 006 |
 | Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | 006 |
 | Utilization at floorplan | 54% | 53.90% | 006 |
-| Setup, func, SS, routed | no violation | met, +57.0 ps (SS) | 008 |
-| Hold, func, routed | no violation | met, +2.6 ps (FF; +15.1 ps at TT, +30.3 ps at SS) | 008 |
-| Setup, shift | no violation | met, +372.1 ps (SS) | 008 |
-| Hold, shift | no violation | -2.1 ps at FF (4 endpoints, feed-through inputs); SS +6.8 ps, TT +12.6 ps | 008 (open) |
-| Clock skew per domain | at most 80 ps | members 28.8 to 36.6, mgmt 11.6, core 60.9 ps | 008 |
-| Insertion delay, core and members | at most 350 ps | members at most 232.1, core 311.8 ps | 008 |
-| Port register spread, per clock | at most 5% of the period | core at most 40.5 ps (FF; 38.3 at SS; limit 47), members at most 13.0 ps | 008 |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 120.8 ps | 008 |
-| Gray buses, bit skew | at most 250 ps | at most 50.3 ps | 008 |
-| SLVT share of cells | at most 28% | 3.32% of 63,528 cells | 008 |
-| Clock pin slew at TT | at most 60 ps | at most 54.8 ps | 008 |
-| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | 008 |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.286 ns at SS (limit 0.32) | 008 |
-| Routing, DRC, LVS | clean | 0 router violations, no open net, drc and lvs pass | 008 |
-| Hand-off views against the layout | consistent | `make check-views` passes, and its self-test catches four known defects | 008 |
-| Power (bench workload, TT) | reported | 134.28 mW at TT on the bench workload, with 3 mW added for each SRAM | 008 |
+| Setup, func, SS, routed | no violation | met, +53.2 ps (SS) | 009 |
+| Hold, func, routed | no violation | met, +6.6 ps (FF; +16.8 ps at TT, +30.7 ps at SS) | 009 |
+| Setup, shift | no violation | met, +374.9 ps (SS) | 009 |
+| Hold, shift | no violation | met, +6.4 ps (FF; +16.8 ps at TT, +30.7 ps at SS) | 009 |
+| Clock skew per domain | at most 80 ps | members 29.4 to 36.7, mgmt 9.7, core 60.2 ps | 009 |
+| Insertion delay, core and members | at most 350 ps | members at most 231.9, core 311.5 ps | 009 |
+| Port register spread, per clock | at most 5% of the period | core at most 39.7 ps (FF; 37.5 at SS; limit 47), members at most 12.9 ps | 009 |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 119.8 ps | 009 |
+| Gray buses, bit skew | at most 250 ps | at most 49.2 ps | 009 |
+| SLVT share of cells | at most 28% | 3.25% of 64,846 cells | 009 |
+| Clock pin slew at TT | at most 60 ps | at most 54.7 ps | 009 |
+| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | 009 |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.282 ns at SS (limit 0.32) | 009 |
+| Routing, DRC, LVS | clean | 0 router violations, no open net, drc and lvs pass | 009 |
+| Hand-off views against the layout | consistent | `make check-views` passes, and its self-test catches four known defects | 009 |
+| Power (bench workload, TT) | reported | 134.80 mW at TT on the bench workload, with 3 mW added for each SRAM | 009 |
 
 ## Build and test
 
@@ -102,26 +103,27 @@ branches covered, coverage in CI since the freeze); synthesis, floorplan,
 grid, scan stitching, placement, clock trees, routing, the post-route ECO
 stage, fill and GDS; the hand-off views and their check against the layout;
 CI through placement; `make signoff` end to end from a clean clone (runs 007
-and 008).
+to 009); the whole sign-off run: SIGNOFF PASS in run 009.
 
 The ECO stage has two rounds on the routed parasitics, each starting the
 incremental global route before any edit: in shift, read with clock gate
 views that pass the clock whatever the gate's enables (see below), the scan
 clock's delay chains are sized so that each tree's mean arrival meets the
 core tree's at FF and SS (`flow/scan_balance.tcl`), then hold is repaired
-with a 10 ps margin; in func, slew and capacitance, hold with a 5 ps margin
-and the clock pins' slew; then the whole block is routed again in detail.
+with a 10 ps margin, and with 22 ps on the data inputs' paths; in func, slew
+and capacitance, hold with an 8 ps margin and the clock pins' slew; then the
+whole block is routed again in detail.
 
-Run 008's whole sign-off run (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone, figures in `runs/signoff.csv`) gave SIGNOFF FAIL with 26 checks
-passed and one failed item. Open, in `signoff/pending` with its figure:
+Run 009's whole sign-off run (`make signoff SIGNOFF_FLAGS=--record` in a
+clean clone, figures in `runs/signoff.csv`) gave SIGNOFF PASS: 27 checks
+passed, and lock, frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (N/A, each with its reason in the run record).
+`signoff/pending` is empty. Run 008's one miss, shift hold at FF on four
+feed-through inputs by up to 2.1 ps, is closed: the shift round now repairs
+the data inputs' paths to 22 ps, since the new detailed route moved them by
+up to 12.1 ps, and shift hold at FF is +6.4 ps.
 
-- hold in shift at FF: 4 endpoints, feed-through inputs to their first
-  register, at most -2.1 ps (3.3 ps in all); SS and TT pass. The shift
-  round repaired them to 10 ps on the previous route's parasitics, and the
-  func round's new detailed route of every net moved them by up to 12 ps.
-  `signoff run --only slack` on the same build with that row gave slack
-  OPEN, so that with the row the whole run would be SIGNOFF OPEN.
+Open: no item; the release bars (`signoff run --release`) have not been run.
 
 Run 007's three open nets are closed (routing, lvs and parasitics pass).
 
@@ -136,11 +138,14 @@ arcs carry no condition: the kit conditions the gate's CLK-to-GCLK arc on
 `scan_en` held at 1 by case analysis, which left the 1,633 registers behind
 clock gates without a scan clock in the flow until run 007.
 
-Known weaknesses: the shift round's hold repair runs on the route before the
-func round's new detailed route, so its margin is a guess at that route (run
-008 missed by 2.1 ps at FF); 1,988 hold buffers of the shift round sit mostly
-on input paths and delay them in func too (func setup +57.0 ps at the core);
-the members' scan paths scale from FF to SS unlike the core's (about 10 ps
-early at FF and late at SS after the balance); the timing models list VDD and
-VSS as plain input pins without arcs, as OpenROAD writes them. The design is
-not signed off.
+Known weaknesses: the ECO's hold repairs run on the route before the func
+round's new detailed route, so their margins are a guess at that route (run
+009 kept +6.4 ps in shift and +6.6 ps in func at FF, run 008 missed shift by
+2.1 ps with a smaller margin); the shift round's hold buffers (3,292 cells
+new or changed in that round, its delay chains included) also delay the paths
+that they sit on in func (func setup +53.2 ps at SS, on a feed-through
+input's path; +57.0 in run 008); the ECO's detailed route took
+117 minutes in run 009 (78 in run 008); the members' scan paths scale from FF
+to SS unlike the core's (about 10 ps early at FF and late at SS after the
+balance); the timing models list VDD and VSS as plain input pins without
+arcs, as OpenROAD writes them.
