@@ -41,38 +41,27 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
-# core size
-set cell_area 0.0
-set flop_count 0
-set srams {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq $sram_master} {
-    lappend srams $inst
-    continue
-  }
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-# taps take about 0.7% of the core at a 25 um checkerboard
-set tap_share 0.007
-set core_area [expr {($cell_area + [llength $srams] * $sram_area) / ($utilization - $tap_share)}]
+# outline
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
+source $platform/openRoad/make_tracks.tcl
+lassign $die_area - - die_width die_height
+lassign $core_area core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-set core_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set core_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_x}]
-set die_height [expr {$core_height + 2 * $core_y}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-source $platform/openRoad/make_tracks.tcl
 set core [$block getCoreArea]
-if {[$core xMin] != [ord::microns_to_dbu $core_x] || [$core yMin] != [ord::microns_to_dbu $core_y]} {
+if {[$core xMin] != [ord::microns_to_dbu $core_x] || [$core yMin] != [ord::microns_to_dbu $core_y] ||
+    [$core xMax] != [ord::microns_to_dbu $core_right] || [$core yMax] != [ord::microns_to_dbu $core_top]} {
   error "core was moved off its grid"
 }
-puts [format "core %.3f x %.3f um, cell area %.1f um2" $core_width $core_height $cell_area]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams $inst
+  }
+}
+puts [format "core %.3f x %.3f um" $core_width $core_height]
 
 # srams by member and lane
 # a member is found from the clock mux that drives its write clock, and lanes follow instance names
@@ -169,8 +158,6 @@ proc bus {name width {first 0}} {
 }
 set pin_horizontal [list -layer $pin_layer_horizontal -pin_size {0.192 0.024} -force_to_die_boundary]
 set pin_vertical [list -layer $pin_layer_vertical -pin_size {0.024 0.192} -force_to_die_boundary]
-set core_top [expr {$core_y + $core_height}]
-set core_right [expr {$core_x + $core_width}]
 
 # west, each member in its own band
 foreach member {0 1 2 3} {

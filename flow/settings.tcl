@@ -35,9 +35,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # floorplan
 set site asap7sc7p5t
 set utilization 0.54
-set aspect 1.2
-set die_margin 2.0
-set sram_area 280.9
+# outline fixed at RTL freeze, in um; the specification derives it from the cell area at 54% utilization
+set die_area {0 0 136.62 163.35}
+set core_area {2.052 2.16 134.568 161.19}
 set tap_cell TAPCELL_ASAP7_75t_R
 # the kit's rule is 30 um from a tap; checkerboard taps at 25 um keep every cell inside it
 set tap_distance 25

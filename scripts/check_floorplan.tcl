@@ -31,6 +31,13 @@ foreach inst [$block getInsts] {
 }
 set percent [expr {100 * $used / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]
 result "utilization" [expr {abs($percent - 100 * $utilization) <= 1.0}] [format "%.2f%%" $percent]
+
+# outline fixed at RTL freeze
+foreach {name box expected} [list die [$block getDieArea] $die_area core $core $core_area] {
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  set equal [expr {[lmap value $expected {ord::microns_to_dbu $value}] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+  result "$name outline" $equal [format "%s um (fixed %s)" [join $found { }] [join $expected { }]]
+}
 odb::dbDatabase_destroy $floorplan_db
 
 # the placed design

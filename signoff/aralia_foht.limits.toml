@@ -96,3 +96,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_group_gbps"
 min = 447.0
+
+# outline fixed at RTL freeze: 136.62 x 163.35 um, 54% starting utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+min = 22300
+max = 22330
