@@ -7,7 +7,12 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # test_mode high makes every clock mux pass scan_clk, so every register shifts on the one clock
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high makes every scan flop load its scan input and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# the value is set on the scan flops' SE pins rather than on the port, because the kit's clock gate
+# model gives its rising CLK-to-GCLK arc no condition beside falling arcs conditioned on
+# "(ENA) + (!ENA * SE)", and OpenSTA drops such a default arc once a constant makes the condition true,
+# which would leave every register behind a gate without a rising scan clock edge. The gates' SE pins
+# stay free, so the gates pass the clock on that arc, as the silicon does with scan_en high
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

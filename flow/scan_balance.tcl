@@ -8,13 +8,15 @@
 # meets the core tree's (which has no chain) at FF and at SS, on the routed parasitics; the mean over all
 # registers then meets it too. The non-SLVT buffers that placement put on scan_clk ahead of the muxes
 # become SLVT, like the chains, so that the paths to every tree scale alike from FF to SS.
-# Registers that scan_clk's rising edge does not reach in the timer (those behind clock gates, which
-# the timer reaches only through the falling edge while scan_en holds the gates open) are left out of
-# the means, as the port budgets' mean leaves them out.
+# A register that scan_clk's rising edge does not reach in the timer is left out of the means, as
+# the port budgets' mean leaves it out; scan_en is held at the scan flops' SE pins, as in the shift
+# constraints, so that the registers behind clock gates are reached.
 
 # scan_clk alone, as in shift, for the arrivals; the mode's constraints are read after the balance
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 $scan_enables
 set_propagated_clock [get_clocks scan_clk]
 
 proc balance_driver {net} {
@@ -255,4 +257,5 @@ dict for {port tree} $trees {
   }
   puts "scan balance: $port chain [join $names { }]"
 }
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis $scan_enables
