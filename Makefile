@@ -23,14 +23,16 @@ floorplan_inputs = flow/floorplan.tcl flow/grid.tcl $(settings) $(BUILD)/1_synth
 place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl $(func_constraints) $(BUILD)/2_floorplan.odb
 global_inputs = $(place_inputs) constraints/shift.sdc flow/ci_check.tcl
 cts_inputs = flow/cts.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb
+cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts_func.odb
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
-eco_shift_inputs = flow/eco.tcl flow/scan_balance.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
+eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
 eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
 finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_eco_func.odb
+final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
-.PHONY: synth floorplan place eco ci-flow early check-floorplan check-views clean-flow ci placed-picture FORCE
+.PHONY: synth floorplan place eco final-timing ci-flow early check-floorplan check-views clean-flow ci placed-picture FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -39,6 +41,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco_func.odb
 finish: $(BUILD)/6_final.odb
+final-timing: $(BUILD)/6_final_timing.rpt
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/aralia_foht.lef
 picture: $(BUILD)/aralia_foht.png
@@ -52,11 +55,12 @@ $(BUILD)/%.hash: FORCE
 $(BUILD)/floorplan.hash: $(BUILD)/1_synth.v
 $(BUILD)/place.hash $(BUILD)/global.hash: $(BUILD)/2_floorplan.odb
 $(BUILD)/cts.hash: $(BUILD)/3_place.odb
+$(BUILD)/cts_shift.hash: $(BUILD)/4_cts_func.odb
 $(BUILD)/route.hash: $(BUILD)/4_cts.odb
 $(BUILD)/eco_shift.hash: $(BUILD)/5_route.odb
 $(BUILD)/eco_func.hash: $(BUILD)/5_eco_shift.odb
 $(BUILD)/finish.hash: $(BUILD)/5_eco_func.odb
-$(BUILD)/gds.hash $(BUILD)/views.hash: $(BUILD)/6_final.odb
+$(BUILD)/gds.hash $(BUILD)/views.hash $(BUILD)/final_timing.hash: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash
 	$(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
@@ -70,25 +74,31 @@ $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	$(OPENROAD) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	cat $(BUILD)/3_place_timing.rpt
 
-$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+$(BUILD)/4_cts_func.odb: $(BUILD)/cts.hash
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
 	cat $(BUILD)/4_cts_clocks.rpt $(BUILD)/4_cts_timing.rpt
+
+# shift on the tree database: the scan clock's delay chains sized to the core tree's mean arrival, then
+# hold, on placement parasitics, so that routing lays every cell once
+$(BUILD)/4_cts.odb: $(BUILD)/cts_shift.hash
+	MODE=shift ECO_IN=$(BUILD)/4_cts_func.odb ECO_SPEF= ECO_OUT=$@ ECO_REPORT=cts_shift \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/4_cts_shift.log 2>&1 || { tail -20 $(BUILD)/4_cts_shift.log; exit 1; }
+	cat $(BUILD)/cts_shift_before_timing.rpt $(BUILD)/cts_shift_after_timing.rpt
 
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(OPENROAD) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
 	cat $(BUILD)/5_global_m6.rpt $(BUILD)/5_route_clocks.rpt $(BUILD)/5_route_timing.rpt
 
 # post-route ECO on the routed database, one round a mode, both on the routed parasitics
-# shift: the scan clock's delay chains sized to the mean arrival, then hold; its cells are placed and
-# globally routed only. func: slew, hold and clock pin slew; then the whole block is routed again in
-# detail if either round changed a cell (74 minutes of detailed routing in run 007)
+# shift: hold; its cells are placed and globally routed only. func: slew, hold and clock pin slew; then
+# the nets of both rounds' cells are routed in detail
 $(BUILD)/5_eco_shift.odb: $(BUILD)/eco_shift.hash
-	MODE=shift ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ \
+	MODE=shift ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_REPORT=eco_shift \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_shift.log 2>&1 || { tail -20 $(BUILD)/5_eco_shift.log; exit 1; }
 	cat $(BUILD)/eco_shift_before_timing.rpt $(BUILD)/eco_shift_after_timing.rpt
 
 $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
-	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef \
+	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef ECO_REPORT=eco_func \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_func.log 2>&1 || { tail -20 $(BUILD)/5_eco_func.log; exit 1; }
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
 
@@ -97,6 +107,14 @@ $(BUILD)/6_final.odb: $(BUILD)/finish.hash
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
 
 $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb
+
+# both modes at both corners on the final database and parasitics
+$(BUILD)/6_final_timing.rpt: $(BUILD)/final_timing.hash $(BUILD)/6_final.spef
+	for mode in func shift; do \
+	  MODE=$$mode $(OPENROAD) flow/final_timing.tcl > $(BUILD)/6_final_timing_$$mode.log 2>&1 || { tail -20 $(BUILD)/6_final_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(BUILD)/6_final_timing_func.rpt $(BUILD)/6_final_timing_shift.rpt > $@
+	cat $@
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 	$(PYTHON_EXE) flow/gds.py $(BUILD) > $(BUILD)/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }

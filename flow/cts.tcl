@@ -215,4 +215,4 @@ write_path_reports $build/4_cts
 report_design_area
 
 global_connect
-write_db $build/4_cts.odb
+write_db $build/4_cts_func.odb

@@ -1,62 +1,20 @@
-# post-route timing ECO on the routed database, one mode a session
-# ECO_IN and ECO_OUT name the databases, ECO_SPEF the routed database's extracted parasitics and, in func,
-# ECO_SPEF_OUT the output's; MODE names the constraints
-# shift runs first: the scan clock's delay chains are sized so that every tree's mean arrival meets the
-# mean over all six, then hold is repaired in shift; its cells are placed and globally routed, and the
-# database goes on unrouted in detail. func then repairs slew, hold and the clock pins' slew, places its
-# cells, and routes the whole block again in detail if either round changed a cell
+# timing repair on a placed or routed database, one mode a session
+# ECO_IN and ECO_OUT name the databases and MODE the constraints. On the placed tree database (no
+# ECO_SPEF) the shift round balances the scan clock's delay chains and repairs hold on placement
+# parasitics, so that routing lays every cell once. On the routed database ECO_SPEF names its extracted
+# parasitics, and each round mends what they still show: the shift round places and globally routes its
+# cells, and the func round routes the nets of both rounds' cells in detail; ECO_SPEF_OUT names the
+# parasitics of the func round's output
 source flow/settings.tcl
 source flow/timing.tcl
 set build $::env(BUILD)
 set mode $::env(MODE)
 set in_db $::env(ECO_IN)
 set out_db $::env(ECO_OUT)
+set report $build/$::env(ECO_REPORT)
 set_thread_count $::env(THREADS)
 
-# in shift, the kit's sequential views are read from run-time copies whose clock gates pass the clock
-# unconditionally: the clock gates (ICGx*) condition their CLK-to-GCLK arcs on "(ENA) + (!ENA * SE)",
-# and OpenSTA passes no rising edge through a gate whose SE is held at 1 by case analysis, so that in
-# run 007 the 1,633 registers behind gates had no scan_clk arrival here and their shift paths were
-# neither balanced nor repaired. In shift the gate is transparent whatever ENA is, so the arc without
-# its condition is the one the silicon uses. The copies differ from the kit's files only in those lines
-proc unconditioned_gate_lib {lib dir} {
-  set copy $dir/[file tail $lib]
-  file mkdir $dir
-  set in [open $lib r]
-  set text [read $in]
-  close $in
-  set count [regsub -all {\n[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
-  if {$count == 0} {
-    error "unconditioned_gate_lib: no clock gate condition in $lib"
-  }
-  set out [open $copy w]
-  puts -nonewline $out $text
-  close $out
-  puts "unconditioned_gate_lib: $count clock gate arcs without condition in $copy"
-  return $copy
-}
-if {$mode eq "shift"} {
-  # read_corners of flow/timing.tcl, with the copies in place of the sequential files
-  define_corners slow fast
-  foreach lib [kit_libs SS] {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-      set lib [unconditioned_gate_lib $lib $build/shift_libs]
-    }
-    read_liberty -corner slow $lib
-  }
-  read_liberty -corner slow $sram_lib
-  foreach lib [kit_libs FF] {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-      set lib [unconditioned_gate_lib $lib $build/shift_libs]
-    }
-    read_liberty -corner fast $lib
-  }
-  suppress_message STA 1140
-  read_liberty -corner fast $sram_lib
-  unsuppress_message STA 1140
-} else {
-  read_corners
-}
+read_corners
 
 read_db $in_db
 set block [ord::get_db_block]
@@ -65,13 +23,18 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 
-# the routed database's extracted parasitics at both corners
-# extraction here would drop the router's patches from the database that this session writes, so the
-# parasitics come from the file that the stage before extracted; the kit has one set of extraction
-# rules, so the slow and fast corners share it
-set in_spef $::env(ECO_SPEF)
-read_spef -corner slow $in_spef
-read_spef -corner fast $in_spef
+# parasitics
+# on a routed database, extraction here would drop the router's patches from the database that this
+# session writes, so the parasitics come from the file that the stage before extracted; the kit has one
+# set of extraction rules, so the slow and fast corners share it
+set routed [expr {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""}]
+if {$routed} {
+  set in_spef $::env(ECO_SPEF)
+  read_spef -corner slow $in_spef
+  read_spef -corner fast $in_spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 
 # the cells as they come in: each one's master and place, to find what the round changes
@@ -83,32 +46,34 @@ foreach inst [$block getInsts] {
 # the incremental global route starts before any edit, so that every net that a sizing, a repair or
 # the legalization touches or creates is routed again globally; started after the repair (run 007), it
 # missed three new hold buffers' nets that legalization did not move, and those nets stayed open
-global_route -start_incremental
+if {$routed} {
+  global_route -start_incremental
+}
 
-if {$mode eq "shift"} {
+if {$mode eq "shift" && !$routed} {
   source flow/scan_balance.tcl
 }
 
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_timing_report $build/eco_${mode}_before_timing.rpt
+write_timing_report ${report}_before_timing.rpt
 
 if {$mode eq "shift"} {
   # hold in shift
   # with the trees at one mean, what still misses is a port's path to the first flop of a tree that runs
-  # late, and a flop's path to an output port from a tree that runs early; the scan inputs and the member
-  # data inputs are the ports that the sign-off run found below zero. The margin is for the new
-  # detailed route, whose wires differ from the ones extracted here: with 5 ps, run 007's sign-off found
-  # seven endpoints missing by up to 1.4 ps, so the route moved them by up to 6.4 ps; 10 ps covers that
-  set hold_margin 10
-  # the data inputs' paths are timed against one register's arrival, the one nearest the mean over all
-  # six trees (the reference pin that the shift constraints choose), and share only the scan clock port
-  # with their capture register's tree, so that a new route moves them with both trees' whole latency:
-  # in run 008 every endpoint that the new route left below 5 ps (35 of them, four below zero, by up to
-  # 2.1 ps) was a data input's path, moved by up to 12.1 ps, while every other endpoint kept 5 ps or more.
-  # For the repair the data inputs' minimum input delay is lowered by a further 12 ps, so that their paths
-  # are repaired to 22 ps; it is set back before the timing report
-  set input_hold_extra 12
+  # late, and a flop's path to an output port from a tree that runs early. The data inputs are timed from
+  # one register's clock arrival (the reference pin that the shift constraints choose, nearest the mean),
+  # with no credit for the clock path that it shares with the capture register, so their paths carry the
+  # derate of both whole trees and move with either tree's route (by up to 12.1 ps in run 008, against
+  # 6.4 ps for other paths). On placement parasitics the margins cover the route that follows; on the
+  # routed database only the changed nets are routed again, so a few ps cover that
+  if {$routed} {
+    set hold_margin 3
+    set input_hold_extra 3
+  } else {
+    set hold_margin 15
+    set input_hold_extra 10
+  }
   set chosen [array names ::clock_arrival::chosen scan_clk,*]
   if {[llength $chosen] != 1} {
     error "eco: the shift constraints chose [llength $chosen] reference pins for scan_clk, not one"
@@ -136,11 +101,8 @@ if {$mode eq "shift"} {
   # hold
   # the routing stage repairs hold at global route with a 10 ps margin; this round mends what detailed
   # routing left below zero or nearly so on the extracted parasitics (run 006 met hold at FF by 0.3 ps).
-  # The block is routed again in detail whenever either round changed a cell, so the margin costs no
-  # route of its own; with 5 ps, run 008's new route left func hold at FF at +2.6 ps (first_stage to
-  # ft_out registers, moved by up to 2.4 ps), and 8 ps keeps twice that move in hand; on run 008's final
-  # database 23 endpoints lay under 8 ps at FF
-  set hold_margin 8
+  # Only the changed nets are routed again, so a few ps cover their new wires
+  set hold_margin 3
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # clock pin slew
@@ -172,111 +134,138 @@ if {$mode eq "shift"} {
 }
 
 # placement of new and resized cells only
-# every cell that was there before is locked, so legalization moves only what the repair added; the
-# global router follows the nets that placement changes
+# every cell that was there before is locked, so legalization moves only what the repair added. On the
+# routed database a new or resized cell keeps a site clear on each side, since a new buffer abutting an
+# untouched flop left its SI pin without an access point for the router (DRT-1231 in run 006)
 set locked {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend moved $inst
+  }
+}
+if {$routed} {
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 1 1
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+if {$routed} {
+  foreach inst $moved {
+    dpl::set_padding_inst $inst 0 0
+  }
+}
 check_placement -verbose
 
-# what the repair changed
+# what the repair changed, and the nets of those cells
 set changed 0
+set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
   }
 }
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     incr changed
+    puts "eco: $name removed"
   }
 }
-puts "eco: $changed cells new, changed or removed"
+puts "eco: $changed cells new, changed or removed, on [dict size $changed_nets] nets"
 
-# cells that an earlier round of this stage changed, kept in the database
-set property [odb::dbIntProperty_find $block eco_changed]
-if {$property eq "NULL"} {
-  set earlier 0
-  set property [odb::dbIntProperty_create $block eco_changed 0]
-} else {
-  set earlier [$property getValue]
-}
-$property setValue [expr {$earlier + $changed}]
-puts "eco: $earlier cells changed by an earlier round"
-
-# shift's round places and globally routes its cells; func's round routes them in detail
-if {$mode eq "shift"} {
-  global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
+# tree stage: placed only
+if {!$routed} {
   write_db $out_db
-  write_timing_report $build/eco_${mode}_after_timing.rpt
+  write_timing_report ${report}_after_timing.rpt
   exit
 }
 
-# a stage that changed nothing keeps the routed database as it is
-if {$changed + $earlier == 0} {
-  global_route -end_incremental
-  write_db $out_db
-  file copy -force $in_spef $::env(ECO_SPEF_OUT)
-  write_timing_report $build/eco_${mode}_after_timing.rpt
-  exit
-}
-
-# every signal net loses its wires and is routed again from its guides
-# routing only the changed nets stopped with DRT-1231 (a pin of an untouched flop, next to a new hold
-# buffer, without an access point) after 40 minutes, so detailed routing starts afresh on every net,
-# with the guides of the routed database and the new nets' guides from the incremental global route
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# the changed cells' nets lose their wires, so that detailed routing lays them again from the new guides
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  return $destroyed
 }
-puts "eco: wires of $destroyed nets destroyed"
-global_route -end_incremental -congestion_report_file $build/eco_${mode}_congestion.rpt
+puts "eco: wires of [destroy_wires [dict values $changed_nets]] nets destroyed"
+global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
+global_connect
 
-# every net of two pins or more needs routing guides, or detailed routing lays only stubs; in run 007
-# three nets of this round's hold buffers had none after the incremental global route, which was started
-# after the repair, and stayed open. The incremental route now starts before the edits; should a net
-# still lack guides, the block is globally routed again as a whole, with the routing stage's settings,
-# and a net still without guides then stops the stage
-proc unguided_nets {block} {
-  set unguided {}
+# nets without wires: this round's and the shift round's, which detailed routing lays in the func round
+proc unrouted_nets {block} {
+  set unrouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
-      lappend unguided [$net getName]
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted $net
     }
   }
-  return $unguided
+  return $unrouted
 }
-set unguided [unguided_nets $block]
-puts "eco: [llength $unguided] nets without routing guides after the incremental global route: [lrange $unguided 0 9]"
-if {[llength $unguided]} {
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-  global_route -congestion_iterations 100 -congestion_report_file $build/eco_${mode}_congestion_full.rpt -verbose
-  set unguided [unguided_nets $block]
-  if {[llength $unguided]} {
-    error "eco: [llength $unguided] nets without routing guides after a whole global route: [lrange $unguided 0 9]"
+set unrouted [unrouted_nets $block]
+puts "eco: [llength $unrouted] nets without wires"
+foreach net $unrouted {
+  if {[llength [$net getGuides]] == 0} {
+    error "eco: net [$net getName] has neither wires nor routing guides"
   }
 }
-global_connect
 
-detailed_route -output_drc $build/eco_${mode}_drc.rpt -verbose 1
+if {$mode eq "shift" || [llength $unrouted] == 0} {
+  write_db $out_db
+  if {$mode eq "func"} {
+    file copy -force $in_spef $::env(ECO_SPEF_OUT)
+  }
+  write_timing_report ${report}_after_timing.rpt
+  exit
+}
+
+# detailed route of the nets without wires
+# the router keeps every routed net and lays the rest; should it stop on a pin without an access point
+# (DRT-1231), the nets at that pin's cell lose their wires too and the router runs once more
+set drt_log ${report}_drc.rpt
+if {[catch {detailed_route -output_drc $drt_log -verbose 1} message]} {
+  puts "eco: detailed route stopped: $message"
+  if {![regexp {access point} $message]} {
+    error $message
+  }
+  set blocked {}
+  foreach {- inst} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $message] {
+    set found [$block findInst $inst]
+    if {$found eq "NULL"} continue
+    foreach iterm [$found getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend blocked $net
+      }
+    }
+  }
+  if {![llength $blocked]} {
+    error "eco: no cell named in the router's message: $message"
+  }
+  puts "eco: wires of [destroy_wires $blocked] more nets destroyed after DRT-1231"
+  detailed_route -output_drc $drt_log -verbose 1
+}
 check_antennas
 # the database is written before extraction, which drops the router's patches
 write_db $out_db
@@ -287,6 +276,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF_OUT)
 read_spef -corner slow $::env(ECO_SPEF_OUT)
 read_spef -corner fast $::env(ECO_SPEF_OUT)
-write_timing_report $build/eco_${mode}_after_timing.rpt
-write_path_reports $build/eco_${mode}_after
+write_timing_report ${report}_after_timing.rpt
+write_path_reports ${report}_after
 report_design_area

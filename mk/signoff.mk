@@ -6,7 +6,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final_timing.rpt
 	status=0; \
 	$(SIGNOFF) run signoff/aralia_foht.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) four-state || status=1; \
