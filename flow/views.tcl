@@ -26,9 +26,28 @@ set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $build/views/aralia_foht_${mode}_$corner.sdc
 write_corner_report $build/6_final_timing_${mode}_$corner.rpt
 
-if {$mode eq "func"} {
-  write_timing_model -library_name aralia_foht_$corner -cell_name aralia_foht $build/views/aralia_foht_$corner.lib
+# timing model, one a mode and corner
+set model [dict get {func aralia_foht shift aralia_foht_shift} $mode]_$corner
+write_timing_model -library_name $model -cell_name aralia_foht $build/views/$model.lib
+
+# VDD and VSS as pg_pin groups with a voltage_map, the kit's own form, which OpenSTA and Yosys read without warnings
+set file [open $build/views/$model.lib]
+set text [read $file]
+close $file
+if {[regsub {\n( *)nom_voltage *: *([0-9.]+);} $text "&\n\\1voltage_map (VDD, \\2);\n\\1voltage_map (VSS, 0);" text] != 1} {
+  error "views: no nom_voltage in $model.lib"
 }
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  set plain [string map [list NAME $supply] {\n( +)pin\("NAME"\) \{\n +direction : input;\n +capacitance : [0.]+;\n +\}}]
+  set group "\n\\1pg_pin ($supply) {\n\\1  voltage_name : $supply;\n\\1  pg_type : $type;\n\\1}"
+  if {[regsub $plain $text $group text] != 1} {
+    error "views: $model.lib has no plain input $supply without arcs to rewrite"
+  }
+}
+set file [open $build/views/$model.lib w]
+puts -nonewline $file $text
+close $file
+
 if {$mode eq "func" && $corner eq "slow"} {
   # the clock ports, the six of func and scan_clk of shift, are marked as clocks in the abstract; the
   # database keeps every port a signal and this session does not write it
