@@ -32,7 +32,7 @@ final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constr
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 
-.PHONY: synth floorplan place eco final-timing ci-flow early check-floorplan check-views clean-flow ci placed-picture FORCE
+.PHONY: synth floorplan place eco final-timing cell-counts ci-flow early check-floorplan check-views clean-flow ci placed-picture FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -123,7 +123,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.hash
 $(BUILD)/aralia_foht.png: flow/picture.py $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(BUILD)
 
-# hand-off views: abstract, timing model and constraints, one corner a session
+# hand-off views: abstract, and a timing model and constraints for each mode and corner, one a session
 $(BUILD)/views/aralia_foht.lef: $(BUILD)/views.hash $(BUILD)/6_final.gds
 	CORNER=slow MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || { tail -20 $(BUILD)/views_slow.log; exit 1; }
 	CORNER=fast MODE=func $(OPENROAD) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || { tail -20 $(BUILD)/views_fast.log; exit 1; }
@@ -155,6 +155,11 @@ early: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+
+# cells that each stage adds, by class
+cell-counts:
+	BUILD=$(BUILD) REPORT=$(BUILD)/cell_counts.rpt $(OPENROAD) scripts/cell_counts.tcl > $(BUILD)/cell_counts.log 2>&1 || { tail -5 $(BUILD)/cell_counts.log; exit 1; }
+	cat $(BUILD)/cell_counts.rpt
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -32,12 +32,6 @@ foreach command {get_ports get_clocks get_pins get_cells get_nets get_lib_cells}
 }
 result "sdc $mode" [expr {![catch {read_sdc constraints/$mode.sdc} message]}] $message
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the gated registers would read as unclocked in
-# shift; scan_en is left free here, which times every gated register and still finds any endpoint without a clock
-if {$mode eq "shift"} {
-  unset_case_analysis [loose_get_ports scan_en]
-}
-
 # endpoints and clocks
 sta::with_output_to_variable setup_text {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks

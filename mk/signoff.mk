@@ -14,6 +14,8 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final_timing.rpt
 	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/3_place_scan.rpt || status=1; \
 	$(MAKE) gray-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) clock-report DB=$(BUILD)/4_cts.odb REPORTS=build/reports/cts || status=1; \
 	$(MAKE) cell-share DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) cell-counts || status=1; \
 	exit $$status
