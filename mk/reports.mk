@@ -7,10 +7,10 @@ DB ?= $(BUILD)/3_place.odb
 MODE ?= func
 SPEF ?=
 
-.PHONY: clock-report gray-report cell-share
+.PHONY: clock-report gray-report risk-report cell-share
 
 # a script that crashes leaves its report without the closing line, so the log tail is shown instead
-clock-report gray-report cell-share:
+clock-report gray-report risk-report cell-share:
 	@mkdir -p $(REPORTS)
 	@name=$(subst -,_,$@); \
 	DB=$(DB) MODE=$(MODE) SPEF=$(SPEF) THREADS=$(THREADS) REPORT=$(REPORTS)/$$name.rpt \

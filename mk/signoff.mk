@@ -18,4 +18,5 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final_timing.rpt
 	$(MAKE) cell-share DB=$(FINAL_DB) || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) cell-counts || status=1; \
+	$(MAKE) risk-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
