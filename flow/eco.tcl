@@ -52,6 +52,7 @@ if {$routed} {
 
 if {$mode eq "shift" && !$routed} {
   source flow/scan_balance.tcl
+  estimate_parasitics -placement
 }
 
 read_sdc constraints/$mode.sdc

@@ -19,6 +19,21 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 $scan_enables
 set_propagated_clock [get_clocks scan_clk]
 
+# a sized cell's nets lose their estimated parasitics, which would make the scan clock look fast, so on
+# placement parasitics they are estimated again at once
+proc balance_resize {cell size} {
+  replace_cell $cell [lindex [get_lib_cells */$size] 0]
+  if {!$::routed} {
+    foreach pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        est::estimate_parasitic_net $net
+      }
+    }
+    sta::delays_invalid
+  }
+}
+
 proc balance_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -72,7 +87,7 @@ while {[llength $nets]} {
     set master [[$inst getMaster] getName]
     if {![string match {BUF*} $master] && ![string match {HB*} $master]} continue
     if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base vt]} {
-      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+      balance_resize [get_cells [$inst getName]] ${base}_ASAP7_75t_SL
       puts "scan balance: [$inst getName] from $master to ${base}_ASAP7_75t_SL"
       incr swapped
     }
@@ -232,14 +247,14 @@ dict for {port tree} $trees {
       set best_error [balance_error $tree $target]
       foreach size $sizes {
         if {$size eq $was} continue
-        replace_cell $cell [lindex [get_lib_cells */$size] 0]
+        balance_resize $cell $size
         set error [balance_error $tree $target]
         if {$error < $best_error - 0.05} {
           set best $size
           set best_error $error
         }
       }
-      replace_cell $cell [lindex [get_lib_cells */$best] 0]
+      balance_resize $cell $best
       if {$best ne $was} {
         incr moved
       }
