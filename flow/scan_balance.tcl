@@ -30,7 +30,7 @@ proc balance_resize {cell size} {
         est::estimate_parasitic_net $net
       }
     }
-    sta::delays_invalid
+    sta::arrivals_invalid
   }
 }
 
