@@ -9,3 +9,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,8fb29d4 (clean clone),GDS and whole sign-off run by make signoff (recorded),66.0 (func SS),0,-1.4 (shift SS; func FF +3.6),0,0,9203.2,SIGNOFF FAIL: 22 pass; 3 nets open after the ECO; shift hold 7 endpoints at most -1.4 ps; slew met
 008,d1e70f2 (clean clone),GDS and whole sign-off run by make signoff (recorded),57.0 (func SS),0,-2.1 (shift FF; func FF +2.6),0,0,9271.8,SIGNOFF FAIL: 26 pass; slack only: shift hold at FF 4 endpoints at most -2.1 ps; opens closed; views checked
 009,c155cdc (clean clone),GDS and whole sign-off run by make signoff (recorded),53.2 (func SS),0,6.4 (shift FF; func FF +6.6),0,0,9367.9,SIGNOFF PASS: 27 pass; shift hold closed; pending empty; ECO detailed route 117 min
+010,2fa60f3 (run 009's build),release bars on run 009's build (signoff run --release),53.2 (func SS),0,6.4 (shift FF; func FF +6.6),0,0,9367.9,SIGNOFF FAIL: 28 pass; exceptions failed only because shift.sdc was edited during the run; lock judged and passed; faults N/A
