@@ -586,6 +586,24 @@ enable, the group word register and its markers on the capture valid or the
 core reset, and the configuration bank on a register write or the management
 reset. The marker search is not gated.
 
+Verification
+------------
+
+The self-checking testbench compares every group word, marker bit, overhead
+byte, time stamp and register read with the reference model, whose values
+follow this specification. A mutant of the RTL counts as caught when a run of
+the testbench fails on it.
+
+Mutants that stay
+~~~~~~~~~~~~~~~~~
+
+A mutant of the value at which an event counter saturates shows only after the
+counter has passed 0xFFFF. The counter that fills fastest is ``MEMBER_LOST``.
+It gains at most four for each stop of all four member clocks, and a stop
+must last 16 core cycles before the members are lost. Reaching the limit
+therefore takes 16,384 stops, about 0.4 ms of simulated time, which is nearly
+twice the longest run. Such mutants are kept as survivors.
+
 Floorplan
 ---------
 

@@ -164,6 +164,7 @@
 
   task automatic test_reset_member();
     int crc [4];
+    int reset_order [3] = '{1, 2, 0};
     lag = '{0, 12, 25, 6};
     offset = '{4, 9, 2, 0};
     crc = '{1, 2, 1, 2};
@@ -177,15 +178,32 @@
     expect_counters(crc, zeros, zeros, 0, 0, 0, 0, "before member resets");
 
     // members 0 to 2 alone, each after its odd or even number of CRC errors
-    for (int k = 0; k < 3; k++) begin
-      wait_position(k, 9 + k / 2, (k % 2) * 2500 + 100);
-      hold_member_reset(k, 40);
+    // Member 0 goes last. Its pin rises a quarter period after a falling edge
+    // of its clock, so the third rising edge takes word 0 of frame 11 and the
+    // search must find that frame's marker.
+    foreach (reset_order[i]) begin
+      int k;
+      k = reset_order[i];
+      if (k == 0) begin
+        wait_position(0, 10, 1000);
+        @(negedge clk_rx[0]);
+        rst_rx_n[0] = 1'b0;
+        wait_position(0, 10, FRAME_WORDS - 2);
+        @(negedge clk_rx[0]);
+        #(rx_period[0] / 4.0);
+        rst_rx_n[0] = 1'b1;
+      end else begin
+        wait_position(k, 9 + k / 2, (k % 2) * 2500 + 100);
+        hold_member_reset(k, 40);
+      end
       reg_expect(addr_crc_err(k), 32'(crc[k]), $sformatf("first cycle after member %0d reset", k));
       reg_expect(ADDR_ALIGN_LOSS, 1, $sformatf("first cycle after member %0d reset", k));
       repeat (10) @(negedge clk_mgmt);
       reg_expect(addr_crc_err(k), 32'(crc[k]), $sformatf("ten cycles after member %0d reset", k));
       reg_expect_masked(ADDR_STATUS, 32'h0, 32'(1 << k), $sformatf("member %0d in reset", k));
     end
+    wait_position(0, 12, 300);
+    reg_expect_masked(ADDR_STATUS, 32'h1, 32'h1, "member 0 in frame on its second marker");
 
     // member 3 takes the marker of frame 13 in the third cycle after its pin rises
     wait_position(3, 12, 4300);
@@ -278,14 +296,14 @@
     read_defaults("ten cycles after management reset");
   endtask
 
-  // The pin falls about 20 group words before the overhead check of the next
-  // frame, well before the management domain's own late reset (16 cycles)
-  // could carry the defaults to the core as an ordinary update.
+  // The pin falls about ten group words before the overhead check of the
+  // next frame. The core must hold the defaults within three of its cycles,
+  // which is sooner than any update from the management domain can arrive.
   task automatic mgmt_reset_across_check(logic [15:0] addr, string what);
     int mismatches;
     logic [7:0] frame;
-    frame = chk_mfas;
-    while (!(chk_started && chk_mfas == frame && chk_index >= FRAME_WORDS - 8))
+    frame = chk_mfas + 8'd1;
+    while (!(chk_started && chk_mfas == frame && chk_index >= CRC_WORD - 10))
       @(negedge clk_core);
     mismatches = mismatch_count;
     mgmt_reset_with_request(addr);
@@ -570,9 +588,19 @@
     #400;
     expect_counters(none, zeros, '{1, 1, 1, 1}, 0, 0, 0, 0, "core stopped");
     core_clock_run = 1'b1;
+
+    // core stopped again while the starts of frame 8 are written
+    // The stop leaves every buffer a few words short of full, and the four
+    // starts complete a window as soon as the core runs. The buffers then
+    // reach 128 words during hold, where the members must go on writing.
+    wait_position(0, 7, FRAME_WORDS - 30);
+    core_clock_run = 1'b0;
+    #173;
+    core_clock_run = 1'b1;
     wait_alignment(8, 15000.0);
     wait_position(0, 8, 2000);
     reg_expect(ADDR_STATUS, STATUS_RUNNING, "after overflow STATUS");
+    expect_counters(none, zeros, '{1, 1, 1, 1}, 0, 0, 0, 0, "stopped across the starts");
 
     // core stopped twice in one frame while aligned
     core_clock_run = 1'b0;
