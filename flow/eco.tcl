@@ -88,6 +88,22 @@ if {$mode eq "shift"} {
       lappend data_inputs $port
     }
   }
+  # the sign-off command times hold at FF in a session of its own, in which the reference is the register
+  # nearest the FF mean; here the constraints choose the one nearest the mean at both corners, whose early
+  # arrival at FF can differ by 10 ps or more, so the repair moves the data inputs by that difference too
+  lassign [::clock_arrival::measure scan_clk] - latencies means
+  set fast_reference ""
+  foreach {pin corners} $latencies {
+    set distance [expr {abs([dict get $corners fast] - [dict get $means fast])}]
+    if {$fast_reference eq "" || $distance < $fast_distance} {
+      set fast_reference $pin
+      set fast_distance $distance
+    }
+  }
+  set reference_shift [expr {[get_property $reference arrival_min_rise] - [get_property $fast_reference arrival_min_rise]}]
+  set input_hold_extra [expr {max(0.0, $input_hold_extra + $reference_shift)}]
+  puts [format "eco: reference %s arrives %.1f ps after the FF reference %s at FF" [get_full_name $reference] \
+    $reference_shift [get_full_name $fast_reference]]
   puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
   set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
   repair_timing -hold -hold_margin $hold_margin -verbose
