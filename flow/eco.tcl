@@ -105,28 +105,9 @@ if {$mode eq "shift"} {
   puts [format "eco: reference %s arrives %.1f ps after the FF reference %s at FF" [get_full_name $reference] \
     $reference_shift [get_full_name $fast_reference]]
   puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
-  # the shift constraints leave a data input's path most of the 10 ns period, so the hold repair would
-  # stack delay on paths that func times at the core clock: in run 011 the tree stage put seven buffers
-  # on ft_in[33]'s path (370 ps at SS) and func setup missed by 44.6 ps after routing, 67 ps below its
-  # figure on placement parasitics. For the repair, each group of data inputs is held to the path delay
-  # that func leaves it at SS (its clock's period less its input budget and setup uncertainty), less a
-  # margin for the route that follows. OpenSTA counts the reference register's arrival into a port's
-  # data arrival but not into a max delay's requirement, so the maximum input delay takes that arrival
-  # back out; both are set back after the repair
-  set func_paths {ft_in* 442 tod* 442 rx*_data* 744 reg_req 2280 reg_write 2280 reg_addr* 2280 reg_wdata* 2280 scan_in* 536}
-  set func_path_margin [expr {$routed ? 10 : 60}]
-  set reference_late [get_property $reference arrival_max_rise]
-  set_input_delay -clock scan_clk -reference_pin $reference -max [expr {-$reference_late}] $data_inputs
-  foreach {pattern delay} $func_paths {
-    set_max_delay [expr {$delay - $func_path_margin}] -ignore_clock_latency -from [get_ports $pattern]
-  }
   set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
-  foreach {pattern delay} $func_paths {
-    unset_path_exceptions -setup -from [get_ports $pattern]
-  }
-  set_input_delay -clock scan_clk -reference_pin $reference -max 4000 $data_inputs
 } else {
   # slew and capacitance
   # one feed-through net crossing the die from a small inverter missed the 320 ps slew limit after
