@@ -65,14 +65,17 @@ if {$mode eq "shift"} {
   # late, and a flop's path to an output port from a tree that runs early. The data inputs are timed from
   # one register's clock arrival (the reference pin that the shift constraints choose, nearest the mean),
   # with no credit for the clock path that it shares with the capture register, so their paths carry the
-  # derate of both whole trees and move with either tree's route (by up to 12.1 ps in run 008, against
-  # 6.4 ps for other paths). On placement parasitics the margins cover the route that follows; on the
-  # routed database only the changed nets are routed again, so a few ps cover that
+  # derate of both whole trees and move more with the route. From the tree stage to the routed database
+  # of run 011, shift hold at FF moved by -2.9 ps at the 10th percentile of register paths (-18.2 ps at
+  # worst) and by -10.4 ps of port paths (-44.8 ps at worst, a scan input's long wire to its chain's first
+  # flop). The tree stage repairs to those 10th percentiles, 5 ps and 15 ps, and leaves the tail to the
+  # round on the routed database, which routes only the nets that it changes; its 15 and 25 ps in run 011
+  # cost 6,269 cells and put seven hold buffers on a feed-through input's func path
   if {$routed} {
     set hold_margin 3
     set input_hold_extra 3
   } else {
-    set hold_margin 15
+    set hold_margin 5
     set input_hold_extra 10
   }
   set chosen [array names ::clock_arrival::chosen scan_clk,*]
