@@ -260,31 +260,93 @@ if {$mode eq "shift" || [llength $unrouted] == 0} {
   exit
 }
 
-# detailed route of the nets without wires
-# the router keeps every routed net and lays the rest; should it stop on a pin without an access point
-# (DRT-1231), the nets at that pin's cell lose their wires too and the router runs once more
-set drt_log ${report}_drc.rpt
-if {[catch {detailed_route -output_drc $drt_log -verbose 1} message]} {
-  puts "eco: detailed route stopped: $message"
-  if {![regexp {access point} $message]} {
-    error $message
+# neighbours' wires near the pins to be routed
+# the router computes access points only for the pins of nets without wires, around the wires already
+# there, and in run 006 and run 011 it found none for grp_data[482]'s SI pin, whose net an ECO hold buffer
+# had split (DRT-1231). So every signal net of a cell within a micron of such a pin's cell loses its wires
+# too; clock nets keep theirs, since a rerouted clock net moves the tree's arrivals
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
   }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK wclk rclk}} {
+      return 1
+    }
+  }
+  return 0
+}
+set ripup_distance [ord::microns_to_dbu 1.0]
+set bin_size [ord::microns_to_dbu 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
+}
+set near {}
+foreach net $unrouted {
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {([$box xMin] - $ripup_distance) / $bin_size - 1}]
+    set x1 [expr {([$box xMax] + $ripup_distance) / $bin_size}]
+    set y0 [expr {([$box yMin] - $ripup_distance) / $bin_size - 1}]
+    set y1 [expr {([$box yMax] + $ripup_distance) / $bin_size}]
+    for {set bx $x0} {$bx <= $x1} {incr bx} {
+      for {set by $y0} {$by <= $y1} {incr by} {
+        if {![dict exists $bins [list $bx $by]]} continue
+        foreach other [dict get $bins [list $bx $by]] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < [$box xMin] - $ripup_distance || [$obox xMin] > [$box xMax] + $ripup_distance ||
+              [$obox yMax] < [$box yMin] - $ripup_distance || [$obox yMin] > [$box yMax] + $ripup_distance} continue
+          foreach other_iterm [$other getITerms] {
+            set other_net [$other_iterm getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
+            dict set near [$other_net getName] $other_net
+          }
+        }
+      }
+    }
+  }
+}
+set ripped {}
+foreach other_net [dict values $near] {
+  if {![clock_net $other_net]} {
+    lappend ripped $other_net
+  }
+}
+puts "eco: wires of [destroy_wires $ripped] nets near the pins to be routed destroyed"
+
+# detailed route of the nets without wires
+# the router keeps every routed net and lays the rest; should it still stop on a pin without an access
+# point, the nets of that pin's cell lose their wires too and the router runs once more
+set drt_log ${report}_drt.log
+utl::teeFileBegin $drt_log
+set failed [catch {detailed_route -output_drc ${report}_drc.rpt -verbose 1} message]
+utl::teeFileEnd
+if {$failed} {
+  puts "eco: detailed route stopped: $message"
+  set file [open $drt_log]
+  set text [read $file]
+  close $file
   set blocked {}
-  foreach {- inst} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $message] {
-    set found [$block findInst $inst]
+  foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
+    set found [$block findInst $name]
+    if {$found eq "NULL"} {
+      set found [$block findInst [string map {\\ {}} $name]]
+    }
     if {$found eq "NULL"} continue
     foreach iterm [$found getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![clock_net $net]} {
         lappend blocked $net
       }
     }
   }
   if {![llength $blocked]} {
-    error "eco: no cell named in the router's message: $message"
+    error "eco: detailed route stopped with no pin without access point named in $drt_log: $message"
   }
   puts "eco: wires of [destroy_wires $blocked] more nets destroyed after DRT-1231"
-  detailed_route -output_drc $drt_log -verbose 1
+  detailed_route -output_drc ${report}_drc.rpt -verbose 1
 }
 check_antennas
 # the database is written before extraction, which drops the router's patches
