@@ -71,6 +71,8 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make signoff             # every stage to GDS, then signoff run and the project's own checks
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv
     make four-state d-unsampled scan-shift gray-report clock-report cell-share check-views   # the project's own checks alone
+    make risk-report DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef   # setup slack at SS of the read loop, the feed-through and each clock
+    make final-timing cell-counts   # both modes at FF and SS on the final database; cells that each stage adds
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
 then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
@@ -82,14 +84,14 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | Verilog, one module per file |
 | `model/` | reference model package used by the bench |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `sim/` | simulation model of the SRAM macro and stand-ins for three kit cells |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | one script a stage from synthesis to GDS and views, scan stitching, reports and checks |
-| `tests/` | the four-state and scan shift simulations, and the proof that no scan flop samples D in shift |
+| `tests/` | the four-state and scan shift simulations, the proof that no scan flop samples D in shift, and the faults planted in the project's own checks |
 | `mk/` | make targets of the project's own checks and of `make signoff` |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -97,33 +99,75 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 ## Status
 
 Closed: specification, interface and review; RTL of every unit at full size,
-frozen at `9c1e44c` with the die outline; reference model and bench (twelve
-runs pass, 26 of 30 and 18 of 20 mutants caught, 99.6% of lines and 98.4% of
-branches covered, coverage in CI since the freeze); synthesis, floorplan,
-grid, scan stitching, placement, clock trees, routing, the post-route ECO
-stage, fill and GDS; the hand-off views and their check against the layout;
-CI through placement; `make signoff` end to end from a clean clone (runs 007
-to 009); the whole sign-off run: SIGNOFF PASS in run 009.
+frozen at `9c1e44c` with the die outline, which the floorplan now takes as
+fixed coordinates and `scripts/check_floorplan.tcl` holds; reference model
+and bench (twelve runs pass, 28 of 30 and 19 of 20 mutants caught, 99.6% of
+lines and 98.4% of branches covered, coverage in CI since the freeze);
+synthesis, floorplan, grid, scan stitching, placement, clock trees, routing,
+the post-route ECO stage, fill and GDS; the hand-off views and their check
+against the layout; CI through placement; `make signoff` end to end from a
+clean clone (runs 007 to 009); the whole sign-off run: SIGNOFF PASS in run
+009; the release bars on run 009's build (run 010) fail only where the
+shift constraints were edited under the run.
 
-The ECO stage has two rounds on the routed parasitics, each starting the
-incremental global route before any edit: in shift, read with clock gate
-views that pass the clock whatever the gate's enables (see below), the scan
-clock's delay chains are sized so that each tree's mean arrival meets the
-core tree's at FF and SS (`flow/scan_balance.tcl`), then hold is repaired
-with a 10 ps margin, and with 22 ps on the data inputs' paths; in func, slew
-and capacitance, hold with an 8 ps margin and the clock pins' slew; then the
-whole block is routed again in detail.
+The flow now repairs the scan clock and shift hold before routing, and its
+post-route ECO routes only the nets of the cells that it changes (tried in
+run 011, `runs/011-tree-stage-shift.rst`, not yet in a whole run):
 
-Run 009's whole sign-off run (`make signoff SIGNOFF_FLAGS=--record` in a
-clean clone, figures in `runs/signoff.csv`) gave SIGNOFF PASS: 27 checks
-passed, and lock, frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge (N/A, each with its reason in the run record).
-`signoff/pending` is empty. Run 008's one miss, shift hold at FF on four
-feed-through inputs by up to 2.1 ps, is closed: the shift round now repairs
-the data inputs' paths to 22 ps, since the new detailed route moved them by
-up to 12.1 ps, and shift hold at FF is +6.4 ps.
+- The tree stage has two sessions: `flow/cts.tcl` builds the trees and
+  repairs func timing, then `flow/eco.tcl` in shift, on placement
+  parasitics, sizes the scan clock's delay chains so that each tree's mean
+  arrival meets the core tree's at FF and SS (`flow/scan_balance.tcl`) and
+  repairs shift hold to 5 ps, and 15 ps on the data inputs' paths (the 10th
+  percentiles of run 011's movement from the tree stage to the route),
+  corrected by how far the constraints' reference register lies from the
+  one that the sign-off command chooses at FF.
+- The routing stage routes every cell once, repairing func timing at global
+  route as before.
+- The ECO stage repairs, on the routed parasitics, what they still show
+  (shift hold with 3 ps, func slew, hold with 3 ps, and the clock pins'
+  slew), places the new and resized cells with a site clear on each side,
+  removes their nets' wires and those of the cells within a micron of
+  their pins, and routes those in detail.
+- `make final-timing` reports both modes at FF and SS on the final database
+  and parasitics, `make cell-counts` the cells that each stage adds, and
+  `make risk-report` the setup slack at SS of the lockstep read loop, the
+  feed-through and each clock's worst path.
 
-Open: no item; the release bars (`signoff run --release`) have not been run.
+Each of the project's own checks has a `[[fault]]` in
+`signoff/aralia_foht.toml` that plants one bad input in a copy and must make
+it fail (the slow ones only at a release); the timing models write VDD and
+VSS as supply pins (`pg_pin`), and `make check-views` holds them, each
+port's direction, the clock pins and every data input's setup and hold arcs.
+
+Run 011 tried the new flow on a build of its own. Its tree stage, with
+margins of 15 and 25 ps, added 6,269 cells; after routing, func setup
+missed by 44.6 ps on ten feed-through inputs whose paths carried up to
+seven shift hold buffers (BUFx2_ASAP7_75t_R, about 15 ps each at FF and 45
+at SS), and the core tree's skew was 93.9 ps (57.0 at the tree stage). The
+ECO's shift round on the routed parasitics mended eight endpoints with 37
+cells; its func round's first detailed route stopped with DRT-1231 on
+`grp_data[482]`'s SI pin, as in run 006; its second try, with the
+neighbours' wires removed, was cut off when the machine was shut down, and
+its outcome is not known. The margins and the ECO's route were changed from
+those findings.
+
+Open:
+
+- A whole run of the new flow (`make signoff` from a clean clone placed
+  beside the project, then `signoff run --release` on its build) has not
+  been made; run 009 stays the signed-off run, and the targets table is
+  its.
+- Shift hold on the data inputs against func setup on the same paths: the
+  shift repair buys hold at FF with buffers three times slower at SS, and
+  nothing in the shift session limits a path to what func allows (a
+  `set_max_delay` limit during the repair did not hold the feed-through
+  inputs in run 011).
+- The core tree's skew after routing in run 011 (93.9 ps, limit 80).
+- Mutants 27 (member 1's Gray step right after a load) and 108 (the
+  lockstep slip check) survive; no input sequence tried reached them, and
+  no argument that none can was found. Mutant 4 (a counter's saturation
+  value) stays with the reason in the specification (*Verification*).
 
 Run 007's three open nets are closed (routing, lvs and parasitics pass).
 
@@ -131,21 +175,25 @@ The shift mode drops the hold check on paths from registers to scan flops'
 D pins, since with `scan_en` high no scan flop samples D; `make d-unsampled`
 proves that from the kit's Liberty and runs in CI and in `make signoff`.
 
-In shift the flow reads the kit's sequential Liberty files from run-time
-copies (written by `flow/eco.tcl` into the build folder) whose clock gate
-arcs carry no condition: the kit conditions the gate's CLK-to-GCLK arc on
-`(ENA) + (!ENA * SE)`, and OpenSTA passes no rising edge through it with
-`scan_en` held at 1 by case analysis, which left the 1,633 registers behind
-clock gates without a scan clock in the flow until run 007.
+In shift, `scan_en` is held at 1 on the scan flops' SE pins rather than on
+the port. The kit's clock gate model gives its rising CLK-to-GCLK arc no
+condition, beside falling arcs conditioned on `(ENA) + (!ENA * SE)`, and
+OpenSTA drops such a default arc once a constant makes the condition true,
+so that with the port held the 1,633 registers behind clock gates had only a
+falling scan clock edge in the flow. With the gates' SE pins free the flow
+reaches every register on the rising edge from the kit's own Liberty. The
+sign-off command times those registers on the rising edge through its own
+run-time copies of the sequential Liberty files, whose gate arcs carry no
+condition; on run 009's final database the flow's shift hold at FF
+(+6.41 ps on `ft_in[173]`, from the reference register `capture[509]`)
+equals the command's.
 
-Known weaknesses: the ECO's hold repairs run on the route before the func
-round's new detailed route, so their margins are a guess at that route (run
-009 kept +6.4 ps in shift and +6.6 ps in func at FF, run 008 missed shift by
-2.1 ps with a smaller margin); the shift round's hold buffers (3,292 cells
-new or changed in that round, its delay chains included) also delay the paths
-that they sit on in func (func setup +53.2 ps at SS, on a feed-through
-input's path; +57.0 in run 008); the ECO's detailed route took
-117 minutes in run 009 (78 in run 008); the members' scan paths scale from FF
-to SS unlike the core's (about 10 ps early at FF and late at SS after the
-balance); the timing models list VDD and VSS as plain input pins without
-arcs, as OpenROAD writes them.
+Known weaknesses: the tree stage's shift repair works on placement
+parasitics, which undercount long port wires (a scan input's path moved by
+44.8 ps to the route in run 011), so the routed round still repairs a tail;
+the members' scan paths scale from FF to SS unlike the core's (14 to 17 ps
+early at FF and 13 to 18 ps late at SS after the balance in run 011); the
+test of mutant 98 depends on a core clock stop of 170.5 to 175.5 ns, so a
+change in the aligner's latency needs it tuned again; the timing models,
+the abstract and the integration notes have not been through a whole run
+since their change (run 009's views had VDD and VSS as plain pins).
