@@ -452,6 +452,7 @@ module aralia_foht_tb #(
   logic [7:0] align_mfas [$];
   bit allow_realign = 1'b1;
   bit expect_no_valid = 1'b0;
+  int slip_words = 0;
   int forbid_mfas = -1;
   logic [639:0] hold_data = '0;
   logic [127:0] hold_marker = '0;
@@ -549,6 +550,30 @@ module aralia_foht_tb #(
     end
   endfunction
 
+  // A group word whose members sit at different positions is taken only while
+  // the test allows it, each member against its own position.
+  function automatic void check_slipped_word(logic [31:0] marker [4]);
+    logic [7:0] mfas;
+    int index;
+    logic [159:0] expected;
+    slip_words--;
+    for (int k = 0; k < 4; k++) begin
+      mfas = marker[k][15:8];
+      index = int'(marker[k][28:16]);
+      expected = expected_word(k, mfas, index);
+      if (grp_data[160*k +: 160] != expected)
+        fail($sformatf("member %0d word %0d/%0d data %h, expected %h", k, mfas, index,
+                       grp_data[160*k +: 160], expected));
+    end
+    if (txf_tod_valid === 1'b1)
+      fail("time stamp with a slipped group word");
+    chk_started = 1'b0;
+    idle_cycles = 0;
+    hold_data = grp_data;
+    hold_marker = grp_marker;
+    group_words++;
+  endfunction
+
   function automatic void check_group_word();
     logic [31:0] marker [4];
     logic [7:0] mfas;
@@ -564,9 +589,13 @@ module aralia_foht_tb #(
     mfas = marker[0][15:8];
     index = int'(marker[0][28:16]);
     for (int k = 1; k < 4; k++)
-      if (marker[k][15:8] != mfas || int'(marker[k][28:16]) != index)
-        fail($sformatf("member %0d word at multiframe position %0d/%0d, member 0 at %0d/%0d",
-                       k, marker[k][15:8], marker[k][28:16], mfas, index));
+      if (marker[k][15:8] != mfas || int'(marker[k][28:16]) != index) begin
+        if (slip_words == 0)
+          fail($sformatf("member %0d word at multiframe position %0d/%0d, member 0 at %0d/%0d",
+                         k, marker[k][15:8], marker[k][28:16], mfas, index));
+        check_slipped_word(marker);
+        return;
+      end
     if (index >= FRAME_WORDS)
       fail($sformatf("word index %0d out of range", index));
     if (forbid_mfas == int'(mfas))
@@ -1008,7 +1037,7 @@ module aralia_foht_tb #(
       "overhead": watchdog_ns = 120000.0;
       "line_errors": watchdog_ns = 60000.0;
       "relock": watchdog_ns = 90000.0;
-      "overflow": watchdog_ns = 50000.0;
+      "overflow": watchdog_ns = 70000.0;
       "registers": watchdog_ns = 20000.0;
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -614,6 +614,26 @@
     expect_counters(none, zeros, '{2, 2, 2, 2}, 1, 0, 0, 0, "aligned overflow");
     reg_expect_masked(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), 32'h7FFF,
                       "aligned overflow STATUS");
+
+    // core stopped just after member 0's multiframe start until every buffer is full
+    // The four starts then complete a window at once, and member 0 writes over its
+    // own start word during hold. The first group word pairs a later word of member
+    // 0 with the other start words, and the slip check must drop alignment before
+    // more than the four words already read come out.
+    lag = '{0, 70, 50, 90};
+    restart_members(12);
+    wait_position(0, 16, 20);
+    slip_words = 4;
+    core_clock_run = 1'b0;
+    #250;
+    core_clock_run = 1'b1;
+    #200;
+    if (slip_words == 4)
+      fail("no group word after member 0's start word was overwritten");
+    slip_words = 0;
+    expect_counters(none, zeros, '{3, 3, 3, 3}, 2, 0, 0, 0, "start word overwritten");
+    reg_expect_masked(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), 32'h7FFF,
+                      "start word overwritten STATUS");
   endtask
 
   task automatic reg_burst(logic [15:0] addresses [$], bit write, logic [31:0] wdata);
