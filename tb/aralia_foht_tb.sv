@@ -1033,7 +1033,7 @@ module aralia_foht_tb #(
       "reset_member": watchdog_ns = 90000.0;
       "reset_core": watchdog_ns = 170000.0;
       "reset_mgmt": watchdog_ns = 110000.0;
-      "clock_loss": watchdog_ns = 60000.0;
+      "clock_loss": watchdog_ns = 80000.0;
       "overhead": watchdog_ns = 120000.0;
       "line_errors": watchdog_ns = 60000.0;
       "relock": watchdog_ns = 90000.0;

@@ -445,6 +445,25 @@
     wait_position(2, 10, 300);
     reg_expect_masked(ADDR_STATUS, 32'h4, 32'h5, "member 2 enabled, member 0 disabled");
     reg_expect(addr_oof(0), 0, "member 0 reset");
+
+    // member 1 stopped right after it writes its start word of multiframe 16
+    // Member 3's start follows within a few cycles, so hold loads the pointers,
+    // member 1 is lost during settle and the aligner returns to drain. Member 1's
+    // read pointer must stop at its write pointer, else the buffer fills once the
+    // clock returns. The start word is counted in the write pointer nine cycles
+    // after the frame begins at the pins.
+    reg_write_word(ADDR_CONTROL, CONTROL_DEFAULT);
+    lag = '{0, 18, 10, 20};
+    restart_members(12);
+    wait_position(1, 16, 9);
+    rx_clock_run[1] = 1'b0;
+    #40;
+    rx_clock_run[1] = 1'b1;
+    #1000;
+    if (realign_count != 1)
+      fail("aligned to multiframe 16 with member 1 lost");
+    expect_counters(none, none, zeros, 1, 0, 0, 4, "member 1 lost in settle");
+    reg_expect(ADDR_STATUS, status_word(4'hF, 4'hF, 4'h0, 1'b0, 1'b0, 1'b1, 1'b0), "member 1 lost in settle");
   endtask
 
   task automatic test_overhead();
