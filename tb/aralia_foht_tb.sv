@@ -550,7 +550,7 @@ module aralia_foht_tb #(
     end
   endfunction
 
-  // A group word whose members sit at different positions is taken only while
+  // a group word whose members sit at different positions is taken only while
   // the test allows it, each member against its own position.
   function automatic void check_slipped_word(logic [31:0] marker [4]);
     logic [7:0] mfas;
