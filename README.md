@@ -101,7 +101,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 Closed: specification, interface and review; RTL of every unit at full size,
 frozen at `9c1e44c` with the die outline, which the floorplan now takes as
 fixed coordinates and `scripts/check_floorplan.tcl` holds; reference model
-and bench (twelve runs pass, 28 of 30 and 19 of 20 mutants caught, 99.6% of
+and bench (twelve runs pass, 29 of 30 and 20 of 20 mutants caught in a `--only mutants` run at 4ae84cc's bench, 99.6% of
 lines and 98.4% of branches covered, coverage in CI since the freeze);
 synthesis, floorplan, grid, scan stitching, placement, clock trees, routing,
 the post-route ECO stage, fill and GDS; the hand-off views and their check
@@ -164,10 +164,10 @@ Open:
   `set_max_delay` limit during the repair did not hold the feed-through
   inputs in run 011).
 - The core tree's skew after routing in run 011 (93.9 ps, limit 80).
-- Mutants 27 (member 1's Gray step right after a load) and 108 (the
-  lockstep slip check) survive; no input sequence tried reached them, and
-  no argument that none can was found. Mutant 4 (a counter's saturation
-  value) stays with the reason in the specification (*Verification*).
+- Mutant 4 (a counter's saturation value) survives, with the reason in the
+  specification (*Verification*). Mutants 27 (member 1's Gray step right
+  after a load) and 108 (the lockstep slip check) are caught since 02ad012
+  and e9863ad, by the `clock_loss` and `overflow` runs.
 
 Run 007's three open nets are closed (routing, lvs and parasitics pass).
 
@@ -194,6 +194,15 @@ parasitics, which undercount long port wires (a scan input's path moved by
 the members' scan paths scale from FF to SS unlike the core's (14 to 17 ps
 early at FF and 13 to 18 ps late at SS after the balance in run 011); the
 test of mutant 98 depends on a core clock stop of 170.5 to 175.5 ns, so a
-change in the aligner's latency needs it tuned again; the timing models,
+change in the aligner's latency needs it tuned again, and the tests of
+mutants 27 and 108 depend on exact cycle positions too (member 1's clock
+stopped 9 member cycles into multiframe 16, which is the framer's delay to
+the write pointer; the core stopped 250 ns to 2 us from 10 to 45 words into
+member 0's frame); the bench's twelve runs took 31.4 s of simulation in the
+sign-off command's bench check on a loaded machine, against its 40 s; the
+aligner's skew window counts core cycles, so a core clock stop across the
+members' starts lets their real spread exceed the buffer's depth, and the
+slip check is then what drops alignment (the specification's skew limit
+does not state that case); the timing models,
 the abstract and the integration notes have not been through a whole run
 since their change (run 009's views had VDD and VSS as plain pins).
