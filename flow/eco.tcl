@@ -260,11 +260,14 @@ if {$mode eq "shift" || [llength $unrouted] == 0} {
   exit
 }
 
-# neighbours' wires near the pins to be routed
-# the router computes access points only for the pins of nets without wires, around the wires already
-# there, and in run 006 and run 011 it found none for grp_data[482]'s SI pin, whose net an ECO hold buffer
-# had split (DRT-1231). So every signal net of a cell within a micron of such a pin's cell loses its wires
-# too; clock nets keep theirs, since a rerouted clock net moves the tree's arrivals
+# detailed route of the nets without wires
+# in a routed database the router finds access points only for the pins of nets without wires, and when
+# its repair rips up a routed net next to them, a pin of that net can have none (DRT-1231: grp_data[482]'s
+# SI pin in runs 006 and 011, a framer flop's SE pin in run 012). Run 012 also took the wires off 3,367
+# neighbouring nets beforehand, which left 234 violations after 64 iterations. So only the changed nets
+# are laid. A pin that the router names, or a net in a violation it leaves, loses its signal nets' wires
+# for one more try, and after that every signal wire but the clock nets' goes and the router lays the
+# block again from its guides
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
     return 1
@@ -276,77 +279,85 @@ proc clock_net {net} {
   }
   return 0
 }
-set ripup_distance [ord::microns_to_dbu 1.0]
-set bin_size [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [list [expr {[$box xMin] / $bin_size}] [expr {[$box yMin] / $bin_size}]] $inst
-}
-set near {}
-foreach net $unrouted {
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {([$box xMin] - $ripup_distance) / $bin_size - 1}]
-    set x1 [expr {([$box xMax] + $ripup_distance) / $bin_size}]
-    set y0 [expr {([$box yMin] - $ripup_distance) / $bin_size - 1}]
-    set y1 [expr {([$box yMax] + $ripup_distance) / $bin_size}]
-    for {set bx $x0} {$bx <= $x1} {incr bx} {
-      for {set by $y0} {$by <= $y1} {incr by} {
-        if {![dict exists $bins [list $bx $by]]} continue
-        foreach other [dict get $bins [list $bx $by]] {
-          set obox [$other getBBox]
-          if {[$obox xMax] < [$box xMin] - $ripup_distance || [$obox xMin] > [$box xMax] + $ripup_distance ||
-              [$obox yMax] < [$box yMin] - $ripup_distance || [$obox yMin] > [$box yMax] + $ripup_distance} continue
-          foreach other_iterm [$other getITerms] {
-            set other_net [$other_iterm getNet]
-            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
-            dict set near [$other_net getName] $other_net
-          }
-        }
-      }
-    }
+proc find_named {block kind name} {
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {\\ {}} $name]]
   }
+  return $found
 }
-set ripped {}
-foreach other_net [dict values $near] {
-  if {![clock_net $other_net]} {
-    lappend ripped $other_net
-  }
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![clock_net $net]}]
 }
-puts "eco: wires of [destroy_wires $ripped] nets near the pins to be routed destroyed"
-
-# detailed route of the nets without wires
-# the router keeps every routed net and lays the rest; should it still stop on a pin without an access
-# point, the nets of that pin's cell lose their wires too and the router runs once more
-set drt_log ${report}_drt.log
-utl::teeFileBegin $drt_log
-set failed [catch {detailed_route -output_drc ${report}_drc.rpt -verbose 1} message]
-utl::teeFileEnd
-if {$failed} {
-  puts "eco: detailed route stopped: $message"
-  set file [open $drt_log]
-  set text [read $file]
-  close $file
+proc blocked_nets {block text} {
   set blocked {}
   foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
-    set found [$block findInst $name]
-    if {$found eq "NULL"} {
-      set found [$block findInst [string map {\\ {}} $name]]
-    }
+    set found [find_named $block Inst $name]
     if {$found eq "NULL"} continue
     foreach iterm [$found getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![clock_net $net]} {
-        lappend blocked $net
+      if {[signal_net [$iterm getNet]]} {
+        lappend blocked [$iterm getNet]
       }
     }
   }
-  if {![llength $blocked]} {
-    error "eco: detailed route stopped with no pin without access point named in $drt_log: $message"
+  return $blocked
+}
+proc violation_nets {block report} {
+  set nets {}
+  set count 0
+  if {![file exists $report]} {
+    return [list 0 {}]
   }
-  puts "eco: wires of [destroy_wires $blocked] more nets destroyed after DRT-1231"
-  detailed_route -output_drc ${report}_drc.rpt -verbose 1
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "*violation type:*" $line]} {
+      incr count
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [find_named $block Net $name]
+      if {[signal_net $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  close $file
+  return [list $count [dict values $nets]]
+}
+set drt_log ${report}_drt.log
+set drc_report ${report}_drc.rpt
+set tries 2
+for {set try 1} {$try <= $tries} {incr try} {
+  file delete -force $drc_report
+  utl::teeFileBegin $drt_log
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  utl::teeFileEnd
+  if {$failed} {
+    puts "eco: detailed route try $try stopped: $message"
+    set file [open $drt_log]
+    set retry [blocked_nets $block [read $file]]
+    close $file
+    if {![llength $retry]} {
+      error "eco: detailed route stopped with no pin without access point named in $drt_log: $message"
+    }
+  } else {
+    lassign [violation_nets $block $drc_report] count retry
+    puts "eco: detailed route try $try left $count violations on [llength $retry] signal nets"
+    if {$count == 0} break
+  }
+  if {$try < $tries} {
+    puts "eco: wires of [destroy_wires $retry] nets destroyed for another try"
+  } else {
+    set every {}
+    foreach net [$block getNets] {
+      if {[signal_net $net]} {
+        lappend every $net
+      }
+    }
+    puts "eco: wires of [destroy_wires $every] signal nets destroyed, the block is routed again from its guides"
+    detailed_route -output_drc $drc_report -verbose 1
+    lassign [violation_nets $block $drc_report] count retry
+    puts "eco: the whole route left $count violations"
+  }
 }
 check_antennas
 # the database is written before extraction, which drops the router's patches

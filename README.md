@@ -127,8 +127,10 @@ run 011, `runs/011-tree-stage-shift.rst`, not yet in a whole run):
 - The ECO stage repairs, on the routed parasitics, what they still show
   (shift hold with 3 ps, func slew, hold with 3 ps, and the clock pins'
   slew), places the new and resized cells with a site clear on each side,
-  removes their nets' wires and those of the cells within a micron of
-  their pins, and routes those in detail.
+  removes their nets' wires and routes those in detail. A pin without an
+  access point (DRT-1231), or a violation left by the router, costs the
+  nets concerned their wires for one more try; after that the router lays
+  every signal net again from its guides, clock nets aside.
 - `make final-timing` reports both modes at FF and SS on the final database
   and parasitics, `make cell-counts` the cells that each stage adds, and
   `make risk-report` the setup slack at SS of the lockstep read loop, the
