@@ -154,18 +154,27 @@ neighbours' wires removed, was cut off when the machine was shut down, and
 its outcome is not known. The margins and the ECO's route were changed from
 those findings.
 
+Run 012, a whole run of the new flow from a clean clone at 11b0230
+(`runs/012-whole-run-eco-route.rst`), held func setup at +51.3 ps and the
+core tree's skew at 58.6 ps through detailed routing, with the tree stage's
+shift repair at 5 and 15 ps (3,124 cells). Its ECO's func round, which took
+the wires off 3,367 neighbouring nets, met DRT-1231 again and ended its
+second try with 234 router violations, so the run stopped before the
+sign-off command. The round now lays only the changed nets, with one more
+try and then a whole route from the guides behind it (17745a1).
+
 Open:
 
 - A whole run of the new flow (`make signoff` from a clean clone placed
   beside the project, then `signoff run --release` on its build) has not
-  been made; run 009 stays the signed-off run, and the targets table is
-  its.
+  passed, since run 012 stopped at the ECO; run 009 stays the signed-off
+  run, and the targets table is its.
+- The ECO's detailed route on the final route: the present round has not
+  yet finished a run.
 - Shift hold on the data inputs against func setup on the same paths: the
-  shift repair buys hold at FF with buffers three times slower at SS, and
-  nothing in the shift session limits a path to what func allows (a
-  `set_max_delay` limit during the repair did not hold the feed-through
-  inputs in run 011).
-- The core tree's skew after routing in run 011 (93.9 ps, limit 80).
+  shift repair still buys hold at FF with buffers three times slower at SS.
+  With its margins at 5 and 15 ps, run 012 kept func setup at +51.3 ps after
+  routing (run 011, at 15 and 25 ps: -44.6 ps).
 - Mutant 4 (a counter's saturation value) survives, with the reason in the
   specification (*Verification*). Mutants 27 (member 1's Gray step right
   after a load) and 108 (the lockstep slip check) are caught since 02ad012
