@@ -12,3 +12,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,2fa60f3 (run 009's build),release bars on run 009's build (signoff run --release),53.2 (func SS),0,6.4 (shift FF; func FF +6.6),0,0,9367.9,SIGNOFF FAIL: 28 pass; exceptions failed only because shift.sdc was edited during the run; lock judged and passed; faults N/A
 011,f9c3b99 to 745481b (own folder),routing and ECO shift round; ECO func round interrupted,-44.6 (func SS; routed),-201.1,3.1 (shift FF after ECO; func FF -0.8),0,0,,NOT SIGNED: tree-stage shift repair 6269 cells; ft_in setup -44.6 ps; core skew 93.9 ps; ECO func DR DRT-1231 then machine shut down
 012,11b0230 (clean clone),whole run by make signoff; stopped after the ECO func round (234 router violations),51.3 (func SS; routed),0,1.4 (func FF routed; shift FF -11.8 before ECO),0,234,,NOT SIGNED: core skew 58.6 ps; tree-stage shift repair 3124 cells; ECO DR DRT-1231 then 234 violations after 64 iterations; sign-off not run
+013,17745a1 (run 012 build copied),ECO func round again on run 012 route; changed nets only; stopped during whole-route fallback,,,,0,79,,NOT SIGNED: DRT-1231 again at iteration 2 of try 1; try 2 left 79 violations (clock roots vs supply rails); fallback route cut off; no timing after

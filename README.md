@@ -163,14 +163,25 @@ second try with 234 router violations, so the run stopped before the
 sign-off command. The round now lays only the changed nets, with one more
 try and then a whole route from the guides behind it (17745a1).
 
+Run 013 ran the ECO again on run 012's route with the present round
+(`runs/013-eco-changed-nets.rst`). Laying only the 137 changed nets, the
+router started from 273 violations instead of 2,888, and still stopped with
+DRT-1231 on the same scan flop's SE pin in its third iteration. Its second try, with that flop's nets freed, passed
+that point and stalled at 79 violations, most of them between clock tree
+roots' wires, which the round never frees, and the supply rails; the whole
+route from the guides that followed was stopped unfinished. Whether the
+routed database already holds those clock-root violations when read back
+is the next question, ahead of another whole run.
+
 Open:
 
 - A whole run of the new flow (`make signoff` from a clean clone placed
   beside the project, then `signoff run --release` on its build) has not
   passed, since run 012 stopped at the ECO; run 009 stays the signed-off
   run, and the targets table is its.
-- The ECO's detailed route on the final route: the present round has not
-  yet finished a run.
+- The ECO's detailed route on the final route: its incremental route stops
+  with DRT-1231 (runs 012 and 013), and a run that reaches the whole route
+  from the guides behind it takes about 3 hours for the ECO alone.
 - Shift hold on the data inputs against func setup on the same paths: the
   shift repair still buys hold at FF with buffers three times slower at SS.
   With its margins at 5 and 15 ps, run 012 kept func setup at +51.3 ps after
