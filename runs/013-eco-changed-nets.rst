@@ -53,7 +53,7 @@ proved in this run.
 
 After the second try the round took the wires off all 65,529 signal nets
 and began routing the block again from its guides. The run was stopped
-20 minutes later, with the rest of this session's work to land, so that
+about 20 minutes later, with the rest of this session's work to land, so that
 route's result is not known.
 
 What it decided
@@ -68,6 +68,10 @@ What it decided
   round must free the clock roots as well, or whether the whole route from
   the guides can end clean. That is the next step, ahead of another whole
   run.
+
+A ``drt::check_drc`` of run 012's ``5_route.odb``, read back, was started
+beside that route and had not finished after 18 minutes, so it decided
+nothing.
 
 Not run: the whole route from the guides to its end, fill, GDS, views,
 the sign-off command and the project's own checks on this build.
