@@ -187,11 +187,13 @@ check_placement -verbose
 
 # what the repair changed, and the nets of those cells
 set changed 0
+set changed_insts {}
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -263,11 +265,13 @@ if {$mode eq "shift" || [llength $unrouted] == 0} {
 # detailed route of the nets without wires
 # in a routed database the router finds access points only for the pins of nets without wires, and when
 # its repair rips up a routed net next to them, a pin of that net can have none (DRT-1231: grp_data[482]'s
-# SI pin in runs 006 and 011, a framer flop's SE pin in run 012). Run 012 also took the wires off 3,367
-# neighbouring nets beforehand, which left 234 violations after 64 iterations. So only the changed nets
-# are laid. A pin that the router names, or a net in a violation it leaves, loses its signal nets' wires
-# for one more try, and after that every signal wire but the clock nets' goes and the router lays the
-# block again from its guides
+# SI pin in runs 006 and 011, a framer flop's SE pin in runs 012 and 013). Run 013's second try also left
+# 79 violations between clock tree wires and the supply rails where the routed database had none, as the
+# router's own check of those areas showed. So every routed net is frozen (its wires marked FIXED, which
+# the router neither rips up nor lays again) while the router lays the nets without wires, and the marks
+# go back to ROUTED afterwards. A pin that the router names, or a net in a violation it leaves, loses its
+# signal nets' wires for one more try, and after that every signal wire but the clock nets' goes and the
+# router lays the block again from its guides
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
     return 1
@@ -323,13 +327,207 @@ proc violation_nets {block report} {
   close $file
   return [list $count [dict values $nets]]
 }
+# nets with a wire on one of the layers across any of the boxes of the cells, widened by the margin; the
+# boxes are sorted into 2 um bins so that each segment is compared with the few boxes near it
+proc nets_over {block insts margin layers} {
+  set bin 2000
+  set boxes {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+        dict lappend boxes $i,$j [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    set on 0
+    set previous ""
+    set hit 0
+    while {!$hit} {
+      set opcode [$decoder next]
+      if {$opcode == 12} break
+      if {$opcode == 0} {
+        set on [expr {[[$decoder getLayer] getName] in $layers}]
+        set previous ""
+        continue
+      }
+      if {!$on || $opcode ni {4 5}} continue
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      set previous [list $x $y]
+      set sx1 [expr {min($x, $px)}]
+      set sy1 [expr {min($y, $py)}]
+      set sx2 [expr {max($x, $px)}]
+      set sy2 [expr {max($y, $py)}]
+      for {set i [expr {$sx1 / $bin}]} {$i <= $sx2 / $bin && !$hit} {incr i} {
+        for {set j [expr {$sy1 / $bin}]} {$j <= $sy2 / $bin && !$hit} {incr j} {
+          if {![dict exists $boxes $i,$j]} continue
+          foreach box [dict get $boxes $i,$j] {
+            lassign $box x1 y1 x2 y2
+            if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+# a wire's paths, points, vias and patches, read back in order; the patches' offsets are taken from the
+# wire's own operands (opcode 14), since the decoder does not return them to Tcl
+proc wire_items {wire} {
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 {
+        set layer [$decoder getLayer]
+        set rule ""
+        if {[$decoder peek] == 11} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend items [list path $layer $rule]
+      }
+      4 {lappend items [list point {*}[$decoder getPoint]]}
+      5 {lappend items [list point {*}[$decoder getPoint_ext]]}
+      7 {lappend items [list via [$decoder getTechVia]]}
+      8 {
+        set rects [lassign $rects rect]
+        lappend items [list rect {*}$rect]
+      }
+      12 break
+      default {error "eco: wire of [[$wire getNet] getName] holds opcode $opcode, which is not rewritten"}
+    }
+  }
+  return $items
+}
+proc set_wire_type {wire type} {
+  set length [$wire length]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach item [wire_items $wire] {
+    set args [lassign $item kind]
+    switch $kind {
+      path {
+        lassign $args layer rule
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type $rule
+        }
+      }
+      point {$encoder addPoint {*}$args}
+      via {$encoder addTechVia {*}$args}
+      rect {$encoder addRect {*}$args}
+    }
+  }
+  $encoder end
+  if {[$wire length] != $length} {
+    error "eco: wire of [[$wire getNet] getName] changed length from $length to [$wire length] when marked $type"
+  }
+}
+# the wire type sits in the top three bits of a path's opcode, 2 for FIXED
+proc fixed_wire {wire} {
+  return [expr {$wire ne "NULL" && ([$wire getOpcode 0] >> 5) == 2}]
+}
+proc freeze_wires {block} {
+  set frozen 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [fixed_wire $wire]} continue
+    set_wire_type $wire FIXED
+    incr frozen
+  }
+  return $frozen
+}
+proc thaw_wires {block} {
+  set thawed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![fixed_wire $wire]} continue
+    set_wire_type $wire ROUTED
+    incr thawed
+  }
+  return $thawed
+}
 set drt_log ${report}_drt.log
 set drc_report ${report}_drc.rpt
+# wires across the new cells
+# a routed net's M1 or M2 wire across a new or moved cell, or the clear site beside it, can leave that
+# cell's pins without a way in once every routed net is frozen, so such signal nets are laid again too.
+# The new cells are this round's changed ones and the shift round's, whose signal pins all lie on nets
+# without wires. Clock nets keep their wires, since the trees' wires are not laid again in this round
+set new_cells $changed_insts
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [lsearch -exact $changed_insts $inst] >= 0} continue
+  set signal_pins 0
+  set unrouted_pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    incr signal_pins
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted_pins
+    }
+  }
+  if {$signal_pins > 0 && $unrouted_pins == $signal_pins} {
+    lappend new_cells $inst
+  }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set crossing {}
+set kept {}
+foreach net [nets_over $block $new_cells $site_width {M1 M2}] {
+  if {[signal_net $net]} {
+    lappend crossing $net
+  } else {
+    lappend kept [$net getName]
+  }
+}
+puts "eco: [llength $new_cells] new or moved cells, [llength $crossing] signal nets with M1 or M2 wires across them"
+puts "eco: clock nets across them, which keep their wires: [lsort $kept]"
+puts "eco: wires of [destroy_wires $crossing] nets destroyed"
+
+# a try that still has violations after ten iterations has stalled: run 013's second try stayed at 79
+# from its third iteration to its 64th, and the frozen trial on its database at 6 from its third
 set tries 2
+set end_iteration 10
 for {set try 1} {$try <= $tries} {incr try} {
+  puts "eco: wires of [freeze_wires $block] routed nets frozen"
   file delete -force $drc_report
   utl::teeFileBegin $drt_log
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
   utl::teeFileEnd
   if {$failed} {
     puts "eco: detailed route try $try stopped: $message"
@@ -347,6 +545,7 @@ for {set try 1} {$try <= $tries} {incr try} {
   if {$try < $tries} {
     puts "eco: wires of [destroy_wires $retry] nets destroyed for another try"
   } else {
+    puts "eco: wires of [thaw_wires $block] nets thawed"
     set every {}
     foreach net [$block getNets] {
       if {[signal_net $net]} {
@@ -359,6 +558,7 @@ for {set try 1} {$try <= $tries} {incr try} {
     puts "eco: the whole route left $count violations"
   }
 }
+puts "eco: wires of [thaw_wires $block] frozen nets marked ROUTED again"
 check_antennas
 # the database is written before extraction, which drops the router's patches
 write_db $out_db
