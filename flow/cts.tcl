@@ -190,9 +190,9 @@ puts "shift latency after balance: $latency"
 delete_clock [get_clocks scan_balance]
 
 # scan enable and test mode
-# func holds scan_en and test_mode at 0, so placement left their loads on the ports unbuffered (10,900
-# scan flops and clock gates; the six clock muxes across the die), and the slew limits hold on every
-# net whatever its value, so both nets are repaired here with the case lifted
+# func holds scan_en and test_mode at 0, so placement's repair left their loads on one port buffer each
+# (10,900 scan flops and clock gates; the six clock muxes across the die), and the slew limits hold on
+# every net whatever its value, so both nets are repaired here with the case lifted
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]

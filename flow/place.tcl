@@ -36,7 +36,12 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 }
 
 # ports, electrical repair, setup repair
+# buffer_ports passes over a port that a case analysis holds constant, which left scan_en driving six
+# scan flops' SE pins straight from the port after the tree stage's repair in run 014, so the case on
+# scan_en and test_mode is lifted while the ports are buffered
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -repair_tns 100
 detailed_placement
