@@ -5,25 +5,41 @@ Aralia-FOHT is handed to chip integration as one flat hard block,
 ``aralia_foht``, in ASAP7. It takes the four members of one FlexO-4 interface
 on their own recovered clocks, gives one aligned 640-bit group word per core
 cycle, and carries the transmit framer's 544-bit bus from its north edge to its
-south edge. The chip places two instances, one per 400G group. The block holds
-64,846 standard cells and 12 ``fakeregfile_128x64`` macros. It is timed in two
-modes, ``func`` and ``shift``, at SS (0.63 V, 100 C) and FF. What the ports do
-is given in the specification (*Aralia-FOHT specification*) and in the
-interface document (*Aralia-FOHT interface*, section Ports).
+south edge. The chip places two instances, one per 400G group. In run 014 the
+block holds 64,608 standard cells (taps and fill aside) and 12
+``fakeregfile_128x64`` macros. It is timed in two modes, ``func`` and
+``shift``, at SS (0.63 V, 100 C) and FF. What the ports do is given in the
+specification (*Aralia-FOHT specification*) and in the interface document
+(*Aralia-FOHT interface*, section Ports).
 
-Figures are from run 009, the last whole sign-off run (``make signoff`` from a
-clean checkout of commit c155cdc, which gave SIGNOFF PASS), recorded in *Run
-009: make signoff from a clean checkout, with the ECO's new hold margins*,
-called the run record below.
+Figures are from run 014, the latest whole run (``make signoff`` in a clean
+clone, with every stage matching commit 54d5cce), taken from its final
+database (``build/flow/6_final.odb``) and the reports of the run's build, and
+recorded in *Run 014: a whole run with the ECO's routed nets frozen*, called the
+run record below. Each figure names its run.
+
+Run 014 did not sign off. The sign-off command gave SIGNOFF FAIL on one item,
+the electrical check's ``port_buffers``: the ``scan_en`` port drives the SE
+pins of six ``ft_out`` scan flops directly, with no buffer between (run record,
+section Verdict). Every other check that ran passed. The fix is at placement
+(commit b2efc28, which buffers ``scan_en`` and ``test_mode`` too) and has not
+yet been through a whole run. Run 009 (``make signoff`` from a clean checkout
+of commit c155cdc, SIGNOFF PASS), recorded in *Run 009: make signoff from a
+clean checkout, with the ECO's new hold margins*, stays the last run that
+signed off.
+The run record gives no result of the release bars on run 014's build, and
+none is used here. Every figure below was found in run 014's files; run 009's
+figures stand beside some of them for comparison.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
-database (``build/flow/6_final.odb``) and its parasitics. Each mode and corner
-is written in its own session, so no view mixes corners. The slow corner reads
-the kit's SS libraries and the fast corner its FF libraries. Both read the
-macro's one typical Liberty file.
+database (``build/flow/6_final.odb``) and its parasitics. Run 014's build holds
+every file of the table below in that folder. Each mode and corner is written
+in its own session, so no view mixes corners. The slow corner reads the kit's
+SS libraries and the fast corner its FF libraries. Both read the macro's one
+typical Liberty file.
 
 .. list-table::
    :header-rows: 1
@@ -69,12 +85,39 @@ the setup and hold arcs of each data input, the fast models against the slow
 ones, and the netlist's ports. Its self-test then plants eight known defects in
 copies of the views and fails unless each is caught.
 
+Run 014 wrote the views above, the ``shift`` models and the ``pg_pin``
+supplies included, and ``make signoff`` ran ``make check-views`` on them after
+the sign-off command. The check passed all 40 of its items, with none failing
+(``runs/014/check_views.rpt``):
+
+- the abstract: its name and size (136.62 x 163.35 um, as the die), 2,799
+  signal pins as in the layout, their directions and shapes, ``USE CLOCK`` on
+  the seven clock ports, every pin on the die edge, and the supplies (VDD 12
+  shapes, VSS 13, as in the layout);
+- each of the four timing models: the cell, VDD and VSS as ``pg_pin`` groups
+  with a ``voltage_map`` (VDD 0.63 V in the slow models, 0.77 V in the fast
+  ones) and no plain supply pins, 2,799 signal pins, their directions, the
+  clock pins (the six functional clocks in ``func``, ``scan_clk`` in
+  ``shift``), setup and hold arcs on each data input (1,324 inputs in
+  ``func``, 1,325 in ``shift``; the reset pins have setup arcs only, and the
+  other mode's clock ports and the ports that case analysis holds have none),
+  and a clock-to-output arc on every output;
+- the fast models against the slow ones: 1,466 clock tree and clock-to-output
+  arcs in ``func`` and 1,461 in ``shift``, none of them slower in the fast
+  model;
+- the netlist's 2,799 port bits against the layout.
+
+Its self-test found no failing item in the views as written and caught each
+of the eight planted defects (``runs/014/check_views_selftest.rpt``): a pin
+moved in the abstract, a pin dropped from the abstract, a fast model with the
+slow delays, a netlist port missing, VDD and VSS as plain input pins, a data
+input without its hold arc, ``scan_clk`` not a clock in ``shift``, and a line
+that the parser cannot read.
+
 Run 009 wrote its views with the ``flow/views.tcl`` of commit c155cdc, which
 made the ``func`` models only, with VDD and VSS as plain input pins. Its
 ``make check-views`` passed 21 items and its self-test caught four defects
-(``runs/009/check_views.rpt``). The ``shift`` models, the ``pg_pin`` supplies
-and the present check came later and have not yet been through a whole
-sign-off run.
+(``runs/009/check_views.rpt``).
 
 Outline and pins
 ----------------
@@ -97,14 +140,15 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 61.04% of the core in run 009.
+Cells, taps and macros fill 60.96% of the core in run 014
+(``runs/014/cell_share.rpt``; 61.04% in run 009).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-009's abstract.
+014's abstract (``build/flow/views/aralia_foht.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +219,7 @@ chip can cross the block on M8 and above only.
 
 Inside, each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side,
 in which no standard cell or tap is placed. The macros stand in one column
-from x = 47.03 to 80.77 um, three to a member, as placed in run 009
+from x = 47.03 to 80.77 um, three to a member, as placed in run 014
 (``build/flow/6_final.def``).
 
 .. list-table::
@@ -256,7 +300,7 @@ from the port through the mux.
 Clock trees
 ~~~~~~~~~~~
 
-Run 009's clock report (``runs/009/clock_report.rpt``) gives the late
+Run 014's clock report (``runs/014/clock_report.rpt``) gives the late
 arrivals at SS, with the 5% late derate, from each clock port to every
 register and macro clock pin, on the final database and SPEF.
 
@@ -272,51 +316,61 @@ register and macro clock pin, on the final database and SPEF.
    * - ``clk_core``
      - 3,881 (12)
      - 247
-     - 251.3 to 311.5
-     - 270.0
-     - 60.2
+     - 249.4 to 308.0
+     - 268.9
+     - 58.6
    * - ``clk_rx0``
      - 1,606 (3)
      - 88
-     - 174.8 to 204.2
-     - 184.3
-     - 29.4
+     - 172.6 to 207.1
+     - 183.5
+     - 34.5
    * - ``clk_rx1``
      - 1,606 (3)
      - 85
-     - 171.1 to 203.0
-     - 183.1
-     - 31.9
+     - 170.4 to 197.7
+     - 181.0
+     - 27.3
    * - ``clk_rx2``
      - 1,606 (3)
      - 85
-     - 170.0 to 199.7
+     - 170.4 to 199.5
      - 181.2
-     - 29.7
+     - 29.1
    * - ``clk_rx3``
      - 1,606 (3)
      - 104
-     - 195.2 to 231.9
-     - 208.1
-     - 36.7
+     - 194.5 to 233.6
+     - 208.7
+     - 39.2
    * - ``clk_mgmt``
      - 618 (0)
      - 43
-     - 192.1 to 201.8
-     - 197.0
-     - 9.7
+     - 191.9 to 202.6
+     - 197.2
+     - 10.7
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit.
-Clock pin slew at TT is at most 54.7 ps against a limit of 60 ps (run record,
-section Sign-off). The clock report covers SS only.
+Clock pin slew at TT is at most 54.0 ps against a limit of 60 ps in run 014
+(the sign-off command's clocks check; run record, section Verdict). The clock
+report covers SS only.
+
+Run 014's clock report of the tree stage's database (``build/flow/4_cts.odb``,
+with parasitics estimated from placement; ``runs/014/clock_report_cts.rpt``)
+gave ``clk_core`` 266.0 to 323.0 ps and 57.0 ps of skew, the member clocks at
+most 233.6 ps and 33.0 ps, and ``clk_mgmt`` 205.8 ps and 7.9 ps. On the
+final database and SPEF the core tree's skew is 58.6 ps (table above).
 
 In ``shift`` the scan clock reaches every register through the six muxes.
-The ECO's shift round sized the scan clock's delay chains so that each tree's
-mean arrival meets the core tree's. Over all registers the mean was 284.0 ps at
-FF and 448.8 ps at SS, and every tree was within 6.7 ps of it (run record,
-section The ECO in this run). No clock report of ``shift`` was made on the
-final database.
+In run 014 the tree stage's ``shift`` session sized the scan clock's delay
+chains, on parasitics estimated from placement, so that each tree's mean
+arrival meets the core tree's. After it the mean over all registers was
+322.7 ps at FF and 501.5 ps at SS, and every tree was within 10.7 ps of it
+(``build/flow/4_cts_shift.log``). On the final database the sign-off command
+found the mean arrival of ``scan_clk`` over its registers at 330.8 ps at FF,
+391.4 ps at TT and 507.0 ps at SS. No clock report of ``shift`` was made
+on the final database.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -379,9 +433,11 @@ register whose arrival, midway between early and late, lies nearest the mean
 over the clock's registers at every corner of the session. Macros and clock
 gates are left out of the mean. Before the tree it returns ``-clock CLOCK``
 alone. The SDC files of the views are written one corner a session, so each
-names its own reference register. In run 009's ``func`` files ``clk_core``
-counts from ``u_feedthrough.first_stage[168]`` at the slow corner and from
-``grp_data[114]`` at the fast corner.
+names its own reference register. In run 014's ``func`` files ``clk_core``
+counts from ``capture[61]`` at the slow corner and from
+``u_feedthrough.first_stage[486]`` at the fast corner. In its ``shift`` files
+``scan_clk`` counts from ``ft_out[75]`` at the slow corner and from
+``g_member[1].u_rx_framer.offset_compare[5].counts[5]`` at the fast corner.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -389,33 +445,34 @@ time left after the port, up to the same arrival one period later. A chip that
 balances its own registers against the block's registers, with the block's
 mean insertion delay counted as part of its tree, sees the budgets as written.
 A chip that balances its tree to the block's clock port gains that delay on
-every input path and loses it on every output path. In run 009 the mean late
-arrival at SS was 270.0 ps for ``clk_core``, 181.2 to 208.1 ps for the member
-clocks and 197.0 ps for ``clk_mgmt``. Every minimum delay is 0 against the
-same arrival, so the chip must hold an input until the clock edge has reached
-the block's registers, and an output does not change before that arrival.
+every input path and loses it on every output path. In run 014 the mean late
+arrival at SS was 268.9 ps for ``clk_core``, 181.0 to 208.7 ps for the member
+clocks and 197.2 ps for ``clk_mgmt`` (``runs/014/clock_report.rpt``). Every
+minimum delay is 0 against the same arrival, so the chip must hold an input
+until the clock edge has reached the block's registers, and an output does not
+change before that arrival.
 
 The clock arrival at every register on a port path is held within 5% of the
 period of the mean at every corner, so the reference register stands for all
 of them.
 
-.. list-table:: Port register spread (run record, section Sign-off)
+.. list-table:: Port register spread in run 014 (sign-off command, clocks check)
    :header-rows: 1
 
    * - Clock
      - Spread
      - Limit
    * - ``clk_core``
-     - 37.5 ps at SS, 38.1 ps at TT, 39.7 ps at FF
+     - 35.2 ps at SS, 36.2 ps at TT, 38.0 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 12.9 ps
+     - at most 12.6 ps (``clk_rx2`` at FF)
      - 71.55 ps
    * - ``clk_mgmt``
-     - not stated in the run record
+     - 4.9 ps at SS, 4.8 ps at TT, 5.0 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - not stated in the run record
+     - 50.8 ps at SS, 34.8 ps at TT, 29.3 ps at FF
      - 500 ps
 
 The reset pins have no budget of their own. The constraints give each a zero
@@ -427,8 +484,9 @@ the clocks.
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
-Run 009 timed both modes on extracted parasitics with 5% on-chip variation on
-cells and nets and 10% on the macros (run record, section Sign-off).
+The sign-off command timed both modes of run 014 on extracted parasitics with
+5% on-chip variation on cells and nets and 10% on the macros (its slack check;
+run record, section Verdict).
 
 .. list-table::
    :header-rows: 1
@@ -441,25 +499,30 @@ cells and nets and 10% on the macros (run record, section Sign-off).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +53.2 ps
-     - +183.4 ps
-     - +254.0 ps
-     - +30.7 ps
-     - +16.8 ps
-     - +6.6 ps
+     - +51.3 ps
+     - +182.9 ps
+     - +255.2 ps
+     - +22.9 ps
+     - +9.4 ps
+     - +3.2 ps
    * - ``shift``
-     - +374.9 ps
-     - not stated
-     - not stated
-     - +30.7 ps
-     - +16.8 ps
-     - +6.4 ps
+     - +373.7 ps
+     - +444.1 ps
+     - +482.8 ps
+     - +11.0 ps
+     - +9.4 ps
+     - +3.2 ps
 
-The worst paths are port paths of the feed-through: ``func`` setup from
-``ft_in[44]`` to its first-stage register, ``func`` hold from
-``first_stage[235]`` to ``ft_out[235]``, and ``shift`` hold from
-``ft_in[173]`` to its first-stage register. The worst slew is 0.282 ns at SS
-against a limit of 0.32 ns.
+``func`` setup is worst at every corner on a port path of the feed-through,
+from ``ft_in[29]`` to its first-stage register. Hold is worst at TT and FF, in
+both modes, on a scan path inside the feed-through's output registers, from
+the ``ft_out[212]`` register to the SI pin of the ``ft_out[213]`` register, and
+so is ``func`` hold at SS. ``shift`` hold at SS is worst from ``scan_in[10]``
+to the SI pin of ``g_member[2].u_rx_framer.delay_1[3]``, and ``shift`` setup
+from ``rst_rx3_n`` to ``u_mgmt_pin_sync.stage1[3]``. The worst slew is
+0.282 ns at SS, at the D pin of the ``ft_out[223]`` register, against a limit
+of 0.32 ns. In run 009, the last signed-off run, ``func`` setup at SS
+was +53.2 ps and hold at FF +6.6 ps in ``func`` and +6.4 ps in ``shift``.
 
 Resets
 ------
@@ -591,12 +654,21 @@ register's function.
      - 2
      - 309, 309
 
-The lengths, 10,899 flops in all, are those of run 009's stitch report
+The lengths, 10,899 flops in all, are those of run 014's stitch report
 (``build/flow/3_place_scan.rpt``). Every ``SDFH`` has only a QN output, so a
 chain of odd length returns its input inverted. The shift simulation of the
 final netlist (``make scan-shift``) shifts at 100 MHz and measured every chain
-at its reported length with no mismatch (run record, section Sign-off:
-``SCAN SHIFT PASS: 26 chains``).
+at its reported length with no mismatch in run 014
+(``build/flow/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
+chains``).
+
+In run 014 the ``scan_en`` port drives two slew buffers and, directly, the SE
+pins of six ``ft_out`` scan flops, so that the sign-off command's electrical
+check fails on ``port_buffers`` (run record, section Verdict). The placement
+stage's port buffering passed over the port because ``func`` holds it at 0 by
+case analysis. With the placement fix (commit b2efc28) the port drives one
+buffer, which the tree stage upsizes to ``BUFx12``; this comes from the
+stages up to the tree stage on run 014's floorplan, not from a whole run.
 
 In ``shift`` every data port has 4,000 ps against the mean arrival of
 ``scan_clk`` (see Port budgets). The shift constraints drop the hold check from
@@ -609,11 +681,13 @@ shift constraints do, and not on the port. The kit's clock gate has a rising
 clock arc without a condition beside falling arcs conditioned on SE, and
 OpenSTA drops that rising arc once a constant makes the condition true. A
 constant on the port therefore leaves the 1,633 registers behind clock gates
-without a rising scan clock edge (README, section Status). Run 009's
-constraints still held the port, and so do its shift SDC files
-(``aralia_foht_shift_slow.sdc`` and ``aralia_foht_shift_fast.sdc``). The
-sign-off command reached those registers through its own copies of the kit's
-Liberty, whose gate arcs carry no condition.
+without a rising scan clock edge (README, section Status). Run 014's shift
+constraints hold the 10,899 SE pins, and so do its shift SDC files
+(``aralia_foht_shift_slow.sdc`` and ``aralia_foht_shift_fast.sdc``), which
+hold ``test_mode`` at the port and no constant on ``scan_en``. Run 009's
+constraints still held the port, and so did its shift SDC files. The sign-off
+command reaches those registers through its own copies of the kit's Liberty,
+whose gate arcs carry no condition.
 
 Power
 -----
@@ -667,14 +741,18 @@ straps into ``signoff/power_sources.toml``.
 A chip grid that joins the straps less densely, or at other places, changes
 the block's drop, which must then be analyzed again with those points.
 
-The static drop of run 009 was found at the power of the bench workload at TT,
-134.80 mW with 3 mW added for each macro (run record, section Sign-off).
+The static drop of run 014 was found by the sign-off command's ir check at
+the power of the bench workload at TT, 134.7 mW with 3 mW added for each macro
+(its power check; run record, section Verdict), with ideal supplies at the
+feed points above. The worst drop is 12.4 mV on VDD at ``u_sram_m3_l2`` and
+12.9 mV on VSS at ``u_sram_m1_l2``. Run 009 gave the same two percentages at
+134.80 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's own drop
+     - Block's own drop, run 014
      - Limit
      - Left for the chip's grid
    * - VDD
@@ -696,8 +774,9 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/009/gray_report.rpt`` is run 009's report of every bus, on the final
-database and SPEF at SS with 5% derates. It gives the launch and capture
+``runs/014/gray_report.rpt`` is run 014's report of every bus, on the final
+database and SPEF at SS with 5% derates (run 009's is
+``runs/009/gray_report.rpt``). It gives the launch and capture
 clocks, the worst delay of any bit from the launch register's clock pin to the
 first synchronizer stage (without clock latency, as ``set_max_delay
 -ignore_clock_latency`` times it) and the bit skew, which is the spread of the
@@ -718,44 +797,45 @@ DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef`` writes it again into
      - ``clk_rx0``
      - ``clk_core``
      - 91.8 ps
-     - 24.7 ps
+     - 25.1 ps
    * - write pointer 1
      - ``clk_rx1``
      - ``clk_core``
-     - 87.7 ps
-     - 18.6 ps
+     - 86.2 ps
+     - 19.4 ps
    * - write pointer 2
      - ``clk_rx2``
      - ``clk_core``
-     - 95.2 ps
-     - 24.2 ps
+     - 94.1 ps
+     - 24.4 ps
    * - write pointer 3
      - ``clk_rx3``
      - ``clk_core``
-     - 119.8 ps
-     - 49.2 ps
+     - 125.4 ps
+     - 54.9 ps
    * - read pointer 0
      - ``clk_core``
      - ``clk_rx0``
-     - 113.2 ps
-     - 29.3 ps
+     - 113.1 ps
+     - 38.4 ps
    * - read pointer 1
      - ``clk_core``
      - ``clk_rx1``
-     - 114.9 ps
-     - 32.1 ps
+     - 113.4 ps
+     - 30.5 ps
    * - read pointer 2
      - ``clk_core``
      - ``clk_rx2``
-     - 110.7 ps
-     - 37.3 ps
+     - 111.1 ps
+     - 37.8 ps
    * - read pointer 3
      - ``clk_core``
      - ``clk_rx3``
-     - 112.4 ps
-     - 28.4 ps
+     - 110.5 ps
+     - 24.7 ps
 
-All eight buses are within both limits.
+All eight buses are within both limits in run 014. The worst is write
+pointer 3, at 125.4 ps and 54.9 ps (run 009: 119.8 ps and 49.2 ps).
 
 Estimates
 ---------
@@ -769,29 +849,48 @@ estimates:
   write registers and the read capture.
 - The clock trees of ``clk_core`` and the member clocks include the macros'
   clock pins, taken from the same view.
-- In the power (134.80 mW) and the IR drops (1.77% and 1.85%) the macros'
-  power comes from the typical view, with 3 mW added to each.
+- In the power (134.7 mW in run 014) and the IR drops (1.77% and 1.85%) the
+  macros' power comes from the typical view, with 3 mW added to each.
 - DRC and LVS see the macros only as their abstract, since the GDS holds them
   as empty cells, so they say nothing of the macros' own layout.
+
+Not run, or run in part, by run 014's sign-off command (its report in the
+run's build):
+
+- The DRC deck ran on 48 of the die's 238 windows, and 34,716 markers in 16
+  rules that stock blocks break too were not judged.
+- The kit has no LVS deck: the GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted.
+- The routing check held the nets with a non-default rule, the clock roots
+  among them, to the LEF's spacing and not to their rule's.
+- The kit has no antenna rules, so no antenna check ran.
 
 Known weaknesses
 ----------------
 
-These come from the README (section Status) and the run record (section
-Weaknesses seen in this run).
+These come from the README (section Status), the run record (sections The
+ECO on the final route and Verdict) and run 014's build.
 
-- The ECO's hold repairs run on the route before the func round's new
-  detailed route, so their margins (22 ps on the data inputs' paths in
-  ``shift``, 10 ps on the rest, 8 ps in ``func``) are a guess at that route.
-  Run 009 kept +6.4 ps in ``shift`` and +6.6 ps in ``func`` at FF. Run 008,
-  with smaller margins, missed ``shift`` hold by 2.1 ps.
-- The shift round's hold buffers (3,292 cells new or changed, its delay chains
-  included) also delay the paths they sit on in ``func``. ``func`` setup at SS
-  is +53.2 ps, on a feed-through input's path (+57.0 ps in run 008).
-- The ECO's detailed route took 117 minutes and reached no violation at its
-  21st iteration (78 minutes and the 6th iteration in run 008).
+- Run 014 is not signed off: the ``scan_en`` port drives six scan flops' SE
+  pins with no buffer between (see Scan). The placement fix (b2efc28) has not
+  been through a whole run, nor have the release bars on such a run.
+- Hold at FF is +3.2 ps in both modes in run 014, on the path from the
+  ``ft_out[212]`` register to the ``ft_out[213]`` register's SI pin. The ECO
+  repairs hold on the routed parasitics to 3 ps, and its func round then lays
+  only the nets of the cells that it changed and the signal nets whose M1 or
+  M2 wires cross those cells (309 nets in run 014), with every other routed
+  net frozen. Run 009, with the older ECO, kept +6.4 ps in ``shift`` and
+  +6.6 ps in ``func`` at FF.
+- The tree stage repairs ``shift`` hold on parasitics estimated from
+  placement, which undercount long port wires. In run 014 its ``shift``
+  session changed 3,124 cells (``build/flow/4_cts_shift.log``), and on the
+  routed parasitics ``scan_clk`` hold was still -11.8 ps at FF and -16.7 ps
+  at SS, with seven endpoints failing, until the ECO's shift round added 60
+  hold buffers (run record, section The ECO on the final route).
+- The shift hold buffers also delay the paths they sit on in ``func``.
+  ``func`` setup at SS is +51.3 ps in run 014, on a feed-through input's path
+  (+53.2 ps in run 009).
 - The members' scan paths scale from FF to SS unlike the core's. After the
-  balance they are about 10 ps early at FF and late at SS.
-- Run 009's timing models list VDD and VSS as plain input pins without arcs,
-  as OpenROAD writes them. The present ``make views`` writes them as
-  ``pg_pin`` groups, which no whole sign-off run has yet checked.
+  tree stage's balance in run 014 the member trees were 14.5 to 17.3 ps early
+  at FF and 12.7 to 16.0 ps late at SS against its target, the core tree's
+  mean (332.4 ps at FF, 493.6 ps at SS; ``build/flow/4_cts_shift.log``).
