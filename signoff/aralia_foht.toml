@@ -91,9 +91,6 @@ from = ["rst_rx*_n", "rst_core_n", "rst_mgmt_n"]
 reason = "reset pins are asynchronous and reach only the two-flop synchronizers of each domain that uses them"
 
 # faults in the project's own checks, each planted in a copy of the project and its build
-# the copy of the build keeps the files but not their times, so a make target that rests on a stage's
-# product is told to take that product as it is (-o); without it, make remade the tree stage and the
-# route in the copies of run 014's release bars
 
 # a queue register without its reset leaves a control output unknown after reset
 [[fault]]
@@ -140,7 +137,7 @@ release = true
 [[fault]]
 name = "sram_flipped"
 build = "openroad -no_init -exit tests/faults/sram_flipped.tcl"
-command = "make -o build/flow/3_place.odb check-floorplan"
+command = "make check-floorplan"
 says = "FAIL orientation u_sram_m2_l1.u_macro"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb"]
 
@@ -148,7 +145,7 @@ needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_pla
 [[fault]]
 name = "scan_in_crossed"
 build = "openroad -no_init -exit tests/faults/scan_in_crossed.tcl"
-command = "make -o build/flow/6_final.odb scan-shift SCAN_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/3_place_scan.rpt THREADS=1"
+command = "make scan-shift SCAN_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/3_place_scan.rpt THREADS=1"
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb", "build/flow/4_cts_func.odb",
          "build/flow/4_cts.odb", "build/flow/5_route.odb", "build/flow/5_eco_shift.odb", "build/flow/5_eco_func.odb",
@@ -159,7 +156,7 @@ release = true
 [[fault]]
 name = "lef_clock_use"
 build = "sh tests/faults/lef_clock_use.sh"
-command = "make -o build/flow/views/aralia_foht.lef check-views"
+command = "make check-views"
 says = "FAIL lef clock pins"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb", "build/flow/4_cts_func.odb",
          "build/flow/4_cts.odb", "build/flow/5_route.odb", "build/flow/5_eco_shift.odb", "build/flow/5_eco_func.odb",
