@@ -27,8 +27,8 @@ yet been through a whole run. Run 009 (``make signoff`` from a clean checkout
 of commit c155cdc, SIGNOFF PASS), recorded in *Run 009: make signoff from a
 clean checkout, with the ECO's new hold margins*, stays the last run that
 signed off.
-The run record gives no result of the release bars on run 014's build, and
-none is used here. Every figure below was found in run 014's files; run 009's
+The release bars on run 014's build gave the same verdicts and did not reach
+their last line (run record, section Release bars). Every figure below was found in run 014's files; run 009's
 figures stand beside some of them for comparison.
 
 Hand-off views

@@ -13,3 +13,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 011,f9c3b99 to 745481b (own folder),routing and ECO shift round; ECO func round interrupted,-44.6 (func SS; routed),-201.1,3.1 (shift FF after ECO; func FF -0.8),0,0,,NOT SIGNED: tree-stage shift repair 6269 cells; ft_in setup -44.6 ps; core skew 93.9 ps; ECO func DR DRT-1231 then machine shut down
 012,11b0230 (clean clone),whole run by make signoff; stopped after the ECO func round (234 router violations),51.3 (func SS; routed),0,1.4 (func FF routed; shift FF -11.8 before ECO),0,234,,NOT SIGNED: core skew 58.6 ps; tree-stage shift repair 3124 cells; ECO DR DRT-1231 then 234 violations after 64 iterations; sign-off not run
 013,17745a1 (run 012 build copied),ECO func round again on run 012 route; changed nets only; stopped during whole-route fallback,,,,0,79,,NOT SIGNED: DRT-1231 again at iteration 2 of try 1; try 2 left 79 violations (clock roots vs supply rails); fallback route cut off; no timing after
+014,54d5cce (clean clone; brought from 3d97570 while routing),whole run by make signoff (recorded) and release bars on its build,51.3 (func SS),0,3.2 (func and shift FF),0,0,9350.6,SIGNOFF FAIL: 28 pass; electrical port_buffers (scan_en drives six flops directly); ECO DR with frozen nets 309 nets 30.3 min 0 violations; release bars in the run clone: same verdicts; 7 of 8 faults caught in their logs; scan_in_crossed and verdict line not reached at the stop

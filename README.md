@@ -11,50 +11,66 @@ RPF for the transmit framer, recovers the FCC and OSMC bytes with a time-of-day
 stamp per multiframe, and carries a 544-bit transmit bus through two register
 stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
-![placed block, coloured by unit](runs/placed.png)
+![routed block, M5 to M7 and the supply grid](runs/routed.png)
 
-The placed block (run 006): members 0 to 3 in bands from north to south
-(blue, orange, green, red), each member's three macros (dark grey) in its
-band, the core units to the east (aligner violet, output stage brown,
-overhead unit pink, register port olive) and the feed-through flops (cyan)
-along the north and south edges. Only flops keep their unit's name after
-flat synthesis, so logic cells are light grey. The routed block of run 009,
-M5 to M7 and the grid, is in [runs/routed.png](runs/routed.png).
+The routed block of run 014 (M5 to M7 and the grid), 136.62 x 163.35 um:
+the column of twelve macros in the middle, the feed-through bus crossing
+from the north edge to the south edge, and the member inputs on the west
+edge. The placed block of run 006, coloured by unit, is in
+[runs/placed.png](runs/placed.png): members 0 to 3 in bands from north to
+south, each member's three macros in its band, the core units to the east
+and the feed-through flops along the north and south edges.
 
 ## Targets
 
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since); a later RTL
 change needs a reason from a report, a review or a failing test. The die
 outline is 136.62 x 163.35 um (22,317 um2, `die_area_um2` of the sign-off
-run). Figures are from run 009 (`runs/009-clean-signoff.rst`): `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone, with the files of commit `c155cdc`
-(the clone started at `b19fa56` and was brought to `a9f9c6f` while make was
-routing and to `c155cdc` before the sign-off command started; the commits
-between change no file that a finished stage read).
+run).
 
-| Target | Limit | Measured | Run |
+The figures are from run 014 (`runs/014-frozen-eco-route.rst`), `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone whose every stage matches
+commit `54d5cce`. Run 014 is not signed off: the sign-off command failed
+one electrical item (the `scan_en` port drives six scan flops directly),
+which placement fixes since `b2efc28`; no whole run has been made with that
+fix. Run 009 (commit `c155cdc`, `runs/009-clean-signoff.rst`) is the last
+run that gave SIGNOFF PASS, and its figures are in the last column.
+
+| Target | Limit | Run 014 | Run 009 (signed off) |
 |---|---|---|---|
-| Cells at first synthesis | about 50,000 | 49,583 (`MARKER_BITS` 63) | 002 |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | bench `test=workload` |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | 006 |
-| Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | 006 |
-| Utilization at floorplan | 54% | 53.90% | 006 |
-| Setup, func, SS, routed | no violation | met, +53.2 ps (SS) | 009 |
-| Hold, func, routed | no violation | met, +6.6 ps (FF; +16.8 ps at TT, +30.7 ps at SS) | 009 |
-| Setup, shift | no violation | met, +374.9 ps (SS) | 009 |
-| Hold, shift | no violation | met, +6.4 ps (FF; +16.8 ps at TT, +30.7 ps at SS) | 009 |
-| Clock skew per domain | at most 80 ps | members 29.4 to 36.7, mgmt 9.7, core 60.2 ps | 009 |
-| Insertion delay, core and members | at most 350 ps | members at most 231.9, core 311.5 ps | 009 |
-| Port register spread, per clock | at most 5% of the period | core at most 39.7 ps (FF; 37.5 at SS; limit 47), members at most 12.9 ps | 009 |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 119.8 ps | 009 |
-| Gray buses, bit skew | at most 250 ps | at most 49.2 ps | 009 |
-| SLVT share of cells | at most 28% | 3.25% of 64,846 cells | 009 |
-| Clock pin slew at TT | at most 60 ps | at most 54.7 ps | 009 |
-| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | 009 |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.282 ns at SS (limit 0.32) | 009 |
-| Routing, DRC, LVS | clean | 0 router violations, no open net, drc and lvs pass | 009 |
-| Hand-off views against the layout | consistent | `make check-views` passes, and its self-test catches four known defects | 009 |
-| Power (bench workload, TT) | reported | 134.80 mW at TT on the bench workload, with 3 mW added for each SRAM | 009 |
+| Cells at first synthesis | about 50,000 | 49,633 (`MARKER_BITS` 63; 49,583 in run 002) | 49,633 |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | +92.0 ps (run 006) |
+| Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | +393.7 ps (run 006) |
+| Utilization at floorplan | 54% | 53.90% | 53.90% |
+| Setup, func, SS, routed | no violation | met, +51.3 ps | met, +53.2 ps |
+| Hold, func, routed | no violation | met, +3.2 ps (FF; +9.4 at TT, +22.9 at SS) | met, +6.6 ps (FF) |
+| Setup, shift | no violation | met, +373.7 ps (SS) | met, +374.9 ps |
+| Hold, shift | no violation | met, +3.2 ps (FF; +9.4 at TT, +11.0 at SS) | met, +6.4 ps (FF) |
+| Clock skew per domain | at most 80 ps | members 27.3 to 39.2, mgmt 10.7, core 58.6 ps | members 29.4 to 36.7, mgmt 9.7, core 60.2 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 233.6, core 308.0 ps | members at most 231.9, core 311.5 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 38.0 ps (FF; 35.2 at SS; limit 47.05), members at most 12.6 ps | core at most 39.7 ps, members at most 12.9 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 125.4 ps | at most 119.8 ps |
+| Gray buses, bit skew | at most 250 ps | at most 54.9 ps | at most 49.2 ps |
+| SLVT share of cells | at most 28% | 3.26% of 64,608 cells | 3.25% of 64,846 cells |
+| Clock pin slew at TT | at most 60 ps | at most 54.0 ps | at most 54.7 ps |
+| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% | VDD 1.77%, VSS 1.85% |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.282 ns at SS (limit 0.32), capacitance 14.2 fF (limit 23.04) | met, worst slew 0.282 ns |
+| Ports behind a buffer (sign-off command's port_buffers) | every port | **missed**: `scan_en` drives six `ft_out` flops' SE pins (fixed at placement in `b2efc28`, not yet in a whole run) | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | the same |
+| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | 21 items, four defects (func models only) |
+| Power (bench workload, TT) | reported | 134.7 mW, with 3 mW added for each SRAM | 134.80 mW |
+
+Run 014's setup slack at SS of the named risks (`make risk-report`,
+`runs/014/risk_report.rpt`): the lockstep read loop +63.6 ps (through the
+common enable +122.0 ps), the feed-through +51.3 ps, the members' worst
+paths +355.6 to +368.7 ps, `clk_mgmt` +1143.3 ps. The cells that each stage
+adds, from 49,633 after the floorplan to 64,608 at the end, are in
+`runs/014/cell_counts.rpt`: 2,788 port buffers and 1,541 repair buffers at
+placement; 652 tree buffers, 519 dummy loads and 7,163 func hold cells at
+the tree stage with 24 scan delay cells, then 3,113 shift hold cells from its shift session; 503
+func hold cells and 2 repair buffers at global route; 60 shift and 2 func hold cells and 7
+repair buffers in the ECO.
 
 ## Build and test
 
@@ -70,9 +86,14 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make cts route eco finish gds views picture   # clock trees, routing, post-route ECO, GDS and the hand-off views
     make signoff             # every stage to GDS, then signoff run and the project's own checks
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv
+    signoff run signoff/aralia_foht.toml --release   # the release bars, after make signoff, in the same clone
     make four-state d-unsampled scan-shift gray-report clock-report cell-share check-views   # the project's own checks alone
     make risk-report DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef   # setup slack at SS of the read loop, the feed-through and each clock
     make final-timing cell-counts   # both modes at FF and SS on the final database; cells that each stage adds
+
+The release bars must run in the clone that holds `build/`: each fault is
+planted in a copy of the project and its build folder, and from another
+clone with `-D build=...` those copies hold no build (run 014).
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
 then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
@@ -98,39 +119,40 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-Closed: specification, interface and review; RTL of every unit at full size,
-frozen at `9c1e44c` with the die outline, which the floorplan now takes as
-fixed coordinates and `scripts/check_floorplan.tcl` holds; reference model
-and bench (twelve runs pass, 29 of 30 and 20 of 20 mutants caught in a `--only mutants` run at 4ae84cc's bench, 99.6% of
-lines and 98.4% of branches covered, coverage in CI since the freeze);
-synthesis, floorplan, grid, scan stitching, placement, clock trees, routing,
-the post-route ECO stage, fill and GDS; the hand-off views and their check
-against the layout; CI through placement; `make signoff` end to end from a
-clean clone (runs 007 to 009); the whole sign-off run: SIGNOFF PASS in run
-009; the release bars on run 009's build (run 010) fail only where the
-shift constraints were edited under the run.
+Closed: specification, interface and review; RTL of every unit at full
+size, frozen at `9c1e44c` with the die outline, which the floorplan takes
+as fixed coordinates and `scripts/check_floorplan.tcl` holds; reference
+model and bench (twelve runs pass, 99.6% of lines and 98.4% of branches
+covered; the sign-off command's mutants check in run 014 left only mutant
+4, whose reason is in the specification, *Verification*); synthesis,
+floorplan, grid, scan stitching, placement, clock trees, routing, the
+post-route ECO, fill and GDS; the hand-off views for both modes at both
+corners and their check against the layout; CI through placement; `make
+signoff` end to end from a clean clone (runs 007 to 009, 012, 014); SIGNOFF
+PASS in run 009.
 
-The flow now repairs the scan clock and shift hold before routing, and its
-post-route ECO routes only the nets of the cells that it changes (tried in
-run 011, `runs/011-tree-stage-shift.rst`, not yet in a whole run):
+The flow as run 014 ran it:
 
 - The tree stage has two sessions: `flow/cts.tcl` builds the trees and
   repairs func timing, then `flow/eco.tcl` in shift, on placement
   parasitics, sizes the scan clock's delay chains so that each tree's mean
   arrival meets the core tree's at FF and SS (`flow/scan_balance.tcl`) and
   repairs shift hold to 5 ps, and 15 ps on the data inputs' paths (the 10th
-  percentiles of run 011's movement from the tree stage to the route),
-  corrected by how far the constraints' reference register lies from the
-  one that the sign-off command chooses at FF.
+  percentiles of run 011's movement from the tree stage to the route).
 - The routing stage routes every cell once, repairing func timing at global
-  route as before.
+  route.
 - The ECO stage repairs, on the routed parasitics, what they still show
   (shift hold with 3 ps, func slew, hold with 3 ps, and the clock pins'
-  slew), places the new and resized cells with a site clear on each side,
-  removes their nets' wires and routes those in detail. A pin without an
-  access point (DRT-1231), or a violation left by the router, costs the
-  nets concerned their wires for one more try; after that the router lays
-  every signal net again from its guides, clock nets aside.
+  slew) and places the new and resized cells with a site clear on each
+  side. Before its detailed route every routed net is frozen (its wire
+  marked FIXED), so the router lays only the ECO's nets and the signal nets
+  with M1 or M2 wires across the new cells, and never rips up a routed net;
+  the marks go back to ROUTED afterwards. In run 014 that was 309 nets in
+  30 minutes with no violation left and no DRT-1231, where runs 011 to 013
+  met DRT-1231 or stalled with the clock roots' wires laid again beside the
+  rails. A try that still has violations after ten iterations frees the
+  nets in them for one more, and after that the router lays every signal
+  net again from its guides.
 - `make final-timing` reports both modes at FF and SS on the final database
   and parasitics, `make cell-counts` the cells that each stage adds, and
   `make risk-report` the setup slack at SS of the lockstep read loop, the
@@ -138,60 +160,35 @@ run 011, `runs/011-tree-stage-shift.rst`, not yet in a whole run):
 
 Each of the project's own checks has a `[[fault]]` in
 `signoff/aralia_foht.toml` that plants one bad input in a copy and must make
-it fail (the slow ones only at a release); the timing models write VDD and
+it fail (the slow ones only at a release). The timing models write VDD and
 VSS as supply pins (`pg_pin`), and `make check-views` holds them, each
 port's direction, the clock pins and every data input's setup and hold arcs.
 
-Run 011 tried the new flow on a build of its own. Its tree stage, with
-margins of 15 and 25 ps, added 6,269 cells; after routing, func setup
-missed by 44.6 ps on ten feed-through inputs whose paths carried up to
-seven shift hold buffers (BUFx2_ASAP7_75t_R, about 15 ps each at FF and 45
-at SS), and the core tree's skew was 93.9 ps (57.0 at the tree stage). The
-ECO's shift round on the routed parasitics mended eight endpoints with 37
-cells; its func round's first detailed route stopped with DRT-1231 on
-`grp_data[482]`'s SI pin, as in run 006; its second try, with the
-neighbours' wires removed, was cut off when the machine was shut down, and
-its outcome is not known. The margins and the ECO's route were changed from
-those findings.
-
-Run 012, a whole run of the new flow from a clean clone at 11b0230
-(`runs/012-whole-run-eco-route.rst`), held func setup at +51.3 ps and the
-core tree's skew at 58.6 ps through detailed routing, with the tree stage's
-shift repair at 5 and 15 ps (3,124 cells). Its ECO's func round, which took
-the wires off 3,367 neighbouring nets, met DRT-1231 again and ended its
-second try with 234 router violations, so the run stopped before the
-sign-off command. The round now lays only the changed nets, with one more
-try and then a whole route from the guides behind it (17745a1).
-
-Run 013 ran the ECO again on run 012's route with the present round
-(`runs/013-eco-changed-nets.rst`). Laying only the 137 changed nets, the
-router started from 273 violations instead of 2,888, and still stopped with
-DRT-1231 on the same scan flop's SE pin in its third iteration. Its second try, with that flop's nets freed, passed
-that point and stalled at 79 violations, most of them between clock tree
-roots' wires, which the round never frees, and the supply rails; the whole
-route from the guides that followed was stopped unfinished. Whether the
-routed database already holds those clock-root violations when read back
-is the next question, ahead of another whole run.
+Run 014 (`runs/014-frozen-eco-route.rst`) is the first whole run of this
+flow to reach the sign-off command. It failed one item, below. Its release
+bars, run in the clone that holds the build, gave the same verdicts, with
+`exceptions` and `mutants` passing at the release bars, and seven of the
+eight faults in the project's own checks caught in their copies; the
+eighth's simulation was still compiling when the session ended, so no
+verdict line of the release bars stands.
 
 Open:
 
-- A whole run of the new flow (`make signoff` from a clean clone placed
-  beside the project, then `signoff run --release` on its build) has not
-  passed, since run 012 stopped at the ECO; run 009 stays the signed-off
-  run, and the targets table is its.
-- The ECO's detailed route on the final route: its incremental route stops
-  with DRT-1231 (runs 012 and 013), and a run that reaches the whole route
-  from the guides behind it takes about 3 hours for the ECO alone.
+- Sign-off of the present flow: run 014 failed the sign-off command's
+  port_buffers item. `buffer_ports` at placement passes over a port that a
+  case analysis holds constant, so `scan_en` and `test_mode` stayed
+  unbuffered and the tree stage's repair of `scan_en` left six flops on the
+  port. Placement now lifts the case while it buffers the ports
+  (`b2efc28`); on run 014's floorplan that gives one buffer on each port
+  with unchanged placement and tree-stage timing, but no whole run has been
+  made with it, so neither SIGNOFF PASS nor the release bars stand for the
+  present commit.
+- Release 1.0, the hand-off notes' final figures and the check from a new
+  user's view wait for that run.
 - Shift hold on the data inputs against func setup on the same paths: the
   shift repair still buys hold at FF with buffers three times slower at SS.
-  With its margins at 5 and 15 ps, run 012 kept func setup at +51.3 ps after
-  routing (run 011, at 15 and 25 ps: -44.6 ps).
-- Mutant 4 (a counter's saturation value) survives, with the reason in the
-  specification (*Verification*). Mutants 27 (member 1's Gray step right
-  after a load) and 108 (the lockstep slip check) are caught since 02ad012
-  and e9863ad, by the `clock_loss` and `overflow` runs.
-
-Run 007's three open nets are closed (routing, lvs and parasitics pass).
+  With its margins at 5 and 15 ps, run 014 kept func setup at +51.3 ps
+  after routing (run 011, at 15 and 25 ps: -44.6 ps).
 
 The shift mode drops the hold check on paths from registers to scan flops'
 D pins, since with `scan_en` high no scan flop samples D; `make d-unsampled`
@@ -208,7 +205,8 @@ sign-off command times those registers on the rising edge through its own
 run-time copies of the sequential Liberty files, whose gate arcs carry no
 condition; on run 009's final database the flow's shift hold at FF
 (+6.41 ps on `ft_in[173]`, from the reference register `capture[509]`)
-equals the command's.
+equals the command's; on run 014's the flow gives +2.9 ps and the command
++3.2 ps, and the two worst endpoints were not compared.
 
 Known weaknesses: the tree stage's shift repair works on placement
 parasitics, which undercount long port wires (a scan input's path moved by
@@ -225,6 +223,9 @@ sign-off command's bench check on a loaded machine, against its 40 s; the
 aligner's skew window counts core cycles, so a core clock stop across the
 members' starts lets their real spread exceed the buffer's depth, and the
 slip check is then what drops alignment (the specification's skew limit
-does not state that case); the timing models,
-the abstract and the integration notes have not been through a whole run
-since their change (run 009's views had VDD and VSS as plain pins).
+does not state that case); the ECO's detailed route reads and rewrites every
+routed net's wire to freeze it, with the patches' offsets taken from the
+wire's raw operands, which the kit's Tcl interface gives but does not
+decode (checked equal on all 66,127 wires of run 013's route); hold at FF
+is met by 3.2 ps in both modes, on a feed-through scan path
+(`ft_out[212]` to `ft_out[213]`'s SI pin).
