@@ -195,7 +195,7 @@ that the configuration expects:
 
 The eighth, ``scan_in_crossed``, was still compiling the clean copy's
 netlist simulation on one thread (``THREADS=1`` in its command) after 6
-minutes when the run was stopped for the end of the session, so the
+minutes when the run was stopped, so the
 command's ``faults`` verdict and its last line were not reached. Those
 lines are read from the faults' logs, not from the command's verdict.
 

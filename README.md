@@ -169,7 +169,7 @@ flow to reach the sign-off command. It failed one item, below. Its release
 bars, run in the clone that holds the build, gave the same verdicts, with
 `exceptions` and `mutants` passing at the release bars, and seven of the
 eight faults in the project's own checks caught in their copies; the
-eighth's simulation was still compiling when the session ended, so no
+eighth's simulation was still compiling when the run was stopped, so no
 verdict line of the release bars stands.
 
 Open:
