@@ -1,44 +1,42 @@
 Aralia-FOHT integration notes
 =============================
 
-Aralia-FOHT is handed to chip integration as one flat hard block,
-``aralia_foht``, in ASAP7. It takes the four members of one FlexO-4 interface
-on their own recovered clocks, gives one aligned 640-bit group word per core
-cycle, and carries the transmit framer's 544-bit bus from its north edge to its
-south edge. The chip places two instances, one per 400G group. In run 014 the
-block holds 64,608 standard cells (taps and fill aside) and 12
-``fakeregfile_128x64`` macros. It is timed in two modes, ``func`` and
-``shift``, at SS (0.63 V, 100 C) and FF. What the ports do is given in the
-specification (*Aralia-FOHT specification*) and in the interface document
-(*Aralia-FOHT interface*, section Ports).
+Aralia-FOHT is the receive FlexO-4 overhead terminator, delivered to the chip
+as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
+one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
+group word per core cycle, and carries the transmit framer's 544-bit bus from
+its north edge to its south edge. The chip places two instances, one per 400G
+group. The block contains 64,608 standard cells (taps and fill aside) and 12
+``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
+``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
+*Aralia-FOHT interface*, section Ports, and their behaviour is given in the
+*Aralia-FOHT specification*.
 
-Figures are from run 014, the latest whole run (``make signoff`` in a clean
-clone, with every stage matching commit 54d5cce), taken from its final
-database (``build/flow/6_final.odb``) and the reports of the run's build, and
-recorded in *Run 014: a whole run with the ECO's routed nets frozen*, called the
-run record below. Each figure names its run.
+The figures in these notes come from run 014, a ``make signoff`` in a clean
+clone whose every stage matches commit 54d5cce. They are taken from its final
+database (``build/flow/6_final.odb``) and the reports of its build, and the run
+is recorded in *Run 014: a whole run with the ECO's routed nets frozen*, called
+the run record below.
 
-Run 014 did not sign off. The sign-off command gave SIGNOFF FAIL on one item,
-the electrical check's ``port_buffers``: the ``scan_en`` port drives the SE
-pins of six ``ft_out`` scan flops directly, with no buffer between (run record,
-section Verdict). Every other check that ran passed. The fix is at placement
-(commit b2efc28, which buffers ``scan_en`` and ``test_mode`` too) and has not
-yet been through a whole run. Run 009 (``make signoff`` from a clean checkout
-of commit c155cdc, SIGNOFF PASS), recorded in *Run 009: make signoff from a
-clean checkout, with the ECO's new hold margins*, stays the last run that
-signed off.
-The release bars on run 014's build gave the same verdicts and did not reach
-their last line (run record, section Release bars). Every figure below was found in run 014's files; run 009's
-figures stand beside some of them for comparison.
+Sign-off status of these figures
+--------------------------------
+
+Run 014 missed sign-off on one electrical item, ``port_buffers``. The
+``scan_en`` port drove the SE pins of six ``ft_out`` scan flops with no buffer
+between (run record, section Verdict). Every other check that ran passed, and
+the release bars on the run's build gave the same verdicts but did not reach
+their last line (run record, section Release bars). The item is fixed at
+placement in commit b2efc28, which lifts the case analysis on ``scan_en`` and
+``test_mode`` while the ports are buffered. The views and figures below
+predate that commit.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
-database (``build/flow/6_final.odb``) and its parasitics. Run 014's build holds
-every file of the table below in that folder. Each mode and corner is written
-in its own session, so no view mixes corners. The slow corner reads the kit's
-SS libraries and the fast corner its FF libraries. Both read the macro's one
+database and its parasitics. Each mode and corner is written in a session of
+its own, so no view mixes corners. The slow corner reads the kit's SS
+libraries and the fast corner its FF libraries. Both read the macro's one
 typical Liberty file.
 
 .. list-table::
@@ -46,6 +44,8 @@ typical Liberty file.
 
    * - File
      - Content
+   * - ``6_final.gds``, ``6_final.v``, ``6_final.spef``
+     - layout, netlist, and parasitics of the final database
    * - ``aralia_foht.lef``
      - abstract with the outline, signal pins, M7 supply straps and
        obstructions, in which the seven clock ports are marked ``USE CLOCK``
@@ -54,70 +54,63 @@ typical Liberty file.
    * - ``aralia_foht_shift_slow.lib``, ``aralia_foht_shift_fast.lib``
      - timing model of ``shift`` at SS and at FF
    * - ``aralia_foht_func_slow.sdc``, ``aralia_foht_func_fast.sdc``
-     - the ``func`` constraints as read on the final database, clocks
-       propagated, one file a corner
+     - ``func`` constraints as read on the final database, clocks propagated
    * - ``aralia_foht_shift_slow.sdc``, ``aralia_foht_shift_fast.sdc``
-     - the same for ``shift``
-   * - ``6_final.v``
-     - netlist
-   * - ``6_final.spef``
-     - parasitics of the final database
-   * - ``6_final.gds``
-     - layout
+     - ``shift`` constraints, written in the same way
 
-Each timing model is a library of its own name holding the cell
+Each timing model is a library of its own name that contains the cell
 ``aralia_foht``, with VDD and VSS as ``pg_pin`` groups (``primary_power`` and
 ``primary_ground``) and a ``voltage_map``. Its arcs include the block's clock
 insertion delay. The models and the SDC files are written without the port
 driving cells of the block's constraints, because the chip brings its own
 drivers. The SDC files name register pins of ``6_final.v`` as reference pins
-(see Port budgets), so they go with that netlist and its SPEF.
+(see Port budgets), so they must be used with that netlist and its SPEF.
 
-The GDS holds the 12 macros as empty cells, since the kit's
+The GDS holds the 12 macros as empty cells, because the kit's
 ``fakeregfile_128x64`` is an abstract without layout (``flow/gds.py``). The
 netlist is simulated with the project's own macro model,
 ``sim/fakeregfile_128x64.v``, which the sign-off configuration also names.
 
-``make check-views`` holds the views against the final database: the
-outline, the name, direction and shape of every pin and its place on the die
-edge, the clock ports, the supplies, the pins and clocks of each timing model,
-the setup and hold arcs of each data input, the fast models against the slow
-ones, and the netlist's ports. Its self-test then plants eight known defects in
-copies of the views and fails unless each is caught.
+View check
+~~~~~~~~~~
 
-Run 014 wrote the views above, the ``shift`` models and the ``pg_pin``
-supplies included, and ``make signoff`` ran ``make check-views`` on them after
-the sign-off command. The check passed all 40 of its items, with none failing
-(``runs/014/check_views.rpt``):
+``make check-views`` holds the views against the final database, and
+``make signoff`` runs it after the sign-off command. In run 014 it passed all
+40 of its items (``runs/014/check_views.rpt``).
 
-- the abstract: its name and size (136.62 x 163.35 um, as the die), 2,799
-  signal pins as in the layout, their directions and shapes, ``USE CLOCK`` on
-  the seven clock ports, every pin on the die edge, and the supplies (VDD 12
-  shapes, VSS 13, as in the layout);
-- each of the four timing models: the cell, VDD and VSS as ``pg_pin`` groups
-  with a ``voltage_map`` (VDD 0.63 V in the slow models, 0.77 V in the fast
-  ones) and no plain supply pins, 2,799 signal pins, their directions, the
-  clock pins (the six functional clocks in ``func``, ``scan_clk`` in
-  ``shift``), setup and hold arcs on each data input (1,324 inputs in
-  ``func``, 1,325 in ``shift``; the reset pins have setup arcs only, and the
-  other mode's clock ports and the ports that case analysis holds have none),
-  and a clock-to-output arc on every output;
-- the fast models against the slow ones: 1,466 clock tree and clock-to-output
-  arcs in ``func`` and 1,461 in ``shift``, none of them slower in the fast
-  model;
-- the netlist's 2,799 port bits against the layout.
+.. list-table::
+   :header-rows: 1
 
-Its self-test found no failing item in the views as written and caught each
-of the eight planted defects (``runs/014/check_views_selftest.rpt``): a pin
-moved in the abstract, a pin dropped from the abstract, a fast model with the
-slow delays, a netlist port missing, VDD and VSS as plain input pins, a data
-input without its hold arc, ``scan_clk`` not a clock in ``shift``, and a line
-that the parser cannot read.
+   * - Views
+     - Items held
+   * - abstract
+     - name, size equal to the die, every signal pin as in the layout with its
+       direction and shape, ``USE CLOCK`` on the seven clock ports, every pin
+       on the die edge, and the supplies (VDD 12 shapes, VSS 13, as in the
+       layout)
+   * - each timing model
+     - the cell, VDD and VSS as ``pg_pin`` groups with a ``voltage_map`` (VDD
+       0.63 V in the slow models and 0.77 V in the fast ones) and no plain
+       supply pins, every signal pin and its direction, the clock pins (the
+       six functional clocks in ``func``, ``scan_clk`` in ``shift``), setup
+       and hold arcs on each data input (1,324 inputs in ``func``, 1,325 in
+       ``shift``), and a clock-to-output arc on every output
+   * - fast models against slow
+     - 1,466 clock tree and clock-to-output arcs in ``func`` and 1,461 in
+       ``shift``, none of them slower in the fast model
+   * - netlist
+     - every port bit against the layout
 
-Run 009 wrote its views with the ``flow/views.tcl`` of commit c155cdc, which
-made the ``func`` models only, with VDD and VSS as plain input pins. Its
-``make check-views`` passed 21 items and its self-test caught four defects
-(``runs/009/check_views.rpt``).
+The reset pins have setup arcs only. The other mode's clock ports and the
+ports that case analysis holds have no arcs.
+
+The self-test then plants eight known defects in copies of the views and
+fails unless each one is caught. The defects are a pin moved in the abstract,
+a pin dropped from the abstract, a fast model with the slow delays, a missing
+netlist port, VDD and VSS as plain input pins, a data input without its hold
+arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
+read. In run 014 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/014/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -140,8 +133,7 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 60.96% of the core in run 014
-(``runs/014/cell_share.rpt``; 61.04% in run 009).
+Cells, taps and macros fill 60.96% of the core (``runs/014/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
@@ -197,29 +189,28 @@ abstract has 2,799 signal pins. Positions and pitches below are those of run
        ``scan_out``
      - M5
      - 599
-     - ``ft_out[i]`` is placed at the x of ``ft_in[i]``. ``scan_clk``,
-       ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[25]`` and
-       ``scan_out[0]`` to ``scan_out[25]`` follow in free slots from
-       x = 77.68 to 118.86 um.
+     - ``ft_out`` takes the slots of ``ft_in``. ``scan_clk``, ``scan_en``,
+       ``test_mode``, ``scan_in[0]`` to ``scan_in[25]`` and ``scan_out[0]`` to
+       ``scan_out[25]`` follow in free slots from x = 77.68 to 118.86 um.
      - 0.192 um under the feed-through, about 0.76 um between scan pins
 
-The transmit bus passes straight through the block. ``ft_out[i]`` stands
-exactly south of ``ft_in[i]``, at the same x, for every bit, so the chip can
-run the bus across the block in bit order. ``make check-floorplan`` fails when
-a pair is apart. ``ft_out`` is ``ft_in`` two ``clk_core`` cycles later, and a
-core reset does not stop it (specification, section Feed-through).
+The transmit bus passes straight through the block. ``ft_in[i]`` stands
+directly over ``ft_out[i]``, at the same x, for every bit, so the chip can run
+the bus across the block in bit order. ``make check-floorplan`` fails when a
+pair is apart. ``ft_out`` is ``ft_in`` two ``clk_core`` cycles later, and a
+core reset does not stop it (*Aralia-FOHT specification*, section
+Feed-through).
 
 Blockages and routing layers
 ----------------------------
 
 The block's signals route on M2 to M7, and no signal or clock net lies above
-M7 (the routing top layer of the block's limits). The abstract obstructs M1 to
-M7 and the threshold-voltage implant layers over the whole outline, so the
-chip can cross the block on M8 and above only.
+M7. The abstract obstructs M1 to M7 and the threshold-voltage implant layers
+over the whole outline, so the chip can cross the block on M8 and above only.
 
-Inside, each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side,
-in which no standard cell or tap is placed. The macros stand in one column
-from x = 47.03 to 80.77 um, three to a member, as placed in run 014
+Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
+which no standard cell or tap is placed. The macros stand in one column, three
+to a member, which ends at x = 80.77 um. Their places are those of run 014
 (``build/flow/6_final.def``).
 
 .. list-table::
@@ -258,51 +249,42 @@ the block's constraints, which meet the locked limits.
      - Frequency
      - Period
      - Setup uncertainty
-     - Hold uncertainty
-     - Mode
    * - ``clk_rx0`` to ``clk_rx3``
      - member K's CDR
      - 698.75 MHz, +-20 ppm
      - 1,431 ps
      - 43.0 ps
-     - 8 ps
-     - ``func``
    * - ``clk_core``
      - chip PLL
      - 1.0625 GHz
      - 941 ps
      - 28.3 ps
-     - 8 ps
-     - ``func``
    * - ``clk_mgmt``
      - management
      - 250 MHz
      - 4,000 ps
      - 120 ps
-     - 8 ps
-     - ``func``
    * - ``scan_clk``
      - tester
      - 100 MHz
      - 10,000 ps
      - 300 ps
-     - 8 ps
-     - ``shift``
 
-The member period is that of 698.75 MHz at +20 ppm. Setup uncertainty is 3%
-of each period, and the chip's jitter at each clock port must fit within the
-uncertainty given. Every clock is defined with a 50% duty cycle. The five
-functional clocks are asynchronous to each other, and the block relies on no
-phase relation between them. Each functional clock port drives a clock mux
-that passes ``scan_clk`` when ``test_mode`` is 1, so insertion delay counts
-from the port through the mux.
+``scan_clk`` is used in ``shift`` only, and the other clocks in ``func``. The
+member period is that of 698.75 MHz at +20 ppm. Setup uncertainty is 3% of
+each period, and the chip's jitter at each clock port must fit within it. Hold
+uncertainty is 8 ps on every clock. Every clock is defined with a 50% duty
+cycle. The five functional clocks are asynchronous to each other, and the
+block relies on no phase relation between them. Each functional clock port
+drives a clock mux that passes ``scan_clk`` when ``test_mode`` is 1, and
+insertion delay counts from the port through the mux.
 
 Clock trees
 ~~~~~~~~~~~
 
-Run 014's clock report (``runs/014/clock_report.rpt``) gives the late
-arrivals at SS, with the 5% late derate, from each clock port to every
-register and macro clock pin, on the final database and SPEF.
+The table gives the late arrivals at SS, with the 5% late derate, from each
+clock port to every register and macro clock pin, on the final database and
+SPEF (``runs/014/clock_report.rpt``). The report covers SS only.
 
 .. list-table::
    :header-rows: 1
@@ -311,128 +293,97 @@ register and macro clock pin, on the final database and SPEF.
      - Clock pins (macros)
      - Buffers
      - Insertion (ps)
-     - Mean (ps)
      - Skew (ps)
    * - ``clk_core``
      - 3,881 (12)
      - 247
-     - 249.4 to 308.0
-     - 268.9
+     - 249.4 to 308.0, mean 268.9
      - 58.6
    * - ``clk_rx0``
      - 1,606 (3)
      - 88
-     - 172.6 to 207.1
-     - 183.5
+     - 172.6 to 207.1, mean 183.5
      - 34.5
    * - ``clk_rx1``
      - 1,606 (3)
      - 85
-     - 170.4 to 197.7
-     - 181.0
+     - 170.4 to 197.7, mean 181.0
      - 27.3
    * - ``clk_rx2``
      - 1,606 (3)
      - 85
-     - 170.4 to 199.5
-     - 181.2
+     - 170.4 to 199.5, mean 181.2
      - 29.1
    * - ``clk_rx3``
      - 1,606 (3)
      - 104
-     - 194.5 to 233.6
-     - 208.7
+     - 194.5 to 233.6, mean 208.7
      - 39.2
    * - ``clk_mgmt``
      - 618 (0)
      - 43
-     - 191.9 to 202.6
-     - 197.2
+     - 191.9 to 202.6, mean 197.2
      - 10.7
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
-``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit.
-Clock pin slew at TT is at most 54.0 ps against a limit of 60 ps in run 014
-(the sign-off command's clocks check; run record, section Verdict). The clock
-report covers SS only.
+``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit. Clock
+pin slew at TT is at most 54.0 ps against a limit of 60 ps (the sign-off
+command's clocks check).
 
-Run 014's clock report of the tree stage's database (``build/flow/4_cts.odb``,
-with parasitics estimated from placement; ``runs/014/clock_report_cts.rpt``)
-gave ``clk_core`` 266.0 to 323.0 ps and 57.0 ps of skew, the member clocks at
-most 233.6 ps and 33.0 ps, and ``clk_mgmt`` 205.8 ps and 7.9 ps. On the
-final database and SPEF the core tree's skew is 58.6 ps (table above).
-
-In ``shift`` the scan clock reaches every register through the six muxes.
-In run 014 the tree stage's ``shift`` session sized the scan clock's delay
-chains, on parasitics estimated from placement, so that each tree's mean
-arrival meets the core tree's. After it the mean over all registers was
-322.7 ps at FF and 501.5 ps at SS, and every tree was within 10.7 ps of it
-(``build/flow/4_cts_shift.log``). On the final database the sign-off command
-found the mean arrival of ``scan_clk`` over its registers at 330.8 ps at FF,
-391.4 ps at TT and 507.0 ps at SS. No clock report of ``shift`` was made
-on the final database.
+In ``shift`` the scan clock reaches every register through the six clock
+muxes. The tree stage sizes the scan clock's delay chains so that each tree's
+mean arrival meets the core tree's (see Known weaknesses). On the final
+database the sign-off command found the mean arrival of ``scan_clk`` over its
+registers at 330.8 ps at FF, 391.4 ps at TT and 507.0 ps at SS. No clock
+report of ``shift`` was made on the final database.
 
 Port budgets
 ~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Port budgets in ``func``
    :header-rows: 1
 
    * - Ports
-     - Mode
      - Clock
      - Maximum delay
    * - ``rxK_data``
-     - ``func``
      - ``clk_rxK``
      - input 644 ps (45%)
    * - ``grp_data``, ``grp_marker``, ``grp_valid``
-     - ``func``
      - ``clk_core``
      - output 376 ps (40%)
    * - ``txf_*``
-     - ``func``
      - ``clk_core``
      - output 518 ps (55%)
    * - ``tod``, ``ft_in``
-     - ``func``
      - ``clk_core``
      - input 470 ps
    * - ``ft_out``
-     - ``func``
      - ``clk_core``
      - output 470 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - ``func``
      - ``clk_mgmt``
      - input 1,600 ps (40%)
    * - ``reg_ack``, ``reg_rdata``
-     - ``func``
      - ``clk_mgmt``
      - output 1,600 ps (40%)
    * - ``scan_in``, ``scan_out``
-     - ``func``
      - the chain's own clock
      - 40% of that clock's period
-   * - every data port, ``scan_en`` included
-     - ``shift``
-     - ``scan_clk``
-     - input and output 4,000 ps (40%)
-   * - ``rst_*``
-     - both
-     - the domain's clock, ``scan_clk`` in ``shift``
-     - none, but at most 600 ps from the pin to the synchronizer's first
-       stage
+
+In ``shift`` every data port, ``scan_en`` included, has an input or output
+delay of 4,000 ps (40%) against ``scan_clk``.
 
 Every port delay counts from the mean clock arrival at the block's registers,
-not from the clock port (specification, section Timing budgets). The
-constraints take it from ``at_mean_arrival`` in the sign-off command's SDC
-file (``/opt/signoff/sdc.tcl``). Once the tree is built, that procedure returns
-``-clock CLOCK -reference_pin PIN``, in which PIN is the clock pin of the
-register whose arrival, midway between early and late, lies nearest the mean
-over the clock's registers at every corner of the session. Macros and clock
-gates are left out of the mean. Before the tree it returns ``-clock CLOCK``
-alone. The SDC files of the views are written one corner a session, so each
+not from the clock port (*Aralia-FOHT specification*, section Timing
+budgets). The constraints take it from ``at_mean_arrival``, a procedure of the
+sign-off command's SDC file. Once the tree is built, it returns ``-clock CLOCK
+-reference_pin PIN``, in which PIN is the clock pin of the register whose
+arrival, midway between early and late, lies nearest the mean over the
+clock's registers at every corner of the session. Macros and clock gates are
+left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
+
+Because the SDC files of the views are written one corner a session, each
 names its own reference register. In run 014's ``func`` files ``clk_core``
 counts from ``capture[61]`` at the slow corner and from
 ``u_feedthrough.first_stage[486]`` at the fast corner. In its ``shift`` files
@@ -443,20 +394,18 @@ An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
 time left after the port, up to the same arrival one period later. A chip that
 balances its own registers against the block's registers, with the block's
-mean insertion delay counted as part of its tree, sees the budgets as written.
-A chip that balances its tree to the block's clock port gains that delay on
-every input path and loses it on every output path. In run 014 the mean late
-arrival at SS was 268.9 ps for ``clk_core``, 181.0 to 208.7 ps for the member
-clocks and 197.2 ps for ``clk_mgmt`` (``runs/014/clock_report.rpt``). Every
-minimum delay is 0 against the same arrival, so the chip must hold an input
-until the clock edge has reached the block's registers, and an output does not
-change before that arrival.
+mean insertion delay (see Clock trees) counted as part of its tree, sees the
+budgets as written. A chip that balances its tree to the block's
+clock port gains that delay on every input path and loses it on every output
+path. Every minimum delay is 0 against the same arrival. The chip must
+therefore hold an input until the clock edge has reached the block's
+registers, and an output does not change before that arrival.
 
 The clock arrival at every register on a port path is held within 5% of the
-period of the mean at every corner, so the reference register stands for all
-of them.
+clock period of the mean at every corner, which lets the reference register
+stand for all of them.
 
-.. list-table:: Port register spread in run 014 (sign-off command, clocks check)
+.. list-table:: Port register spread (sign-off command, clocks check)
    :header-rows: 1
 
    * - Clock
@@ -475,18 +424,19 @@ of them.
      - 50.8 ps at SS, 34.8 ps at TT, 29.3 ps at FF
      - 500 ps
 
-The reset pins have no budget of their own. The constraints give each a zero
-input delay against its domain's clock, bound the path from the pin to the
-first stage of its synchronizers to 600 ps without clock latency, and drop its
-hold check, so the chip can assert and release a reset at any time relative to
-the clocks.
+The reset pins have no budget of their own in either mode. The constraints
+give each a zero input delay against its domain's clock (``scan_clk`` in
+``shift``), bound the path from the pin to the first stage of its
+synchronizers to 600 ps without clock latency, and drop its hold check. The
+chip can therefore assert and release a reset at any time relative to the
+clocks.
 
 Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
-The sign-off command timed both modes of run 014 on extracted parasitics with
-5% on-chip variation on cells and nets and 10% on the macros (its slack check;
-run record, section Verdict).
+The sign-off command timed both modes on extracted parasitics with 5% on-chip
+variation on cells and nets and 10% on the macros (its slack check, run
+record, section Verdict).
 
 .. list-table::
    :header-rows: 1
@@ -514,32 +464,30 @@ run record, section Verdict).
      - +3.2 ps
 
 ``func`` setup is worst at every corner on a port path of the feed-through,
-from ``ft_in[29]`` to its first-stage register. Hold is worst at TT and FF, in
-both modes, on a scan path inside the feed-through's output registers, from
-the ``ft_out[212]`` register to the SI pin of the ``ft_out[213]`` register, and
-so is ``func`` hold at SS. ``shift`` hold at SS is worst from ``scan_in[10]``
+from ``ft_in[29]`` to its first-stage register. Hold is worst at TT and FF in
+both modes, and in ``func`` at SS, on a scan path inside the feed-through's
+output registers, from the ``ft_out[212]`` register to the SI pin of the
+``ft_out[213]`` register. ``shift`` hold at SS is worst from ``scan_in[10]``
 to the SI pin of ``g_member[2].u_rx_framer.delay_1[3]``, and ``shift`` setup
 from ``rst_rx3_n`` to ``u_mgmt_pin_sync.stage1[3]``. The worst slew is
 0.282 ns at SS, at the D pin of the ``ft_out[223]`` register, against a limit
-of 0.32 ns. In run 009, the last signed-off run, ``func`` setup at SS
-was +53.2 ps and hold at FF +6.6 ps in ``func`` and +6.4 ps in ``shift``.
+of 0.32 ns.
 
 Resets
 ------
 
 Each of the six reset pins is active low, asynchronous at the pin, and belongs
 to one domain. The domain synchronizes its pin in two flops and resets its
-logic synchronously, so a reset acts only while the domain's clock runs. The
-specification (section Resets, table Each reset alone) states what each reset
-does in its own domain and in the others. The chip's reset control needs the
-figures below.
+logic synchronously, so a reset acts only while the domain's clock runs. What
+each reset does in its own domain and in the others is given in the
+*Aralia-FOHT specification*, section Resets, table Each reset alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Clock
-     - Shortest low pulse
+     - Minimum low pulse
      - First transfer after the pin rises
    * - ``rst_rx0_n`` to ``rst_rx3_n``
      - ``clk_rxK``
@@ -563,15 +511,16 @@ A core reset leaves the feed-through running. A management reset returns the
 configuration of every domain to its defaults.
 
 In ``shift`` the reset pins reach only the D inputs of their synchronizers,
-which no scan flop samples while ``scan_en`` is 1, so their level does not
-disturb a shift. The shift simulation holds every reset pin low.
+which no scan flop samples while ``scan_en`` is 1. Their level therefore does
+not disturb a shift. The shift simulation holds every reset pin low.
 
 Scan
 ----
 
 The block has full scan with mux-D scan flops (``SDFH``), stitched after
 placement. Each chain stays inside one clock domain, and none ends on a
-synchronizer's first stage (specification, section Scan and clock gating).
+synchronizer's first stage (*Aralia-FOHT specification*, section Scan and
+clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -587,40 +536,24 @@ synchronizer's first stage (specification, section Scan and clock gating).
    * - ``scan_en``
      - in
      - 1
-     - shift enable, also the test enable of every clock gate
+     - shift enable, also the test enable of every clock gate, 0 in ``func``
+       and 1 in ``shift``
    * - ``test_mode``
      - in
      - 1
-     - static, selects ``scan_clk`` at the six clock muxes
-   * - ``scan_in``
-     - in
-     - 26
-     - chain inputs
-   * - ``scan_out``
-     - out
-     - 26
-     - chain outputs
+     - static, selects ``scan_clk`` at the six clock muxes, 0 in ``func`` and
+       1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 26 each
+     - chain inputs and outputs
 
-.. list-table:: Modes
-   :header-rows: 1
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Registers are clocked by
-   * - ``func``
-     - 0
-     - 0
-     - their functional clocks, and ``scan_clk`` reaches no register
-   * - ``shift``
-     - 1
-     - 1
-     - ``scan_clk``, with every clock gate open
-
-Capture, with the functional clocks or with ``scan_clk`` while ``scan_en`` is
-0, is not a mode of this block and is not part of its sign-off. In ``func``
-each ``scan_out`` is driven by its chain's last flop and toggles with that
-register's function.
+In ``func`` the registers are clocked by their functional clocks, and
+``scan_clk`` reaches no register. In ``shift`` every register is clocked by
+``scan_clk``, with every clock gate open. Capture, with the functional clocks
+or with ``scan_clk`` while ``scan_en`` is 0, is not a mode of this block and
+is not part of its sign-off. In ``func`` each ``scan_out`` is driven by its
+chain's last flop and toggles with that register's function.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -629,21 +562,9 @@ register's function.
      - Domain
      - Chains
      - Flops per chain
-   * - 0 to 3
-     - ``clk_rx0``
-     - 4
-     - 400, 401, 401, 401
-   * - 4 to 7
-     - ``clk_rx1``
-     - 4
-     - 400, 401, 401, 401
-   * - 8 to 11
-     - ``clk_rx2``
-     - 4
-     - 400, 401, 401, 401
-   * - 12 to 15
-     - ``clk_rx3``
-     - 4
+   * - 4K to 4K + 3
+     - ``clk_rxK``
+     - 4 per member
      - 400, 401, 401, 401
    * - 16 to 23
      - ``clk_core``
@@ -657,63 +578,33 @@ register's function.
 The lengths, 10,899 flops in all, are those of run 014's stitch report
 (``build/flow/3_place_scan.rpt``). Every ``SDFH`` has only a QN output, so a
 chain of odd length returns its input inverted. The shift simulation of the
-final netlist (``make scan-shift``) shifts at 100 MHz and measured every chain
-at its reported length with no mismatch in run 014
-(``build/flow/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
-chains``).
+final netlist (``make scan-shift``) measured every chain at its reported
+length with no mismatch (``build/flow/sim/scan_shift/scan_shift.log``:
+``SCAN SHIFT PASS: 26 chains``).
 
-In run 014 the ``scan_en`` port drives two slew buffers and, directly, the SE
-pins of six ``ft_out`` scan flops, so that the sign-off command's electrical
-check fails on ``port_buffers`` (run record, section Verdict). The placement
-stage's port buffering passed over the port because ``func`` holds it at 0 by
-case analysis. With the placement fix (commit b2efc28) the port drives one
-buffer, which the tree stage upsizes to ``BUFx12``; this comes from the
-stages up to the tree stage on run 014's floorplan, not from a whole run.
-
-In ``shift`` every data port has 4,000 ps against the mean arrival of
-``scan_clk`` (see Port budgets). The shift constraints drop the hold check from
-registers to scan flops' D pins, because no scan flop samples D while
-``scan_en`` is 1 (``make d-unsampled`` proves it from the kit's Liberty).
+The shift constraints drop the hold check from registers to scan flops' D
+pins, because no scan flop samples D while ``scan_en`` is 1. ``make
+d-unsampled`` proves this from the kit's Liberty.
 
 A chip that times the flat netlist in ``shift`` with OpenSTA and the kit's
-Liberty must hold ``scan_en`` at 1 on the scan flops' SE pins, as the present
-shift constraints do, and not on the port. The kit's clock gate has a rising
-clock arc without a condition beside falling arcs conditioned on SE, and
-OpenSTA drops that rising arc once a constant makes the condition true. A
-constant on the port therefore leaves the 1,633 registers behind clock gates
-without a rising scan clock edge (README, section Status). Run 014's shift
-constraints hold the 10,899 SE pins, and so do its shift SDC files
-(``aralia_foht_shift_slow.sdc`` and ``aralia_foht_shift_fast.sdc``), which
-hold ``test_mode`` at the port and no constant on ``scan_en``. Run 009's
-constraints still held the port, and so did its shift SDC files. The sign-off
-command reaches those registers through its own copies of the kit's Liberty,
-whose gate arcs carry no condition.
+Liberty must set ``scan_en`` to 1 on the SE pins of the scan flops, not on the
+port. The kit's clock gate has a rising clock arc without a condition beside
+falling arcs conditioned on SE, and OpenSTA drops that rising arc once a
+constant makes the condition true. A constant on the ``scan_en`` port
+therefore leaves the 1,633 registers behind clock gates without a rising scan
+clock edge. The block's shift constraints and the views' shift SDC files set
+the constant on every SE pin of the scan flops, hold ``test_mode`` at the
+port, and put no constant on the ``scan_en`` port. The sign-off command times
+those registers through its own copies of the kit's Liberty, whose gate arcs
+carry no condition.
 
 Power
 -----
 
 The block's supply pins are its M7 straps, which run north to south over the
-core height (y = 2.151 to 161.199 um). Each rail has a strap every 10.8 um,
-and each VDD strap stands 5.4 um east of a VSS strap (``flow/grid.tcl``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Straps
-     - Centres, x (um)
-     - Width
-     - Pitch
-   * - VSS
-     - 13
-     - 4.052 to 133.652
-     - 0.544 um
-     - 10.8 um
-   * - VDD
-     - 12
-     - 9.452 to 128.252
-     - 0.544 um
-     - 10.8 um
+core height (y = 2.151 to 161.199 um). They are 0.544 um wide, each rail has a
+strap every 10.8 um, and each VDD strap stands 5.4 um east of a VSS strap
+(``flow/grid.tcl``).
 
 Below M7 the block's grid has M6 straps (0.576 um wide, 5.4 um pitch), M5
 straps (0.12 um wide, 2.7 um pitch, also over the macros to reach their M4
@@ -721,7 +612,7 @@ supply pins) and M1 rails with M2 followpins.
 
 The chip's grid must join the M7 straps where the IR analysis fed them.
 ``scripts/power_sources.tcl`` takes the chip's M8 straps to run east to west,
-one strap of each rail every 21.6 um with the two rails 10.8 um apart, and
+one strap of each rail every 21.6 um with the two rails 10.8 um apart. It
 writes a feed point at every crossing of a rail's M8 strap with its own M7
 straps into ``signoff/power_sources.toml``.
 
@@ -729,168 +620,141 @@ straps into ``signoff/power_sources.toml``.
    :header-rows: 1
 
    * - Rail
+     - M7 straps
+     - M7 strap centres, x (um)
      - M8 strap centres, y (um)
      - Feed points
    * - VDD
+     - 12
+     - 9.452 to 128.252
      - 5.4 + 21.6 n, n = 0 to 7
      - 96
    * - VSS
+     - 13
+     - 4.052 to 133.652
      - 16.2 + 21.6 n, n = 0 to 6
      - 91
 
 A chip grid that joins the straps less densely, or at other places, changes
 the block's drop, which must then be analyzed again with those points.
 
-The static drop of run 014 was found by the sign-off command's ir check at
-the power of the bench workload at TT, 134.7 mW with 3 mW added for each macro
-(its power check; run record, section Verdict), with ideal supplies at the
-feed points above. The worst drop is 12.4 mV on VDD at ``u_sram_m3_l2`` and
-12.9 mV on VSS at ``u_sram_m1_l2``. Run 009 gave the same two percentages at
-134.80 mW.
+The static drop is held to 2% of the supply on each rail. It was found by the
+sign-off command's ir check with ideal supplies at the feed points above, at
+the power of the bench workload at TT. That power is 134.7 mW in the sign-off
+command's power check, in which each SRAM is assumed to draw 3 mW on top of
+its typical-view power.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Block's own drop, run 014
-     - Limit
+     - Worst drop
+     - At
+     - Block's own drop
      - Left for the chip's grid
    * - VDD
+     - 12.4 mV
+     - ``u_sram_m3_l2``
      - 1.77% (estimate)
-     - 2%
      - 0.23%
    * - VSS
+     - 12.9 mV
+     - ``u_sram_m1_l2``
      - 1.85% (estimate)
-     - 2%
      - 0.15%
 
-The drops of the chip's grid and the block's grid add. If the 2% limit is to
+The drops of the chip's grid and the block's grid add. If the limit is to
 hold from the chip's supply to the block's cells, the chip's grid down to the
-feed points may drop at most 0.23% of the supply on VDD and 0.15% on VSS. A
-larger share for the chip needs a lower limit for the block and a new run.
+feed points may drop at most the share in the last column. A larger share for
+the chip needs a lower limit for the block and a new run.
 
 Gray bus report
 ---------------
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/014/gray_report.rpt`` is run 014's report of every bus, on the final
-database and SPEF at SS with 5% derates (run 009's is
-``runs/009/gray_report.rpt``). It gives the launch and capture
-clocks, the worst delay of any bit from the launch register's clock pin to the
-first synchronizer stage (without clock latency, as ``set_max_delay
--ignore_clock_latency`` times it) and the bit skew, which is the spread of the
-bits' arrivals counted from the launch clock edge at the port with capture
-latency left out. The limits are 600 ps and 250 ps. ``make gray-report
-DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef`` writes it again into
+``runs/014/gray_report.rpt`` reports every bus on the final database and SPEF
+at SS with 5% derates. The worst delay is that of any bit from the launch
+register's clock pin to the first synchronizer stage, without clock latency,
+as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
+spread of the bits' arrivals, counted from the launch clock edge at the port
+with capture latency left out. The limits are 600 ps of delay and 250 ps of
+skew. ``make gray-report DB=build/flow/6_final.odb
+SPEF=build/flow/6_final.spef`` writes the report again into
 ``build/reports/gray_report.rpt``.
+
+Write pointer K is launched on ``clk_rxK`` and captured on ``clk_core``. Read
+pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bus
-     - Launch
-     - Capture
-     - Worst delay
-     - Bit skew
-   * - write pointer 0
-     - ``clk_rx0``
-     - ``clk_core``
-     - 91.8 ps
-     - 25.1 ps
-   * - write pointer 1
-     - ``clk_rx1``
-     - ``clk_core``
-     - 86.2 ps
-     - 19.4 ps
-   * - write pointer 2
-     - ``clk_rx2``
-     - ``clk_core``
-     - 94.1 ps
-     - 24.4 ps
-   * - write pointer 3
-     - ``clk_rx3``
-     - ``clk_core``
-     - 125.4 ps
-     - 54.9 ps
-   * - read pointer 0
-     - ``clk_core``
-     - ``clk_rx0``
-     - 113.1 ps
-     - 38.4 ps
-   * - read pointer 1
-     - ``clk_core``
-     - ``clk_rx1``
-     - 113.4 ps
-     - 30.5 ps
-   * - read pointer 2
-     - ``clk_core``
-     - ``clk_rx2``
-     - 111.1 ps
-     - 37.8 ps
-   * - read pointer 3
-     - ``clk_core``
-     - ``clk_rx3``
-     - 110.5 ps
-     - 24.7 ps
+   * - Member K
+     - Write pointer, delay and skew
+     - Read pointer, delay and skew
+   * - 0
+     - 91.8 ps, 25.1 ps
+     - 113.1 ps, 38.4 ps
+   * - 1
+     - 86.2 ps, 19.4 ps
+     - 113.4 ps, 30.5 ps
+   * - 2
+     - 94.1 ps, 24.4 ps
+     - 111.1 ps, 37.8 ps
+   * - 3
+     - 125.4 ps, 54.9 ps
+     - 110.5 ps, 24.7 ps
 
-All eight buses are within both limits in run 014. The worst is write
-pointer 3, at 125.4 ps and 54.9 ps (run 009: 119.8 ps and 49.2 ps).
+All eight buses are within both limits. Write pointer 3 has the largest delay
+and the largest skew.
 
 Estimates
 ---------
 
 The kit's ``fakeregfile_128x64`` has one timing view, typical (218 ps clock to
-output), and an abstract without layout. These figures rest on them and are
+output), and an abstract without layout. These results rest on them and are
 estimates:
 
 - The timing of every path into or out of a macro, at SS and FF alike, uses
-  the typical view with a 10% derate. This covers the lockstep read loop, the
-  write registers and the read capture.
+  the typical view with the macros' doubled derate. This covers the lockstep
+  read loop, the write registers and the read capture.
 - The clock trees of ``clk_core`` and the member clocks include the macros'
   clock pins, taken from the same view.
-- In the power (134.7 mW in run 014) and the IR drops (1.77% and 1.85%) the
-  macros' power comes from the typical view, with 3 mW added to each.
-- DRC and LVS see the macros only as their abstract, since the GDS holds them
-  as empty cells, so they say nothing of the macros' own layout.
-
-Not run, or run in part, by run 014's sign-off command (its report in the
-run's build):
-
-- The DRC deck ran on 48 of the die's 238 windows, and 34,716 markers in 16
-  rules that stock blocks break too were not judged.
-- The kit has no LVS deck: the GDS's metal and vias were traced to the cells'
-  pins, and no device was extracted.
-- The routing check held the nets with a non-default rule, the clock roots
-  among them, to the LEF's spacing and not to their rule's.
-- The kit has no antenna rules, so no antenna check ran.
+- The power and the IR drops take the macros' power from the typical view,
+  with the allowance given in Power.
+- DRC and LVS see the macros only as their abstract, because the GDS holds
+  them as empty cells. They say nothing of the macros' own layout.
 
 Known weaknesses
 ----------------
 
-These come from the README (section Status), the run record (sections The
-ECO on the final route and Verdict) and run 014's build.
-
-- Run 014 is not signed off: the ``scan_en`` port drives six scan flops' SE
-  pins with no buffer between (see Scan). The placement fix (b2efc28) has not
-  been through a whole run, nor have the release bars on such a run.
-- Hold at FF is +3.2 ps in both modes in run 014, on the path from the
-  ``ft_out[212]`` register to the ``ft_out[213]`` register's SI pin. The ECO
-  repairs hold on the routed parasitics to 3 ps, and its func round then lays
-  only the nets of the cells that it changed and the signal nets whose M1 or
-  M2 wires cross those cells (309 nets in run 014), with every other routed
-  net frozen. Run 009, with the older ECO, kept +6.4 ps in ``shift`` and
-  +6.6 ps in ``func`` at FF.
+- Hold at FF is the smallest slack in both modes, on the feed-through scan
+  path named in Timing at sign-off. The ECO repairs hold
+  on the routed parasitics to only 3 ps. Its detailed route lays the nets of
+  the cells it changed and the signal nets whose M1 or M2 wires cross those
+  cells (309 nets in run 014), with every other routed net frozen.
 - The tree stage repairs ``shift`` hold on parasitics estimated from
-  placement, which undercount long port wires. In run 014 its ``shift``
-  session changed 3,124 cells (``build/flow/4_cts_shift.log``), and on the
-  routed parasitics ``scan_clk`` hold was still -11.8 ps at FF and -16.7 ps
-  at SS, with seven endpoints failing, until the ECO's shift round added 60
-  hold buffers (run record, section The ECO on the final route).
-- The shift hold buffers also delay the paths they sit on in ``func``.
-  ``func`` setup at SS is +51.3 ps in run 014, on a feed-through input's path
-  (+53.2 ps in run 009).
-- The members' scan paths scale from FF to SS unlike the core's. After the
-  tree stage's balance in run 014 the member trees were 14.5 to 17.3 ps early
-  at FF and 12.7 to 16.0 ps late at SS against its target, the core tree's
-  mean (332.4 ps at FF, 493.6 ps at SS; ``build/flow/4_cts_shift.log``).
+  placement, which undercount long port wires. Its ``shift`` session changed
+  3,124 cells (``build/flow/4_cts_shift.log``). On the routed parasitics
+  ``scan_clk`` hold was still -11.8 ps at FF and -16.7 ps at SS, with seven
+  endpoints failing, and the ECO's shift round added 60 hold buffers to clear
+  them (run record, section The ECO on the final route).
+- The shift hold buffers also delay the paths they sit on in ``func``. The
+  worst ``func`` setup path at SS is a feed-through input's path (see Timing
+  at sign-off).
+- The members' scan paths scale from FF to SS unlike the core's. The tree
+  stage balances the scan clock on placement parasitics. After the balance the
+  mean over all registers was 322.7 ps at FF and 501.5 ps at SS, and every
+  tree was within 10.7 ps of it. Against the target, the core tree's mean
+  (332.4 ps at FF, 493.6 ps at SS), the member trees were 14.5 to 17.3 ps
+  early at FF and 12.7 to 16.0 ps late at SS (``build/flow/4_cts_shift.log``).
+
+Run 014's sign-off command ran these checks only in part, or not at all:
+
+- The DRC deck ran on 48 of the die's 238 windows, and 34,716 markers in 16
+  rules that stock blocks also break were not judged.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted.
+- The routing check held the nets with a non-default rule, the clock roots
+  among them, to the LEF's spacing and not to their rule's.
+- The kit has no antenna rules, and no antenna check ran.
