@@ -6,29 +6,26 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 64,608 standard cells (taps and fill aside) and 12
+group. The block contains 63,999 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-The figures in these notes come from run 014, a ``make signoff`` in a clean
-clone whose every stage matches commit 54d5cce. They are taken from its final
-database (``build/flow/6_final.odb``) and the reports of its build, and the run
-is recorded in *Run 014: a whole run with the ECO's routed nets frozen*, called
-the run record below.
+This is release 1.0 of the block, built from commit 0881ec6. The figures in
+these notes come from run 015, the release run, which made the block with
+``make signoff`` in a clean clone and then ran the release bars on the same
+build. They are taken from its final database (``build/flow/6_final.odb``) and
+the reports of its build, and the run is recorded in *Run 015: release 1.0*,
+called the run record below.
 
-Sign-off status of these figures
---------------------------------
+Sign-off status
+---------------
 
-Run 014 missed sign-off on one electrical item, ``port_buffers``. The
-``scan_en`` port drove the SE pins of six ``ft_out`` scan flops with no buffer
-between (run record, section Verdict). Every other check that ran passed, and
-the release bars on the run's build gave the same verdicts but did not reach
-their last line (run record, section Release bars). The item is fixed at
-placement in commit b2efc28, which lifts the case analysis on ``scan_en`` and
-``test_mode`` while the ports are buffered. The views and figures below
-predate that commit.
+``make signoff`` gave SIGNOFF PASS with 29 checks passed and every one of the
+project's own checks passing. The release bars on the same build gave SIGNOFF
+PASS with 30 checks passed, the faults planted in every own check among them
+(run record, section Verdict). Nothing is pending at the sign-off command.
 
 Hand-off views
 --------------
@@ -75,8 +72,8 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 014 it passed all
-40 of its items (``runs/014/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 015 it passed all
+40 of its items (``runs/015/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +106,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 014 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/014/check_views_selftest.rpt``).
+read. In run 015 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/015/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -133,14 +130,14 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 60.96% of the core (``runs/014/cell_share.rpt``).
+Cells, taps and macros fill 60.23% of the core (``runs/015/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-014's abstract (``build/flow/views/aralia_foht.lef``).
+015's abstract (``build/flow/views/aralia_foht.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +207,7 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
-to a member, which ends at x = 80.77 um. Their places are those of run 014
+to a member, which ends at x = 80.77 um. Their places are those of run 015
 (``build/flow/6_final.def``).
 
 .. list-table::
@@ -284,7 +281,7 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/014/clock_report.rpt``). The report covers SS only.
+SPEF (``runs/015/clock_report.rpt``). The report covers SS only.
 
 .. list-table::
    :header-rows: 1
@@ -297,44 +294,44 @@ SPEF (``runs/014/clock_report.rpt``). The report covers SS only.
    * - ``clk_core``
      - 3,881 (12)
      - 247
-     - 249.4 to 308.0, mean 268.9
-     - 58.6
+     - 247.5 to 309.3, mean 267.3
+     - 61.8
    * - ``clk_rx0``
      - 1,606 (3)
      - 88
-     - 172.6 to 207.1, mean 183.5
-     - 34.5
+     - 174.5 to 209.5, mean 184.4
+     - 35.1
    * - ``clk_rx1``
      - 1,606 (3)
      - 85
-     - 170.4 to 197.7, mean 181.0
-     - 27.3
+     - 173.1 to 205.9, mean 185.9
+     - 32.7
    * - ``clk_rx2``
      - 1,606 (3)
      - 85
-     - 170.4 to 199.5, mean 181.2
+     - 170.2 to 199.3, mean 181.1
      - 29.1
    * - ``clk_rx3``
      - 1,606 (3)
      - 104
-     - 194.5 to 233.6, mean 208.7
-     - 39.2
+     - 193.5 to 242.4, mean 208.6
+     - 49.0
    * - ``clk_mgmt``
      - 618 (0)
      - 43
-     - 191.9 to 202.6, mean 197.2
-     - 10.7
+     - 191.5 to 202.2, mean 196.5
+     - 10.8
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit. Clock
-pin slew at TT is at most 54.0 ps against a limit of 60 ps (the sign-off
+pin slew at TT is at most 55.8 ps against a limit of 60 ps (the sign-off
 command's clocks check).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
-database the sign-off command found the mean arrival of ``scan_clk`` over its
-registers at 330.8 ps at FF, 391.4 ps at TT and 507.0 ps at SS. No clock
+database the sign-off command found the mean arrival of ``scan_clk`` at its
+port registers at 345.6 ps at FF, 405.8 ps at TT and 521.4 ps at SS. No clock
 report of ``shift`` was made on the final database.
 
 Port budgets
@@ -384,11 +381,11 @@ clock's registers at every corner of the session. Macros and clock gates are
 left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
-names its own reference register. In run 014's ``func`` files ``clk_core``
-counts from ``capture[61]`` at the slow corner and from
-``u_feedthrough.first_stage[486]`` at the fast corner. In its ``shift`` files
-``scan_clk`` counts from ``ft_out[75]`` at the slow corner and from
-``g_member[1].u_rx_framer.offset_compare[5].counts[5]`` at the fast corner.
+names its own reference register. In run 015's ``func`` files ``clk_core``
+counts from ``ft_out[430]`` at the slow corner and from ``ft_out[429]`` at the
+fast corner. In its ``shift`` files ``scan_clk`` counts from ``ft_out[146]``
+at the slow corner and from ``g_member[0].u_deskew_write.word_data[89]`` at the
+fast corner.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -412,16 +409,16 @@ stand for all of them.
      - Spread
      - Limit
    * - ``clk_core``
-     - 35.2 ps at SS, 36.2 ps at TT, 38.0 ps at FF
+     - 38.0 ps at SS, 38.7 ps at TT, 40.3 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 12.6 ps (``clk_rx2`` at FF)
+     - at most 15.6 ps (``clk_rx1`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.9 ps at SS, 4.8 ps at TT, 5.0 ps at FF
+     - 4.1 ps at SS, 4.4 ps at TT, 4.6 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 50.8 ps at SS, 34.8 ps at TT, 29.3 ps at FF
+     - 50.8 ps at SS, 35.6 ps at TT, 30.5 ps at FF
      - 500 ps
 
 The reset pins have no budget of their own in either mode. The constraints
@@ -449,29 +446,32 @@ record, section Verdict).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +51.3 ps
-     - +182.9 ps
-     - +255.2 ps
-     - +22.9 ps
-     - +9.4 ps
-     - +3.2 ps
+     - +19.0 ps
+     - +160.9 ps
+     - +240.3 ps
+     - +25.4 ps
+     - +11.7 ps
+     - +3.1 ps
    * - ``shift``
-     - +373.7 ps
-     - +444.1 ps
-     - +482.8 ps
-     - +11.0 ps
-     - +9.4 ps
-     - +3.2 ps
+     - +361.8 ps
+     - +436.0 ps
+     - +477.0 ps
+     - +24.9 ps
+     - +11.7 ps
+     - +3.6 ps
 
 ``func`` setup is worst at every corner on a port path of the feed-through,
-from ``ft_in[29]`` to its first-stage register. Hold is worst at TT and FF in
-both modes, and in ``func`` at SS, on a scan path inside the feed-through's
-output registers, from the ``ft_out[212]`` register to the SI pin of the
-``ft_out[213]`` register. ``shift`` hold at SS is worst from ``scan_in[10]``
-to the SI pin of ``g_member[2].u_rx_framer.delay_1[3]``, and ``shift`` setup
-from ``rst_rx3_n`` to ``u_mgmt_pin_sync.stage1[3]``. The worst slew is
-0.282 ns at SS, at the D pin of the ``ft_out[223]`` register, against a limit
-of 0.32 ns.
+from ``ft_in[31]`` to its first-stage register. ``func`` hold at FF is worst
+from the first-stage register of bit 255 to the ``ft_out[255]`` register's D
+pin. Hold at TT in both modes, and in ``func`` at SS, is worst on a scan path
+inside the feed-through's output registers, from the ``ft_out[216]`` register
+to the SI pin of the ``ft_out[218]`` register. ``shift`` hold at FF is worst
+from the ``sram_raddr[26]`` register to a read address pin of
+``u_sram_m3_l2``, and at SS from ``scan_in[9]`` to the SI pin of
+``g_member[2].u_deskew_write.word_data[91]``. ``shift`` setup is worst from
+``rst_rx3_n`` to ``u_mgmt_pin_sync.stage1[3]``. The worst slew is 0.285 ns at
+SS, at the input of the port buffer ``output5201``, against a limit of
+0.32 ns.
 
 Resets
 ------
@@ -575,7 +575,7 @@ chain's last flop and toggles with that register's function.
      - 2
      - 309, 309
 
-The lengths, 10,899 flops in all, are those of run 014's stitch report
+The lengths, 10,899 flops in all, are those of run 015's stitch report
 (``build/flow/3_place_scan.rpt``). Every ``SDFH`` has only a QN output, so a
 chain of odd length returns its input inverted. The shift simulation of the
 final netlist (``make scan-shift``) measured every chain at its reported
@@ -640,7 +640,7 @@ the block's drop, which must then be analyzed again with those points.
 
 The static drop is held to 2% of the supply on each rail. It was found by the
 sign-off command's ir check with ideal supplies at the feed points above, at
-the power of the bench workload at TT. That power is 134.7 mW in the sign-off
+the power of the bench workload at TT. That power is 134.8 mW in the sign-off
 command's power check, in which each SRAM is assumed to draw 3 mW on top of
 its typical-view power.
 
@@ -673,7 +673,7 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/014/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/015/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
@@ -693,17 +693,17 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 91.8 ps, 25.1 ps
-     - 113.1 ps, 38.4 ps
+     - 95.2 ps, 26.5 ps
+     - 118.3 ps, 44.5 ps
    * - 1
-     - 86.2 ps, 19.4 ps
-     - 113.4 ps, 30.5 ps
+     - 87.2 ps, 19.1 ps
+     - 116.5 ps, 32.7 ps
    * - 2
-     - 94.1 ps, 24.4 ps
-     - 111.1 ps, 37.8 ps
+     - 95.3 ps, 24.9 ps
+     - 111.4 ps, 39.5 ps
    * - 3
-     - 125.4 ps, 54.9 ps
-     - 110.5 ps, 24.7 ps
+     - 121.1 ps, 50.6 ps
+     - 111.2 ps, 27.8 ps
 
 All eight buses are within both limits. Write pointer 3 has the largest delay
 and the largest skew.
@@ -728,30 +728,31 @@ estimates:
 Known weaknesses
 ----------------
 
-- Hold at FF is the smallest slack in both modes, on the feed-through scan
-  path named in Timing at sign-off. The ECO repairs hold
-  on the routed parasitics to only 3 ps. Its detailed route lays the nets of
-  the cells it changed and the signal nets whose M1 or M2 wires cross those
-  cells (309 nets in run 014), with every other routed net frozen.
+- Hold at FF is the smallest slack in both modes (see Timing at sign-off).
+  The ECO repairs hold on the routed parasitics to only 3 ps, so a chip-level
+  timer that reads the block with other parasitics or derates has little
+  hold margin inside it. The ECO's detailed route lays the nets of the cells
+  it changed and the signal nets whose M1 or M2 wires cross those cells (446
+  nets in run 015), with every other routed net frozen.
 - The tree stage repairs ``shift`` hold on parasitics estimated from
   placement, which undercount long port wires. Its ``shift`` session changed
-  3,124 cells (``build/flow/4_cts_shift.log``). On the routed parasitics
-  ``scan_clk`` hold was still -11.8 ps at FF and -16.7 ps at SS, with seven
-  endpoints failing, and the ECO's shift round added 60 hold buffers to clear
+  3,219 cells (``build/flow/4_cts_shift.log``). On the routed parasitics
+  ``scan_clk`` hold was still -16.2 ps at FF and -25.1 ps at SS, with 42
+  endpoints failing, and the ECO's shift round changed 103 cells to clear
   them (run record, section The ECO on the final route).
 - The shift hold buffers also delay the paths they sit on in ``func``. The
-  worst ``func`` setup path at SS is a feed-through input's path (see Timing
-  at sign-off).
+  worst ``func`` setup path at SS is a feed-through input's path through seven
+  hold buffers (see Timing at sign-off).
 - The members' scan paths scale from FF to SS unlike the core's. The tree
   stage balances the scan clock on placement parasitics. After the balance the
-  mean over all registers was 322.7 ps at FF and 501.5 ps at SS, and every
-  tree was within 10.7 ps of it. Against the target, the core tree's mean
-  (332.4 ps at FF, 493.6 ps at SS), the member trees were 14.5 to 17.3 ps
-  early at FF and 12.7 to 16.0 ps late at SS (``build/flow/4_cts_shift.log``).
+  mean over all registers was 323.8 ps at FF and 502.4 ps at SS, and every
+  tree was within 10.6 ps of it. Against the target, the core tree's mean
+  (332.5 ps at FF, 493.6 ps at SS), the member trees stayed 15.8 to 19.4 ps
+  away (``build/flow/4_cts_shift.log``).
 
-Run 014's sign-off command ran these checks only in part, or not at all:
+The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's 238 windows, and 34,716 markers in 16
+- The DRC deck ran on 48 of the die's 238 windows, and 34,846 markers in 16
   rules that stock blocks also break were not judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted.
