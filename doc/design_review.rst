@@ -100,7 +100,9 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
        middle of the north edge: members at most 231.7 ps, core 312.1 ps;
        run 008: after the tree stage members at most 233.6 ps, core
        323.2 ps; after routing members at most 232.1 ps, core 311.8 ps;
-       run 009, after routing: members at most 231.9 ps, core 311.5 ps
+       run 009, after routing: members at most 231.9 ps, core 311.5 ps;
+       run 015 (release 1.0), after routing: members at most 242.4 ps,
+       core 309.3 ps
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late
