@@ -114,18 +114,36 @@ listed in the README's known weaknesses.
 The ECO on the final route
 --------------------------
 
+The shift round, on the routed parasitics (``eco_shift_before_timing.rpt``,
+``eco_shift_after_timing.rpt`` and ``5_eco_shift.log``):
+
 .. code-block:: text
 
-   eco_shift before: scan_clk hold -25.1 ps SS, -16.2 ps FF, 42 failing
-   eco_shift after:  scan_clk hold +25.7 ps SS,  +3.0 ps FF,  0 failing
+   clock       setup_wns    setup_tns  failing  hold_wns_ss  hold_wns_ff  failing
+   scan_clk       3986.5          0.0        0        -25.1        -16.2       42
+   scan_clk       3986.5          0.0        0         25.7          3.0        0
    eco: 103 cells new, changed or removed, on 206 nets
-   eco_func before:  clk_core setup +17.6 ps, hold FF -1.4 ps, 3 failing
-   eco_func after:   clk_core setup +17.8 ps, hold FF +3.1 ps, 0 failing
+
+The func round (``eco_func_before_timing.rpt``, ``eco_func_after_timing.rpt``
+and ``5_eco_func.log``):
+
+.. code-block:: text
+
+   clock       setup_wns    setup_tns  failing  hold_wns_ss  hold_wns_ff  failing
+   clk_core         17.6          0.0        0         25.7         -1.4        3
+   clk_core         17.8          0.0        0         25.4          3.1        0
    eco: 9 cells new, changed or removed, on 18 nets
+   eco: 224 nets without wires
    eco: 113 new or moved cells, 222 signal nets with M1 or M2 wires across them
    eco: wires of 65141 routed nets frozen
-   iterations: 1040 -> 47 -> 4 -> 4 -> 0 violations (29.7 min)
+   [INFO DRT-0199]   Number of violations = 1040.
+   [INFO DRT-0199]   Number of violations = 74.
+   [INFO DRT-0199]   Number of violations = 47.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
    eco: detailed route try 1 left 0 violations on 0 signal nets
+   eco: wires of 65141 frozen nets marked ROUTED again
 
 The func round laid 446 nets (the 224 of the two rounds' changed cells and
 the 222 signal nets with M1 or M2 wires across the new or moved cells) with
