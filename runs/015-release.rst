@@ -106,9 +106,12 @@ from run 014.
 The worst func setup path in both runs is a feed-through input with a chain
 of hold buffers from the shift repair of the data inputs (``ft_in[31]``
 through seven of them here). Most of the loss against run 014 appears between
-the tree stage and global route, where the data inputs' wires are first
-estimated from the route's guides. Which input gets the longest chain follows
-the placement, and the path was not examined further. It is met, and it is
+the tree stage's func report (+76.6 ps) and global route (+31.7 ps). That span
+holds the shift session's hold repair of the data inputs (3,219 cells changed
+here, 3,124 in run 014, with the same margin) and the first wire estimate from
+the route's guides, and no func report is made between the two. Which input
+gets the longest chain follows the placement, and the path was not examined
+further. It is met, and it is
 listed in the README's known weaknesses.
 
 The ECO on the final route
