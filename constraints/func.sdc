@@ -24,6 +24,13 @@ set_case_analysis 0 [get_ports test_mode]
 # scan_en low makes every scan flop load its functional input and every clock gate follow its own enable
 set_case_analysis 0 [get_ports scan_en]
 
+# scan inputs of the scan flops
+# scan_en low makes every scan flop load its functional input (SDFH's next state is !D whatever SI is, with SE
+# low: tests/scan/d_unsampled.py --pin SI --se 0 proves it from the Liberty function of each flavor), so no
+# register samples its SI pin in this mode, and the library's hold arc on SI, which carries no condition on SE
+# beside the ones that do, has no meaning here; SI keeps its hold check in shift, where it is exercised
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

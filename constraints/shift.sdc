@@ -58,5 +58,9 @@ set_false_path -hold -from $reset_ports
 # high: tests/scan/d_unsampled.py proves it from the Liberty function of each flavor), so no register samples
 # its D pin in this mode, and the library's hold check on D, which carries no condition on SE, has no
 # meaning here; the six trees' arrivals differ by up to 115 ps at FF, and every path between them ends on D;
-# paths from the ports keep their hold check, as every clocked port does
 set_false_path -hold -from [all_registers -edge_triggered] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+# the same proof covers the paths from the data ports to the scan flops' D pins: no register samples D in
+# this mode, so their hold check is never exercised, and repairing it put hold cells on the functional
+# paths of the feed-through and member data inputs (seven on ft_in[31] in run 015); the data ports keep
+# their hold check on every other pin that they reach: SI pins, SRAM inputs and output ports
+set_false_path -hold -from $data_inputs -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]

@@ -198,12 +198,13 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup and hold at both corners
-# the hold margin covers the few ps by which hold in the chip's flat timing came out worse than the block's own
+# the hold margin covers the movement from placement parasitics to the routed block, and the chip's hold
+# margin (flow/settings.tcl) comes on top
 set setup_margin 0
-set hold_margin 10
+set hold_margin [expr {10 + $chip_hold_margin}]
 set hold_buffer_percent 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_hold $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -71,11 +71,12 @@ if {$mode eq "shift"} {
   # flop). The tree stage repairs to those 10th percentiles, 5 ps and 15 ps, and leaves the tail to the
   # round on the routed database, which routes only the nets that it changes; its 15 and 25 ps in run 011
   # cost 6,269 cells and put seven hold buffers on a feed-through input's func path
+  # every margin adds the chip's hold margin (flow/settings.tcl)
   if {$routed} {
-    set hold_margin 3
+    set hold_margin [expr {3 + $chip_hold_margin}]
     set input_hold_extra 3
   } else {
-    set hold_margin 5
+    set hold_margin [expr {5 + $chip_hold_margin}]
     set input_hold_extra 10
   }
   set chosen [array names ::clock_arrival::chosen scan_clk,*]
@@ -109,7 +110,7 @@ if {$mode eq "shift"} {
     $reference_shift [get_full_name $fast_reference]]
   puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
   set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_hold $hold_margin -verbose
   set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
 } else {
   # slew and capacitance
@@ -121,9 +122,9 @@ if {$mode eq "shift"} {
   # hold
   # the routing stage repairs hold at global route with a 10 ps margin; this round mends what detailed
   # routing left below zero or nearly so on the extracted parasitics (run 006 met hold at FF by 0.3 ps).
-  # Only the changed nets are routed again, so a few ps cover their new wires
-  set hold_margin 3
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  # Only the changed nets are routed again, so a few ps cover their new wires; the chip's hold margin comes on top
+  set hold_margin [expr {3 + $chip_hold_margin}]
+  repair_hold $hold_margin -verbose
 
   # clock pin slew
   # after the hold repair, since the timer's parasitics go stale once a cell is swapped outside a repair

@@ -32,6 +32,21 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* D
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
+# hold cells
+# repair_timing -hold inserts one master, the usable buffer with the most fast-corner delay per area, and the
+# platform's *xp* pattern above bars the kit's delay cells, so run 015 bought all its hold with BUFx2_R.
+# scripts/hold_cell_choice.py reads every buffer's and delay cell's A-to-Y arc from the kit's Liberty (20 ps
+# slew, 1.5 fF): BUFx2_R gives 17.7 ps at FF for 31.6 ps at SS (1.78 ps at SS for each ps bought) in 0.073 um2.
+# HB4xp67_SL gives 35.3 ps at FF for 60.8 ps at SS (1.72) in 0.102 um2, 30% less area for each ps bought,
+# and half the cells; the RVT and LVT delay cells buy more delay per area but cost 1.86 to 2.05 ps at SS for
+# each ps at FF. HB1xp67_SL (15.0 ps for 25.8, 1.72, 0.058 um2) follows for what the larger cell leaves:
+# an endpoint whose setup slack is below the larger cell's delay. Both are on the script's list of cells that
+# no other cell beats in both figures. Their leakage at TT is 1.8 and 2.6 nW a cell
+set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
+# a chip that times the block flat reads hold inside it 4 to 6 ps worse than the block's own timing, so every
+# hold repair works to its own margin plus this one, and the block meets hold at FF by at least this much
+set chip_hold_margin 6
+
 # floorplan
 set site asap7sc7p5t
 set utilization 0.54

@@ -134,3 +134,23 @@ proc write_path_reports {prefix} {
       -format full_clock_expanded -digits 1 > ${prefix}_hold_$clock.rpt
   }
 }
+
+# hold repair with the project's hold cells, one master a pass, largest first: every other buffer and delay
+# cell is barred while the pass runs, and the flow's dont_use list is restored after it
+proc repair_hold {margin args} {
+  global dont_use hold_cells
+  set buffers [get_lib_cells -quiet {*/BUF* */HB*}]
+  foreach cell $hold_cells {
+    if {![llength [get_lib_cells -quiet */$cell]]} {
+      error "repair_hold: no hold cell $cell in the loaded libraries"
+    }
+  }
+  foreach cell $hold_cells {
+    set_dont_use $buffers
+    unset_dont_use [get_lib_cells */$cell]
+    puts "repair_hold: $cell to a margin of $margin ps"
+    repair_timing -hold -hold_margin $margin {*}$args
+  }
+  unset_dont_use $buffers
+  set_dont_use $dont_use
+}

@@ -18,7 +18,16 @@ four-state:
 scan-shift: $(SCAN_DB)
 	tests/scan/scan_shift.sh $(SCAN_DB) $(SCAN_REPORT) $(SIM_BUILD)/scan_shift $(THREADS)
 
-# the proof behind the shift mode's hold exception on D pins: no scan flop cell of the kit samples D
-# while its scan enable is high
+# the proofs behind the hold exceptions on scan flop pins: no scan flop cell of the kit samples D while
+# its scan enable is high (shift) or SI while it is low (func); each proof must also fail with the other
+# value of the enable, which shows it catching a dependence
+SEQ_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib)
 d-unsampled:
-	python3 tests/scan/d_unsampled.py $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib)
+	@mkdir -p $(BUILD)
+	python3 tests/scan/d_unsampled.py --pin D --se 1 $(SEQ_LIBS)
+	python3 tests/scan/d_unsampled.py --pin SI --se 0 $(SEQ_LIBS)
+	! python3 tests/scan/d_unsampled.py --pin D --se 0 $(SEQ_LIBS) > $(BUILD)/d_unsampled_bad_d.log
+	grep -q "^D-UNSAMPLED FAIL" $(BUILD)/d_unsampled_bad_d.log
+	! python3 tests/scan/d_unsampled.py --pin SI --se 1 $(SEQ_LIBS) > $(BUILD)/d_unsampled_bad_si.log
+	grep -q "^SI-UNSAMPLED FAIL" $(BUILD)/d_unsampled_bad_si.log
+	@echo "d-unsampled: both proofs pass, and both fail with the other enable value"

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Proof that a scan flop samples no D pin while its scan enable is high.
+"""Proof that a scan flop samples no D pin while its scan enable is high, and no SI pin while it is low.
 
 The shift mode's constraints drop the hold check on every scan flop's D pin, since scan_en is 1
-there. This script reads the next-state function of each scan flop cell (SDFH*) from the kit's
-Liberty files and evaluates it over every value of D, SE and SI: with SE at the given value, the
-next state must not depend on D. It prints one line a cell and fails if any cell's next state
-depends on D, or if no cell was found.
+there, and the functional mode's drop it on every scan flop's SI pin, since scan_en is 0 there.
+This script reads the next-state function of each scan flop cell (SDFH*) from the kit's Liberty
+files and evaluates it over every value of D, SE and SI: with SE at the given value, the next state
+must not depend on the given pin. It prints one line a cell and fails if any cell's next state
+depends on that pin, or if no cell was found.
 
-    d_unsampled.py [--se 1] LIBERTY...
+    d_unsampled.py [--pin D --se 1 | --pin SI --se 0] LIBERTY...
 
-With --se 0 the same check must fail, since the flop then loads D; that run shows the check
-catching a dependence.
+With the other value of SE each check must fail, since the flop then loads that pin; those runs
+show the check catching a dependence.
 """
 import argparse
 import gzip
@@ -51,6 +52,7 @@ def evaluate(expression, values):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--pin", choices=("D", "SI"), default="D")
     parser.add_argument("--se", type=int, choices=(0, 1), default=1)
     parser.add_argument("liberty", nargs="+")
     arguments = parser.parse_args()
@@ -63,16 +65,18 @@ def main():
     failed = 0
     for cell, expression in cells:
         dependent = []
-        for si in (0, 1):
-            states = {evaluate(expression, {"D": d, "SE": arguments.se, "SI": si}) for d in (0, 1)}
+        other = "SI" if arguments.pin == "D" else "D"
+        for held in (0, 1):
+            states = {evaluate(expression, {arguments.pin: value, other: held, "SE": arguments.se}) for value in (0, 1)}
             if len(states) > 1:
-                dependent.append(f"SI={si}")
+                dependent.append(f"{other}={held}")
         if dependent:
             failed += 1
-            print(f"FAIL {cell}: next state {expression!r} depends on D at SE={arguments.se}, {', '.join(dependent)}")
+            print(f"FAIL {cell}: next state {expression!r} depends on {arguments.pin} at SE={arguments.se}, {', '.join(dependent)}")
         else:
-            print(f"PASS {cell}: next state {expression!r} is independent of D at SE={arguments.se}")
-    print(f"{'D-UNSAMPLED FAIL' if failed else 'D-UNSAMPLED PASS'}: {len(cells) - failed} of {len(cells)} scan flop cells")
+            print(f"PASS {cell}: next state {expression!r} is independent of {arguments.pin} at SE={arguments.se}")
+    verdict = f"{arguments.pin}-UNSAMPLED {'FAIL' if failed else 'PASS'}"
+    print(f"{verdict}: {len(cells) - failed} of {len(cells)} scan flop cells, {arguments.pin} at SE={arguments.se}")
     return 1 if failed else 0
 
 
