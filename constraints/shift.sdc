@@ -59,8 +59,7 @@ set_false_path -hold -from $reset_ports
 # its D pin in this mode, and the library's hold check on D, which carries no condition on SE, has no
 # meaning here; the six trees' arrivals differ by up to 115 ps at FF, and every path between them ends on D;
 set_false_path -hold -from [all_registers -edge_triggered] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
-# the same proof covers the paths from the data ports to the scan flops' D pins: no register samples D in
-# this mode, so their hold check is never exercised, and repairing it put hold cells on the functional
-# paths of the feed-through and member data inputs (seven on ft_in[31] in run 015); the data ports keep
-# their hold check on every other pin that they reach: SI pins, SRAM inputs and output ports
-set_false_path -hold -from $data_inputs -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+# paths from the data ports to D pins keep their hold check: the same proof covers them, but the sign-off
+# command's rule that a clocked port keeps its hold check refuses a port whose only hold paths are cut (an
+# early run on a rebuild of run 015's placed database failed 1,322 data ports so, ft_in[0] first), and in this mode the
+# feed-through and member data ports reach D pins alone
