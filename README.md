@@ -34,6 +34,38 @@ notes*), with the hand-off views that `make views` writes into
 `build/flow/views/`. The commits after `0881ec6` add the run record and the
 figures of run 015 to the documents.
 
+## After release 1.0: hold cells at their causes (open)
+
+The commits after `aafdb9c` change the constraints and the flow's hold repair;
+the RTL and the outline are unchanged. No whole run has been made with them,
+so nothing below them is signed off: release 1.0 stays the signed-off build,
+and the targets table is release 1.0's. Run 016 (`runs/016-hold-causes.rst`)
+judged them at the tree stage and global route:
+
+- `make hold-report` counts the hold cells of each stage's database by the
+  round that added them and the endpoints that they serve. Run 015's 11,089
+  were 6,439 on D pins fed from ports (3,156 of them from the shift repair),
+  2,195 on SRAM inputs and 1,891 on scan SI pins (1,696 of those in func).
+- Func drops the hold check on scan flops' SI pins, which no flop samples
+  with `scan_en` low (`make d-unsampled` proves it from the kit's Liberty).
+  The same cut in shift on the data ports' paths to D pins was tried and
+  withdrawn: the sign-off command requires a clocked port to keep a hold
+  check, and those ports reach D pins alone in shift.
+- Hold is repaired with HB4xp67_SL, then HB1xp67_SL, chosen from the kit's
+  Liberty by `scripts/hold_cell_choice.py` (less SS delay and less area per
+  ps bought at FF than BUFx2_R), and every hold margin is 6 ps larger, so
+  that the chip's flat timing, which reads hold inside a block 4 to 6 ps
+  worse, still meets.
+- At the tree stage that gave 6,306 hold cells (run 015: 10,369) and
+  643.6 um2 of them (755.9), with func setup at SS +76.2 ps (+76.6); through
+  global route 6,547 cells, func setup at SS +54.6 ps (run 015: +31.7) and
+  func hold at FF at least +15.6 ps.
+
+Open: a whole run and the release bars with these changes; the chain order
+against the clock tree leaves; the SRAM inputs' hold repaired next to the
+macro pins; the release 1.1 targets (at most 5,500 hold cells, func setup at
+SS at least +50 ps, hold at FF at least +6 ps in both modes).
+
 ## Targets
 
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since). The die
@@ -188,9 +220,11 @@ VSS as supply pins (`pg_pin`), and `make check-views` holds them, each
 port's direction, the clock pins and every data input's setup and hold arcs.
 
 The shift mode drops the hold check on paths from registers to scan flops'
-D pins, because with `scan_en` high no scan flop samples D. `make
-d-unsampled` proves that from the kit's Liberty and runs in CI and in `make
-signoff`.
+D pins, because with `scan_en` high no scan flop samples D. Since release
+1.0 the func mode drops it on the scan flops' SI pins, because with
+`scan_en` low no scan flop samples SI. `make d-unsampled` proves both from
+the kit's Liberty, checks that each proof fails with the other enable value,
+and runs in CI and in `make signoff`.
 
 In shift, `scan_en` is held at 1 on the scan flops' SE pins rather than on
 the port. The kit's clock gate model gives its rising CLK-to-GCLK arc no
