@@ -39,8 +39,8 @@ figures of run 015 to the documents.
 The commits after `aafdb9c` change the constraints and the flow's hold repair;
 the RTL and the outline are unchanged. No whole run has been made with them,
 so nothing below them is signed off: release 1.0 stays the signed-off build,
-and the targets table is release 1.0's. Run 016 (`runs/016-hold-causes.rst`)
-judged them at the tree stage and global route:
+and the targets table is release 1.0's. Run 016 (`runs/016-hold-causes.rst`,
+commit `41d244e`) judged them at the tree stage and global route:
 
 - `make hold-report` counts the hold cells of each stage's database by the
   round that added them and the endpoints that they serve. Run 015's 11,089
