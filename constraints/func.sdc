@@ -28,8 +28,10 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_en low makes every scan flop load its functional input (SDFH's next state is !D whatever SI is, with SE
 # low: tests/scan/d_unsampled.py --pin SI --se 0 proves it from the Liberty function of each flavor), so no
 # register samples its SI pin in this mode, and the library's hold arc on SI, which carries no condition on SE
-# beside the ones that do, has no meaning here; SI keeps its hold check in shift, where it is exercised
-set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
+# beside the ones that do, has no meaning here; SI keeps its hold check in shift, where it is exercised. The
+# cut starts at the registers, so each chain's scan_in port keeps its hold check to its first flop: the sign-off
+# command requires a clocked port to keep one (its early run failed all 26 scan_in ports with the cut unbounded)
+set_false_path -hold -from [all_registers -edge_triggered] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -100,10 +100,15 @@ The fixes
   the SI pins of the SDFH cells, with ``tests/scan/d_unsampled.py --pin SI
   --se 0`` as its proof (every flavor's next state is independent of SI with
   SE low). ``make d-unsampled`` also runs both proofs with the other enable
-  value and requires them to fail. The sign-off command's early run on a
-  rebuild of run 015's placed database passed ``exceptions`` with it and
-  notes it at ``constraints/func.sdc:32`` as a false path inside one clock
-  that needs the project's proof.
+  value and requires them to fail. In both trials the cut had no start
+  point; a CI run of c0d27d7 then failed the sign-off command's early run on
+  it (``port_hold``: the 26 ``scan_in`` ports timed for setup with hold cut),
+  so the cut now starts at the registers and each ``scan_in`` port keeps its
+  hold check to its chain's first flop. The early run on that CI's placed
+  database then passed ``constrained``, ``exceptions`` and ``sdc``, and notes
+  the cut at ``constraints/func.sdc:34`` as a false path inside one clock
+  that needs the project's proof. The trials' figures below are from the
+  unbounded cut, which also left the 26 paths from ``scan_in`` unrepaired.
 - **Data ports to D pins in shift**: tried in trial A and withdrawn. The same
   early run failed ``constrained`` with it: ``port_hold: 1322 ports are timed
   against a clock for setup, with hold cut``, ``ft_in[0]`` first. In shift
