@@ -111,7 +111,15 @@ foreach {port mux} $muxes {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# sram clock pins onto the nearest leaf of their own tree, one pin a leaf
+# sram clock pins onto the nearest leaf of their own tree, one pin a leaf; a write clock pin goes one
+# stage ahead of its leaf, onto the net that drives the leaf's buffer
+# the macro wants 50 ps of hold on every input at every corner, and all its inputs but the read
+# address and enable are on the write side; at the leaf the write clock came at or after the member
+# tree's mean arrival, and one stage ahead it comes at about the tree's earliest, which takes a
+# stage's delay off each write input's hold need (tree stage: 2,943 hold cells in the func repair
+# against 3,726 at the leaf) for the same off its setup, where the member clocks have over 360 ps to
+# spare; the read clock stays on its leaf, since the core tree's skew, which counts the macro pins,
+# is within 25 ps of its limit
 set used {}
 foreach pair $sram_pins {
   lassign $pair iterm root
@@ -127,11 +135,21 @@ foreach pair $sram_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
   lappend used $best
+  if {[[$iterm getMTerm] getName] eq "wclk"} {
+    set parent [[[net_driver $best] findITerm A] getNet]
+    if {![string match BUF* [[[net_driver $parent] getMaster] getName]]} {
+      error "the leaf [$best getName] hangs from no tree buffer"
+    }
+    set best $parent
+  }
+  $iterm connect $best
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
+
+# scan chains in clock leaf order, so that shift links rarely cross between leaves
+source scripts/scan_leaf_order.tcl
 
 # constraints again, with the port budgets at the built tree's mean arrival
 estimate_parasitics -placement
@@ -214,6 +232,9 @@ write_timing_report $build/4_cts_timing.rpt
 write_clock_report $build/4_cts_clocks.rpt
 write_path_reports $build/4_cts
 report_design_area
+
+# the buffers that the scan order left without loads, once this session has no more timing to do
+puts "[leaf_remove_unloaded $leaf_dead] buffers left without loads by the scan order removed"
 
 global_connect
 write_db $build/4_cts_func.odb

@@ -11,7 +11,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final_timing.rpt
 	$(SIGNOFF) run signoff/aralia_foht.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) d-unsampled || status=1; \
-	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/3_place_scan.rpt || status=1; \
+	$(MAKE) scan-shift SCAN_DB=$(FINAL_DB) SCAN_REPORT=$(BUILD)/4_cts_scan.rpt || status=1; \
 	$(MAKE) gray-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) clock-report DB=$(FINAL_DB) SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) clock-report DB=$(BUILD)/4_cts.odb REPORTS=build/reports/cts || status=1; \

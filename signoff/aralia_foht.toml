@@ -146,7 +146,7 @@ needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_pla
 [[fault]]
 name = "scan_in_crossed"
 build = "openroad -no_init -exit tests/faults/scan_in_crossed.tcl"
-command = "make scan-shift SCAN_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/3_place_scan.rpt THREADS=4"
+command = "make scan-shift SCAN_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/4_cts_scan.rpt THREADS=4"
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb", "build/flow/4_cts_func.odb",
          "build/flow/4_cts.odb", "build/flow/5_route.odb", "build/flow/5_eco_shift.odb", "build/flow/5_eco_func.odb",

@@ -1,7 +1,7 @@
 read_db build/flow/6_final.odb
 set block [ord::get_db_block]
 
-# the scan input pin of a chain's first flop, past the hold buffers on the port
+# the scan input pin of a chain's first flop, past the buffers and hold delay cells on the port
 proc first_flop {port} {
   global block
   set net [[$block findBTerm $port] getNet]
@@ -14,7 +14,7 @@ proc first_flop {port} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[string match BUF* $master]} {
+      if {[string match BUF* $master] || [string match HB* $master]} {
         set next [[$inst findITerm Y] getNet]
       }
     }
