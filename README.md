@@ -191,15 +191,21 @@ Modes).
 
 ### The flow
 
-- The tree stage has two sessions. `flow/cts.tcl` builds the trees and
-  repairs func timing. `flow/eco.tcl` in shift, on placement parasitics,
-  then sizes the scan clock's delay chains so that each tree's mean arrival
-  meets the core tree's at FF and SS (`flow/scan_balance.tcl`) and repairs
-  shift hold to 5 ps, and to 15 ps on the data inputs' paths.
+- The tree stage has two sessions. `flow/cts.tcl` builds the trees, hangs
+  each SRAM's write clock pin one stage ahead of its nearest leaf and its
+  read clock pin on that leaf, orders the scan chains by clock leaf
+  (`scripts/scan_leaf_order.tcl`), and repairs func timing (hold to 16 ps).
+  `flow/eco.tcl` in shift, on placement parasitics, then sizes the scan
+  clock's delay chains so that each tree's mean arrival meets the core
+  tree's at FF and SS (`flow/scan_balance.tcl`) and repairs shift hold to
+  11 ps, and 10 ps more on the data inputs' paths.
+- Every hold repair uses the delay cell HB4xp67_SL, then HB1xp67_SL
+  (`repair_hold` in `flow/timing.tcl`), and every hold margin includes the
+  chip's 6 ps (`chip_hold_margin` in `flow/settings.tcl`).
 - The routing stage routes every cell once and repairs func timing at
-  global route.
+  global route (hold to 16 ps).
 - The ECO stage repairs what the routed parasitics still show (shift hold
-  with 3 ps, func slew, hold with 3 ps, and the clock pins' slew) and places
+  with 9 ps, func slew, hold with 9 ps, and the clock pins' slew) and places
   the new and resized cells with a site clear on each side. Before its
   detailed route every routed net is frozen (its wire marked FIXED), so the
   router lays only the ECO's nets and the signal nets with M1 or M2 wires
