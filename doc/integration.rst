@@ -6,18 +6,21 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 63,999 standard cells (taps and fill aside) and 12
+group. The block contains 57,514 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.0 of the block, built from commit 0881ec6. The figures in
-these notes come from run 015, the release run, which made the block with
+This is release 1.1 of the block, built from commit aa2ec12. The figures in
+these notes come from run 017, the release run, which made the block with
 ``make signoff`` in a clean clone and then ran the release bars on the same
 build. They are taken from its final database (``build/flow/6_final.odb``) and
-the reports of its build, and the run is recorded in *Run 015: release 1.0*,
-called the run record below.
+the reports of its build, and the run is recorded in *Run 017: chain order,
+SRAM write clocks and release 1.1*, called the run record below. Release 1.0
+(commit 0881ec6, run 015) had the same RTL, outline, pins and budgets; release
+1.1 changes the hold repair and the clock and scan wiring inside the block
+(see Hold margin).
 
 Sign-off status
 ---------------
@@ -26,6 +29,25 @@ Sign-off status
 project's own checks passing. The release bars on the same build gave SIGNOFF
 PASS with 30 checks passed, the faults planted in every own check among them
 (run record, section Verdict). Nothing is pending at the sign-off command.
+
+Hold margin
+-----------
+
+The block meets hold at FF with at least 6 ps to spare in both modes: +7.9 ps
+in ``func`` and +9.1 ps in ``shift`` in the sign-off command's figures (see
+Timing at sign-off). Every hold repair of the flow works to its own margin
+plus this chip margin of 6 ps (``chip_hold_margin`` in ``flow/settings.tcl``).
+The reason is the chip's flat timing: with the kit, a chip that times a
+block flat, with the block's netlist and parasitics among its own, has read
+hold inside the block 4 to 6 ps worse than the block's own timing does. The
+margin lets such a chip meet hold inside the block without an ECO of it. A
+chip whose flat timing reads hold inside the block more than 7.9 ps worse
+than these figures must have the block repaired.
+
+The hold cells are the kit's delay cell HB4xp67_SL (4,598 of them, 469.3 um2),
+bought where the hold need arises: the scan chains follow the clock tree's
+leaves, and each SRAM's write clock pin is clocked one tree stage ahead of
+its nearest leaf (see Clock trees and Scan).
 
 Hand-off views
 --------------
@@ -72,8 +94,8 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 015 it passed all
-40 of its items (``runs/015/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 017 it passed all
+40 of its items (``runs/017/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +128,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 015 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/015/check_views_selftest.rpt``).
+read. In run 017 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/017/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -130,14 +152,14 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 60.23% of the core (``runs/015/cell_share.rpt``).
+Cells, taps and macros fill 58.63% of the core (``runs/017/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-015's abstract (``build/flow/views/aralia_foht.lef``).
+017's abstract (``build/flow/views/aralia_foht.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +229,7 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
-to a member, which ends at x = 80.77 um. Their places are those of run 015
+to a member, which ends at x = 80.77 um. Their places are those of run 017
 (``build/flow/6_final.def``).
 
 .. list-table::
@@ -281,7 +303,7 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/015/clock_report.rpt``). The report covers SS only.
+SPEF (``runs/017/clock_report.rpt``). The report covers SS only.
 
 .. list-table::
    :header-rows: 1
@@ -294,44 +316,52 @@ SPEF (``runs/015/clock_report.rpt``). The report covers SS only.
    * - ``clk_core``
      - 3,881 (12)
      - 247
-     - 247.5 to 309.3, mean 267.3
-     - 61.8
+     - 249.3 to 310.8, mean 268.7
+     - 61.5
    * - ``clk_rx0``
      - 1,606 (3)
      - 88
-     - 174.5 to 209.5, mean 184.4
-     - 35.1
+     - 169.6 to 219.8, mean 187.9
+     - 50.3
    * - ``clk_rx1``
      - 1,606 (3)
      - 85
-     - 173.1 to 205.9, mean 185.9
-     - 32.7
+     - 171.1 to 212.8, mean 185.7
+     - 41.7
    * - ``clk_rx2``
      - 1,606 (3)
      - 85
-     - 170.2 to 199.3, mean 181.1
-     - 29.1
+     - 164.2 to 203.2, mean 184.3
+     - 39.0
    * - ``clk_rx3``
      - 1,606 (3)
      - 104
-     - 193.5 to 242.4, mean 208.6
-     - 49.0
+     - 186.0 to 231.8, mean 209.8
+     - 45.7
    * - ``clk_mgmt``
      - 618 (0)
      - 43
-     - 191.5 to 202.2, mean 196.5
-     - 10.8
+     - 191.0 to 201.3, mean 196.1
+     - 10.3
+
+Each macro's read clock pin hangs on the core tree's leaf nearest to it, and
+its write clock pin one stage ahead of the member tree's leaf nearest to it,
+where the clock comes at about the tree's earliest arrival. The macro wants
+50 ps of hold on every input, and all its inputs but the read address and
+enable are written on the member clock, so the earlier write clock takes a
+stage's delay off their hold need. The member trees' skew includes the write
+clock pins.
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit. Clock
-pin slew at TT is at most 55.8 ps against a limit of 60 ps (the sign-off
+pin slew at TT is at most 51.2 ps against a limit of 60 ps (the sign-off
 command's clocks check).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
 database the sign-off command found the mean arrival of ``scan_clk`` at its
-port registers at 345.6 ps at FF, 405.8 ps at TT and 521.4 ps at SS. No clock
+port registers at 338.2 ps at FF, 398.8 ps at TT and 513.8 ps at SS. No clock
 report of ``shift`` was made on the final database.
 
 Port budgets
@@ -381,11 +411,11 @@ clock's registers at every corner of the session. Macros and clock gates are
 left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
-names its own reference register. In run 015's ``func`` files ``clk_core``
-counts from ``ft_out[430]`` at the slow corner and from ``ft_out[429]`` at the
-fast corner. In its ``shift`` files ``scan_clk`` counts from ``ft_out[146]``
-at the slow corner and from ``g_member[0].u_deskew_write.word_data[89]`` at the
-fast corner.
+names its own reference register. In run 017's ``func`` files ``clk_core``
+counts from ``u_feedthrough.first_stage[192]`` at the slow corner and from
+``ft_out[93]`` at the fast corner. In its ``shift`` files ``scan_clk`` counts
+from ``g_member[3].u_rx_framer.delay_4[146]`` at the slow corner and from
+``g_member[1].u_rx_framer.delay_4[23]`` at the fast corner.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -409,16 +439,16 @@ stand for all of them.
      - Spread
      - Limit
    * - ``clk_core``
-     - 38.0 ps at SS, 38.7 ps at TT, 40.3 ps at FF
+     - 38.1 ps at SS, 38.7 ps at TT, 40.3 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 15.6 ps (``clk_rx1`` at SS)
+     - at most 19.1 ps (``clk_rx1`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.1 ps at SS, 4.4 ps at TT, 4.6 ps at FF
+     - 4.7 ps at SS, 4.7 ps at TT, 4.9 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 50.8 ps at SS, 35.6 ps at TT, 30.5 ps at FF
+     - 44.2 ps at SS, 29.5 ps at TT, 35.7 ps at FF
      - 500 ps
 
 The reset pins have no budget of their own in either mode. The constraints
@@ -446,32 +476,33 @@ record, section Verdict).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +19.0 ps
-     - +160.9 ps
-     - +240.3 ps
+     - +56.0 ps
+     - +170.8 ps
+     - +232.0 ps
+     - +43.0 ps
      - +25.4 ps
-     - +11.7 ps
-     - +3.1 ps
+     - +7.9 ps
    * - ``shift``
-     - +361.8 ps
-     - +436.0 ps
-     - +477.0 ps
-     - +24.9 ps
-     - +11.7 ps
-     - +3.6 ps
+     - +379.0 ps
+     - +448.4 ps
+     - +486.0 ps
+     - +15.1 ps
+     - +17.1 ps
+     - +9.1 ps
 
 ``func`` setup is worst at every corner on a port path of the feed-through,
-from ``ft_in[31]`` to its first-stage register. ``func`` hold at FF is worst
-from the first-stage register of bit 255 to the ``ft_out[255]`` register's D
-pin. Hold at TT in both modes, and in ``func`` at SS, is worst on a scan path
-inside the feed-through's output registers, from the ``ft_out[216]`` register
-to the SI pin of the ``ft_out[218]`` register. ``shift`` hold at FF is worst
-from the ``sram_raddr[26]`` register to a read address pin of
-``u_sram_m3_l2``, and at SS from ``scan_in[9]`` to the SI pin of
-``g_member[2].u_deskew_write.word_data[91]``. ``shift`` setup is worst from
-``rst_rx3_n`` to ``u_mgmt_pin_sync.stage1[3]``. The worst slew is 0.285 ns at
-SS, at the input of the port buffer ``output5201``, against a limit of
-0.32 ns.
+from ``ft_in[360]`` to its first-stage register, through three hold cells.
+``func`` hold is worst at FF from ``g_member[1].u_rx_framer.rot_data[51]`` to
+``g_member[1].u_deskew_write.word_data[51]``, at TT inside member 0's framer
+(``delay_3[154]`` to ``delay_4[154]``), and at SS from member 2's
+``word_marker[23]`` register to its ``sram_wdata[183]`` register. ``shift``
+hold at FF is worst from the aligner's ``write_gray[0]`` register of member 0
+to the SI pin of its synchronizer's ``stage1[5]``, at TT from the
+``ft_out[187]`` register to the SI pin of the ``ft_out[211]`` register, and
+at SS from ``scan_in[7]`` to the SI pin of
+``g_member[1].u_rx_framer.delay_3[134]``. ``shift`` setup is worst from
+``rst_rx3_n`` to a first synchronizer stage. The worst slew is 0.282 ns at SS,
+at the D pin of the ``ft_out[237]`` register, against a limit of 0.32 ns.
 
 Resets
 ------
@@ -518,9 +549,11 @@ Scan
 ----
 
 The block has full scan with mux-D scan flops (``SDFH``), stitched after
-placement. Each chain stays inside one clock domain, and none ends on a
-synchronizer's first stage (*Aralia-FOHT specification*, section Scan and
-clock gating).
+placement and ordered again by clock tree leaf once the trees are built, so
+that a chain passes from one leaf to the next about once a leaf
+(``scripts/scan_leaf_order.tcl``). Each chain stays inside one clock domain,
+and none ends on a synchronizer's first stage (*Aralia-FOHT specification*,
+section Scan and clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -575,8 +608,8 @@ chain's last flop and toggles with that register's function.
      - 2
      - 309, 309
 
-The lengths, 10,899 flops in all, are those of run 015's stitch report
-(``build/flow/3_place_scan.rpt``). Every ``SDFH`` has only a QN output, so a
+The lengths, 10,899 flops in all, are those of run 017's chain report from the
+tree stage (``build/flow/4_cts_scan.rpt``), equal to the placement's. Every ``SDFH`` has only a QN output, so a
 chain of odd length returns its input inverted. The shift simulation of the
 final netlist (``make scan-shift``) measured every chain at its reported
 length with no mismatch (``build/flow/sim/scan_shift/scan_shift.log``:
@@ -640,7 +673,7 @@ the block's drop, which must then be analyzed again with those points.
 
 The static drop is held to 2% of the supply on each rail. It was found by the
 sign-off command's ir check with ideal supplies at the feed points above, at
-the power of the bench workload at TT. That power is 134.8 mW in the sign-off
+the power of the bench workload at TT. That power is 132.7 mW in the sign-off
 command's power check, in which each SRAM is assumed to draw 3 mW on top of
 its typical-view power.
 
@@ -660,8 +693,8 @@ its typical-view power.
    * - VSS
      - 12.9 mV
      - ``u_sram_m1_l2``
-     - 1.85% (estimate)
-     - 0.15%
+     - 1.84% (estimate)
+     - 0.16%
 
 The drops of the chip's grid and the block's grid add. If the limit is to
 hold from the chip's supply to the block's cells, the chip's grid down to the
@@ -673,7 +706,7 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/015/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/017/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
@@ -693,19 +726,19 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 95.2 ps, 26.5 ps
-     - 118.3 ps, 44.5 ps
+     - 95.7 ps, 27.4 ps
+     - 111.0 ps, 24.9 ps
    * - 1
-     - 87.2 ps, 19.1 ps
-     - 116.5 ps, 32.7 ps
+     - 85.6 ps, 19.4 ps
+     - 107.3 ps, 25.2 ps
    * - 2
-     - 95.3 ps, 24.9 ps
-     - 111.4 ps, 39.5 ps
+     - 85.6 ps, 18.2 ps
+     - 113.1 ps, 41.7 ps
    * - 3
-     - 121.1 ps, 50.6 ps
-     - 111.2 ps, 27.8 ps
+     - 95.8 ps, 26.7 ps
+     - 105.4 ps, 23.6 ps
 
-All eight buses are within both limits. Write pointer 3 has the largest delay
+All eight buses are within both limits. Read pointer 2 has the largest delay
 and the largest skew.
 
 Estimates
@@ -728,31 +761,30 @@ estimates:
 Known weaknesses
 ----------------
 
-- Hold at FF is the smallest slack in both modes (see Timing at sign-off).
-  The ECO repairs hold on the routed parasitics to only 3 ps, so a chip-level
-  timer that reads the block with other parasitics or derates has little
-  hold margin inside it. The ECO's detailed route lays the nets of the cells
-  it changed and the signal nets whose M1 or M2 wires cross those cells (446
-  nets in run 015), with every other routed net frozen.
+- Hold at FF is the smallest slack in both modes (see Timing at sign-off):
+  in ``func`` it is 1.9 ps beyond the chip margin of 6 ps (see Hold margin). The ECO's detailed route lays the nets of the cells it
+  changed and the signal nets whose M1 or M2 wires cross those cells (345
+  nets in run 017), with every other routed net frozen.
 - The tree stage repairs ``shift`` hold on parasitics estimated from
-  placement, which undercount long port wires. Its ``shift`` session changed
-  3,219 cells (``build/flow/4_cts_shift.log``). On the routed parasitics
-  ``scan_clk`` hold was still -16.2 ps at FF and -25.1 ps at SS, with 42
-  endpoints failing, and the ECO's shift round changed 103 cells to clear
-  them (run record, section The ECO on the final route).
-- The shift hold buffers also delay the paths they sit on in ``func``. The
-  worst ``func`` setup path at SS is a feed-through input's path through seven
-  hold buffers (see Timing at sign-off).
+  placement, which undercount long port wires. Its ``shift`` session added
+  1,358 hold cells. On the routed parasitics ``scan_clk`` hold was still
+  -6.8 ps at FF and -8.9 ps at SS, with 5 endpoints failing, and the ECO's
+  shift round changed 68 cells to clear them (run record, section The whole
+  run).
+- The shift hold cells also delay the paths they sit on in ``func``. The
+  worst ``func`` setup path at SS is a feed-through input's path through
+  three hold cells (see Timing at sign-off).
 - The members' scan paths scale from FF to SS unlike the core's. The tree
   stage balances the scan clock on placement parasitics. After the balance the
-  mean over all registers was 323.8 ps at FF and 502.4 ps at SS, and every
-  tree was within 10.6 ps of it. Against the target, the core tree's mean
-  (332.5 ps at FF, 493.6 ps at SS), the member trees stayed 15.8 to 19.4 ps
-  away (``build/flow/4_cts_shift.log``).
+  mean over all registers was 321.9 ps at FF and 500.1 ps at SS, and every
+  tree was within 10.3 ps of it, against the core tree's mean (330.3 ps at FF,
+  491.2 ps at SS) as the target (``build/flow/4_cts_shift.log``).
+- The write clocks one stage ahead of their leaves widened the member trees'
+  skew to 39.0 to 50.3 ps (29.1 to 49.0 ps in release 1.0; limit 80).
 
 The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's 238 windows, and 34,846 markers in 16
+- The DRC deck ran on 48 of the die's 238 windows, and 34,194 markers in 16
   rules that stock blocks also break were not judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted.

@@ -125,3 +125,173 @@ took the SRAM input cells from 1,340 to 846 and the func session from 3,726
 to 2,943 cells, and put 233 more in the shift session, where the write clock
 is also earlier against the data. Trial D became commit 84795e3 and the
 flow of run 017.
+
+The whole run
+-------------
+
+``git clone`` of the repository at 84795e3 into ``/work/clean19``, beside
+the project, so that the sign-off command's ``lock`` check finds the issued
+limits, then ``make signoff THREADS=8`` with an empty HOME. While it routed,
+the clone was fast-forwarded to aa2ec12, which changes the SLVT fault's
+script (below), the README and this record; no input of a flow stage
+changed, so every stage matches aa2ec12. That ``make signoff`` had been
+started without ``SIGNOFF_FLAGS=--record``: it was stopped seconds after its
+sign-off command started, and ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` was run in its place, which found every stage up to date and ran
+the sign-off command and the own checks. Run 016's flow in ``/work/clean18``
+had been stopped before run 017 started; nothing else ran beside it but the
+hold reports (two threads).
+
+.. list-table:: Stage times (8 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Minutes
+   * - synthesis and floorplan
+     - 18:36
+     - 1
+   * - placement
+     - 18:39
+     - 3
+   * - clock trees, func and shift sessions
+     - 18:44
+     - 5
+   * - global route
+     - 18:49
+     - 5
+   * - detailed route (28 minutes, six iterations, 16,450 to 0 violations) and its reports
+     - 19:20
+     - 31
+   * - ECO, shift round
+     - 19:21
+     - 1
+   * - ECO, func round (its detailed route of 345 nets 16 minutes, 0 violations)
+     - 19:42
+     - 21
+   * - fill, GDS, final timing
+     - 19:46
+     - 4
+   * - sign-off command and own checks (with ``--record``)
+     - 20:13
+     - 27
+   * - release bars (started at 20:19)
+     - RELEASE_END
+     - RELEASE_MIN
+
+Timing through the stages (``*_timing.rpt`` of the build; the flow's own
+sessions, placement parasitics up to the tree stage, then global-route and
+extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - func setup SS, ``clk_core``
+     - func hold FF, worst clock
+     - shift hold FF
+   * - tree stage
+     - +77.0 ps
+     - +8.0 ps
+     - +11.1 ps
+   * - global route (after its repair)
+     - +57.8 ps
+     - +15.9 ps
+     - not timed
+   * - detailed route
+     - +52.9 ps
+     - +1.2 ps (``clk_rx3``)
+     - -6.8 ps, 5 endpoints
+   * - after the ECO
+     - +55.9 ps
+     - +7.9 ps (``clk_rx1``)
+     - +9.1 ps
+   * - sign-off command
+     - +56.0 ps
+     - +7.9 ps
+     - +9.1 ps
+
+Hold cells by round (``runs/017/hold_report_run017.rpt``; run 015 from
+``runs/016/hold_report_run015.rpt``, whose route and ECO rounds are counted
+together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Run 015
+     - Run 017
+   * - tree stage, func session
+     - 7,159
+     - 2,943
+   * - tree stage, shift session
+     - 3,210
+     - 1,358
+   * - global route
+     - 609
+     - 225
+   * - ECO, shift round
+     - 103
+     - 68
+   * - ECO, func round
+     - 8
+     - 4
+   * - total cells (area)
+     - 11,089 (808.4 um2, BUFx2_R)
+     - 4,598 (469.3 um2, HB4xp67_SL)
+
+By class in run 017: 2,888 on D pins fed from ports (1,173 of them from the
+shift repair), 873 on SRAM inputs, 589 on D pins fed from registers of the
+same clock, 212 on scan SI pins and 36 serving several classes. The 6 ps of
+chip margin shows in the same-clock class, which was 155 in run 015.
+
+Targets of release 1.1
+----------------------
+
+.. list-table:: Run 017 against run 015 (the sign-off command's figures unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 015 (release 1.0)
+     - Run 017
+   * - hold cells (``make hold-report``)
+     - at most 5,500
+     - 11,089
+     - 4,598
+   * - func setup at SS
+     - at least +50 ps
+     - +19.0 ps
+     - +56.0 ps (``ft_in[360]`` to ``u_feedthrough.first_stage[360]``)
+   * - func hold at FF
+     - at least +6 ps
+     - +3.1 ps
+     - +7.9 ps (``rot_data[51]`` to ``word_data[51]`` of member 1)
+   * - shift hold at FF
+     - at least +6 ps
+     - +3.6 ps
+     - +9.1 ps (a write Gray bit of the aligner to its synchronizer's SI)
+   * - cells (taps, fill and macros aside)
+     - reported
+     - 63,999
+     - 57,514
+   * - cell area
+     - reported
+     - 9,197.3 um2
+     - 8,859.8 um2
+   * - power, bench workload at TT
+     - reported
+     - 134.8 mW
+     - 132.7 mW
+   * - wire length
+     - reported
+     - 452,250 um
+     - 416,239 um
+   * - SLVT share
+     - at most 28%
+     - 3.29%
+     - 11.66% (the hold cells are SLVT)
+
+Every other limit of the lock held as at release 1.0 (README, Targets). The
+member trees' skew rose to 39.0 to 50.3 ps (limit 80) with the write clocks
+ahead of their leaves; the core tree's is 61.5 ps.

@@ -13,7 +13,7 @@ stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
 ![routed block, M5 to M7 and the supply grid](runs/routed.png)
 
-The routed block of release 1.0 (run 015; M5 to M7 and the grid),
+The routed block of release 1.1 (run 017; M5 to M7 and the grid),
 136.62 x 163.35 um: the column of twelve macros in the middle, the
 feed-through bus crossing from the north edge to the south edge, and the
 member inputs on the west edge. The placed block of run 006, coloured by
@@ -21,97 +21,100 @@ unit, is in [runs/placed.png](runs/placed.png): members 0 to 3 in bands
 from north to south, each member's three macros in its band, the core units
 to the east and the feed-through flops along the north and south edges.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is built from commit `0881ec6`. Run 015
-(`runs/015-release.rst`) made it in a clean clone with an empty HOME.
+Release 1.1 is built from commit `aa2ec12`, whose flow inputs are those of
+`84795e3`. Run 017 (`runs/017-release-1-1.rst`) made it in a clean clone
+placed beside the project, with an empty HOME:
 `make signoff SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS with 29
-checks passed and every own check passing. `signoff run
-signoff/aralia_foht.toml --release` on the same build then gave SIGNOFF PASS
-with 30 checks passed, the faults planted in every own check among them. The
-chip team's reference is the integration notes (*Aralia-FOHT integration
-notes*), with the hand-off views that `make views` writes into
-`build/flow/views/`. The commits after `0881ec6` add the run record and the
-figures of run 015 to the documents.
+checks passed and every own check passing, and `signoff run
+signoff/aralia_foht.toml --release` on the same build then gave SIGNOFF
+PASS with 30 checks passed, the faults planted in every own check among
+them. The integration notes (*Aralia-FOHT integration notes*), the Gray
+bus report and the hand-off views come from run 017. The commits after
+`aa2ec12` add run 017's record and figures to the documents.
 
-## After release 1.0: hold cells at their causes (open)
+Release 1.1 keeps the RTL and the outline of release 1.0 and changes the
+constraints and the flow, to recover hold cells at their causes and to
+leave the chip a hold margin:
 
-The commits after `aafdb9c` change the constraints and the flow's hold repair;
-the RTL and the outline are unchanged. No whole run has been made with them,
-so nothing below them is signed off: release 1.0 stays the signed-off build,
-and the targets table is release 1.0's. Run 016 (`runs/016-hold-causes.rst`,
-commit `41d244e`) judged them at the tree stage and global route:
+- Func drops the hold check on the scan flops' SI pins, from registers
+  only, since no scan flop samples SI with `scan_en` low (`make
+  d-unsampled` proves it from the kit's Liberty); each `scan_in` port keeps
+  its hold check.
+- Hold is repaired with the kit's delay cell HB4xp67_SL, then HB1xp67_SL,
+  chosen from the kit's Liberty by `scripts/hold_cell_choice.py`, in place
+  of BUFx2_R, which buys each ps at FF with more SS delay and area.
+- The tree stage orders the scan chains by clock tree leaf
+  (`scripts/scan_leaf_order.tcl`): 636 of the 10,873 links between flops
+  cross between leaves, against 5,776 as stitched at placement, and the SI
+  hold cells fell from 1,727 to 192 at the tree stage.
+- Each SRAM's write clock pin hangs one tree stage ahead of its nearest
+  leaf, at about its tree's earliest arrival, which takes a stage's delay
+  off the hold need of every write input (the macro wants 50 ps on each);
+  the SRAM input hold cells at the tree stage fell from 1,306 to 846.
+- Every hold repair adds the chip's margin of 6 ps (`chip_hold_margin`),
+  so that a chip that times the block flat, which reads hold inside a
+  block 4 to 6 ps worse than the block alone, still meets hold.
 
-- `make hold-report` counts the hold cells of each stage's database by the
-  round that added them and the endpoints that they serve. Run 015's 11,089
-  were 6,439 on D pins fed from ports (3,156 of them from the shift repair),
-  2,195 on SRAM inputs and 1,891 on scan SI pins (1,696 of those in func).
-- Func drops the hold check on scan flops' SI pins, which no flop samples
-  with `scan_en` low (`make d-unsampled` proves it from the kit's Liberty).
-  The same cut in shift on the data ports' paths to D pins was tried and
-  withdrawn: the sign-off command requires a clocked port to keep a hold
-  check, and those ports reach D pins alone in shift.
-- Hold is repaired with HB4xp67_SL, then HB1xp67_SL, chosen from the kit's
-  Liberty by `scripts/hold_cell_choice.py` (less SS delay and less area per
-  ps bought at FF than BUFx2_R), and every hold margin is 6 ps larger, so
-  that the chip's flat timing, which reads hold inside a block 4 to 6 ps
-  worse, still meets.
-- At the tree stage that gave 6,306 hold cells (run 015: 10,369) and
-  643.6 um2 of them (755.9), with func setup at SS +76.2 ps (+76.6); through
-  global route 6,547 cells, func setup at SS +54.6 ps (run 015: +31.7) and
-  func hold at FF at least +15.6 ps.
+`make hold-report` counts the hold cells of each stage's database by the
+round that added them and the endpoints that they serve
+(`runs/017/hold_report_run017.rpt`).
 
-Open: a whole run and the release bars with these changes; the chain order
-against the clock tree leaves; the SRAM inputs' hold repaired next to the
-macro pins; the release 1.1 targets (at most 5,500 hold cells, func setup at
-SS at least +50 ps, hold at FF at least +6 ps in both modes).
+Release 1.0 is built from commit `0881ec6` (run 015,
+`runs/015-release.rst`), with the same verdicts; it stays buildable from
+that commit, and its figures stand beside release 1.1's below.
 
 ## Targets
 
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since). The die
 outline is 136.62 x 163.35 um (22,317 um2), fixed at the RTL freeze.
-Figures are from run 015 at release 1.0.
+Figures are from run 017 (release 1.1, commit `aa2ec12`) and run 015
+(release 1.0, commit `0881ec6`).
 
-| Target | Limit | Release 1.0 (run 015) |
+| Target | Limit | Release 1.1 (run 017) | Release 1.0 (run 015) |
+|---|---|---|---|
+| Cells at first synthesis | about 50,000 | 49,633 (`MARKER_BITS` 63) | 49,633 |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | +92.0 ps |
+| Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | +393.7 ps |
+| Utilization at floorplan | 54% | 53.90% | 53.90% |
+| Hold cells | at most 5,500 (release 1.1) | 4,598, 469.3 um2 | 11,089, 808.4 um2 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +56.0 ps (+170.8 at TT, +232.0 at FF) | +19.0 ps (+160.9 at TT, +240.3 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +7.9 ps at FF (+25.4 at TT, +43.0 at SS) | +3.1 ps at FF (+11.7 at TT, +25.4 at SS) |
+| Setup, shift | no violation | met, +379.0 ps (SS) | +361.8 ps |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+17.1 at TT, +15.1 at SS) | +3.6 ps at FF (+11.7 at TT, +24.9 at SS) |
+| Clock skew per domain | at most 80 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps | members 29.1 to 49.0, mgmt 10.8, core 61.8 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 231.8, core 310.8 ps | members at most 242.4, core 309.3 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 40.3 ps (FF; limit 47.05), members at most 19.1 ps | core at most 40.3 ps, members at most 15.6 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 113.1 ps | at most 121.1 ps |
+| Gray buses, bit skew | at most 250 ps | at most 41.7 ps | at most 50.6 ps |
+| SLVT share of cells | at most 28% | 11.66% of 57,514 cells | 3.29% of 63,999 cells |
+| Clock pin slew at TT | at most 60 ps | at most 51.2 ps | at most 55.8 ps |
+| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.84% | VDD 1.77%, VSS 1.85% |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.282 ns at SS (limit 0.32), capacitance 14.9 fF (limit 23.04) | worst slew 0.285 ns, capacitance 15.1 fF |
+| Ports behind a buffer | every port | met | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | the same |
+| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
+| Cells and cell area (taps, fill and macros aside) | reported | 57,514 cells, 8,859.8 um2 | 63,999 cells, 9,197.3 um2 |
+| Power (bench workload, TT) | reported | 132.7 mW, with 3 mW added for each SRAM | 134.8 mW |
+
+The SLVT share rose because the hold cells are now SLVT delay cells (4,598
+HB4xp67_SL). The setup slack at SS of the named risks (`make risk-report`,
+`runs/017/risk_report.rpt`) is +74.3 ps for the lockstep read loop
+(+133.7 ps through the common enable), +56.0 ps for the feed-through,
++356.4 to +377.2 ps for the members' worst paths and +1099.4 ps for
+`clk_mgmt`. The cells that each stage adds, from 49,633 after the floorplan
+to 57,514 at the end, are in `runs/017/cell_counts.rpt`.
+
+| Stage | Cells added, run 017 | Run 015 |
 |---|---|---|
-| Cells at first synthesis | about 50,000 | 49,633 (`MARKER_BITS` 63) |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps |
-| Member WNS at placement | at least -72 ps | +393.7 ps (worst member) |
-| Utilization at floorplan | 54% | 53.90% |
-| Setup, func, SS, routed | no violation | met, +19.0 ps (+160.9 at TT, +240.3 at FF) |
-| Hold, func, routed | no violation | met, +3.1 ps at FF (+11.7 at TT, +25.4 at SS) |
-| Setup, shift | no violation | met, +361.8 ps (SS) |
-| Hold, shift | no violation | met, +3.6 ps at FF (+11.7 at TT, +24.9 at SS) |
-| Clock skew per domain | at most 80 ps | members 29.1 to 49.0, mgmt 10.8, core 61.8 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 242.4, core 309.3 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 40.3 ps (FF; limit 47.05), members at most 15.6 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 121.1 ps |
-| Gray buses, bit skew | at most 250 ps | at most 50.6 ps |
-| SLVT share of cells | at most 28% | 3.29% of 63,999 cells |
-| Clock pin slew at TT | at most 60 ps | at most 55.8 ps |
-| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.85% |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.285 ns at SS (limit 0.32), capacitance 15.1 fF (limit 23.04) |
-| Ports behind a buffer | every port | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass |
-| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects |
-| Power (bench workload, TT) | reported | 134.8 mW, with 3 mW added for each SRAM |
-
-The setup slack at SS of the named risks (`make risk-report`,
-`runs/015/risk_report.rpt`) is +62.9 ps for the lockstep read loop
-(+128.6 ps through the common enable), +19.0 ps for the feed-through, +351.7
-to +371.2 ps for the members' worst paths and +1137.2 ps for `clk_mgmt`.
-The cells that each stage adds, from 49,633 after the floorplan to 63,999 at
-the end, are in `runs/015/cell_counts.rpt`.
-
-| Stage | Cells added |
-|---|---|
-| placement | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) |
-| tree stage, func session | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 203 repair buffers, 7,159 hold cells |
-| tree stage, shift session | 3,210 hold cells |
-| routing (global route repair) | 609 hold cells, 2 repair buffers |
-| ECO, shift round | 103 hold cells |
-| ECO, func round | 8 hold cells, 1 repair buffer |
+| placement | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) | the same |
+| tree stage, func session | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers (net, after the chain order took out 38 wire buffers), 2,943 hold cells | 203 repair buffers, 7,159 hold cells |
+| tree stage, shift session | 1,358 hold cells | 3,210 |
+| routing (global route repair) | 225 hold cells, 2 repair buffers | 609 hold cells, 2 repair buffers |
+| ECO, shift round | 68 hold cells | 103 |
+| ECO, func round | 4 hold cells, 1 repair buffer | 8 hold cells, 1 repair buffer |
 
 ## Build and test
 
@@ -140,8 +143,9 @@ The sign-off command's `lock` check compares `signoff/aralia_foht.limits.toml`
 with the issued limits, which it looks for in a fixed place beside the
 clone. In a clone placed elsewhere it prints N/A for `lock`, and a release
 run must then be repeated in a clone placed where the limits are found.
-`make signoff` takes about three and a half hours at eight threads and needs
-about 25 GB of memory during detailed routing (run 015).
+`make signoff` took about an hour and forty minutes at eight threads in run
+017 (three and a half hours in run 015, whose routing took three times as
+long) and needs about 25 GB of memory during detailed routing.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
 then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
@@ -167,7 +171,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-Closed at release 1.0 (run 015):
+Closed at release 1.1 (run 017, commit `aa2ec12`):
 
 - specification, interface and design review; RTL of every unit at full
   size, frozen at `9c1e44c` with the die outline, which the floorplan takes
@@ -176,13 +180,18 @@ Closed at release 1.0 (run 015):
   branches covered, 29 of 30 mutants caught; the survivor, mutant 4, has
   its reason in the specification (*Aralia-FOHT specification*, section
   Mutants that stay)
-- the flow from synthesis to GDS, with scan stitching, clock trees, routing
-  and the post-route ECO, end to end from a clean clone by `make signoff`
+- the flow from synthesis to GDS, with scan stitching, the chain order by
+  clock leaf, clock trees, routing and the post-route ECO, end to end from
+  a clean clone by `make signoff`
 - SIGNOFF PASS by `make signoff` and `signoff run --release`, with every own check
   passing and nothing in `signoff/pending`
+- the hold cells at their causes and the chip's hold margin: 4,598 hold
+  cells (target at most 5,500; release 1.0 had 11,089), func setup at SS
+  +56.0 ps (target at least +50), hold at FF +7.9 ps in func and +9.1 ps in
+  shift (target at least +6 in both)
 - the hand-off views for both modes at both corners, their check against
   the layout, the integration notes and the Gray bus report
-  (`runs/015/gray_report.rpt`)
+  (`runs/017/gray_report.rpt`)
 - CI through placement (`.ci/run`)
 
 Open: nothing is pending at the sign-off command. Capture mode is not a mode
@@ -210,8 +219,8 @@ Modes).
   detailed route every routed net is frozen (its wire marked FIXED), so the
   router lays only the ECO's nets and the signal nets with M1 or M2 wires
   across the new cells and never rips up a routed net. The marks go back to
-  ROUTED afterwards. In run 015 that was 446 nets in 30 minutes, with no
-  violation left.
+  ROUTED afterwards. In run 017 that was 345 nets (153 without wires, 192
+  across the new cells) in 16 minutes, with no violation left.
 - Placement buffers every input port, `scan_en` and `test_mode` included,
   with their case analysis lifted while it does so.
 - `make final-timing` reports both modes at FF and SS on the final database
@@ -245,29 +254,39 @@ condition.
 
 ### Known weaknesses
 
-- Hold at FF is met by 3.1 ps in func (`u_feedthrough.first_stage[255]` to
-  `ft_out[255]`) and by 3.6 ps in shift in run 015. The ECO repairs hold to
-  3 ps on the routed parasitics, so a chip-level timer that reads the block
-  with other parasitics or derates has little hold margin inside it.
-- Shift hold on the data inputs costs func setup on the same paths. The
-  shift repair buys hold at FF with buffers three times slower at SS, and
-  func setup at SS is worst on such a path in run 015 (+19.0 ps, `ft_in[31]`
-  through seven hold buffers; run 014 had +51.3 ps on the same kind of
-  path).
+- Hold at FF is met by 7.9 ps in func (`g_member[1].u_rx_framer.rot_data[51]`
+  to `word_data[51]`) and by 9.1 ps in shift in run 017: the chip's 6 ps and
+  2 to 3 ps more. The ECO repairs hold to 9 ps on the routed parasitics, and
+  the margin rests on the kit's experience that flat timing reads hold
+  inside a block 4 to 6 ps worse; a chip whose flat timing reads more than
+  7.9 ps worse must repair inside the block.
+- Shift hold on the data inputs still costs func setup on the same paths:
+  func setup at SS is worst on `ft_in[360]` through three HB4xp67_SL hold
+  cells in run 017 (+56.0 ps; run 015 had +19.0 ps through seven BUFx2).
+- The SRAM write clocks hang one stage ahead of their leaf, which widened
+  the member trees' skew (39.0 to 50.3 ps in run 017, against 29.1 to 49.0
+  in run 015; limit 80). The read clocks stay on their leaves because the
+  core tree's skew (61.5 ps) has less room.
+- The chain order by clock leaf runs after the trees are built, so the
+  placement's wire lengths were judged with the chains as first stitched.
+  Wire length fell all the same (416,239 um in run 017 against 452,250 in
+  run 015, with 6,485 fewer cells).
 - The tree stage's shift repair works on placement parasitics, which
   undercount long port wires, so the ECO's shift round still repairs a tail
-  (run 015: 42 endpoints, -16.2 ps at FF, 103 cells changed).
+  (run 017: 5 endpoints, -6.8 ps at FF, 68 cells changed).
 - The members' scan paths scale from FF to SS unlike the core's. After the
-  balance in run 015 the member trees were within 15.8 to 19.4 ps of the
-  core tree's mean arrival (`build/flow/4_cts_shift.log`).
+  balance in run 017 every tree was within 10.3 ps of the mean over all
+  registers (321.9 ps at FF, 500.1 ps at SS), against the core tree's mean
+  of 330.3 ps at FF and 491.2 ps at SS as the target
+  (`build/flow/4_cts_shift.log`).
 - The test of mutant 98 depends on a core clock stop of 170.5 to 175.5 ns,
   so a change in the aligner's latency needs it tuned again. The tests of
   mutants 27 and 108 depend on exact cycle positions too (member 1's clock
   stopped 9 member cycles into multiframe 16, which is the framer's delay
   to the write pointer, and the core stopped 250 ns to 2 us from 10 to 45
   words into member 0's frame).
-- The bench's twelve runs took 27.6 s of simulation together in run 015's
-  sign-off run, against the sign-off command's guide of 40 s, so a longer
+- The bench's twelve runs took 24.4 s of simulation together in run 017's
+  sign-off run (27.6 s in run 015's), against the sign-off command's guide of 40 s, so a longer
   test leaves little room.
 - The aligner's skew window counts core cycles, so a core clock stop across
   the members' starts lets their real spread exceed the buffer's depth. The
