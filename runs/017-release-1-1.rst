@@ -176,8 +176,8 @@ hold reports (two threads).
      - 20:13
      - 27
    * - release bars (started at 20:19)
-     - RELEASE_END
-     - RELEASE_MIN
+     - 20:56
+     - 37
 
 Timing through the stages (``*_timing.rpt`` of the build; the flow's own
 sessions, placement parasitics up to the tree stage, then global-route and
@@ -295,3 +295,113 @@ Targets of release 1.1
 Every other limit of the lock held as at release 1.0 (README, Targets). The
 member trees' skew rose to 39.0 to 50.3 ps (limit 80) with the write clocks
 ahead of their leaves; the core tree's is 61.5 ps.
+
+Verdict
+-------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` (``build/flow`` of the run,
+29 checks run):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 158 s
+   PASS  routing      5 of 5 items passed, 663 s
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  clocks       25 of 25 items passed, 1025 s
+   PASS  exceptions   3 of 3 items passed, 1025 s
+   PASS  faults       2 of 2 items passed, 38 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS aralia_foht: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+(every other check passed too; the lines above are excerpts). The
+project's own checks, run by ``make signoff`` after the command:
+
+.. code-block:: text
+
+   FOUR-STATE PASS: control outputs known from 200 to 2200 ns, 24 registers read
+   D-UNSAMPLED PASS: 48 of 48 scan flop cells, D at SE=1
+   SCAN SHIFT PASS: 26 chains
+   gray_report: passed
+   clock_report: passed
+   clock_report: passed
+   cell_share: passed
+   check_views: passed
+   check_views self-test: passed
+   cell_counts: passed
+   risk_report: worst setup slack at SS: read loop +74.3 ps (through common_enable +133.7 ps), feed-through +56.0 ps, clk_rx0 +375.0 ps, clk_rx1 +356.4 ps, clk_rx2 +377.2 ps, clk_rx3 +365.8 ps, clk_mgmt +1099.4 ps, clk_core +56.0 ps
+
+The chain flush (``SCAN SHIFT PASS``) ran on the final netlist with the
+chain lengths of the tree stage's chain report, so the reordered chains
+shift end to end. The two clock reports are those of the final database and
+of the tree stage's. The reports are in ``runs/017/``, copied unchanged from
+the run's build: ``gray_report.rpt``, ``clock_report.rpt``,
+``clock_report_cts.rpt``, ``cell_share.rpt``, ``check_views.rpt``,
+``check_views_selftest.rpt``, ``cell_counts.rpt`` and ``risk_report.rpt``.
+
+The release bars (``signoff run signoff/aralia_foht.toml --release --out
+<a folder of its own> -j 8``, in the run's clone, with an empty HOME):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 162 s
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  clocks       25 of 25 items passed, 1083 s
+   PASS  exceptions   3 of 3 items passed, 1083 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 424 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS aralia_foht: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check passed (the lines above are excerpts), with mutants 29 of 30
+caught (the survivor mutant 4) and nothing in ``signoff/pending``.
+``record`` compared the figures with the ``runs/signoff.csv`` that the
+recorded run had just written: against release 1.0's, cell area, wire
+length, power, both slacks and the exception figures changed
+(``exceptions`` 22 against 21, with the func SI cut; ``excepted_endpoints``
+21,204 against 10,331, the SI pins that the cut covers). Each fault made its
+check fail in its copy of the project and build:
+
+.. code-block:: text
+
+   slvt_buffers              the command exited with 2 and printed 'FAIL slvt share'
+   lef_clock_use             the command exited with 2 and printed 'FAIL lef clock pins'
+   osmc_queue_reset          the command exited with 2 and printed 'txf_osmc_valid unknown'
+   sram_flipped              the command exited with 2 and printed 'FAIL orientation u_sram_m2_l1.u_macro'
+   clock_leaf_downsized      the command exited with 2 and printed 'FAIL clk_core skew'
+   common_enable_false_path  the command exited with 2 and printed 'FAIL read loop, common enable'
+   gray_hold_chain           the command exited with 2 and printed 'FAIL write pointer 3 delay'
+   scan_in_crossed           the command exited with 2 and printed 'SCAN SHIFT FAIL'
+
+Two faults were changed for this release, since the hold cells changed
+under them. ``slvt_buffers`` swapped only the RVT BUFx2 and INVx1 to SLVT;
+at run 017's global route that took the SLVT share to 25.6%, under the 28%
+limit, so the fault would not have been caught; it now swaps the LVT ones
+too. ``scan_in_crossed`` followed only BUF cells from a ``scan_in`` port to
+its chain's first flop, and the hold cells on that path are now HB cells;
+it now follows both.
+
+The exceptions check notes the false paths at ``constraints/func.sdc`` line
+34 (registers to SI pins in func) and ``constraints/shift.sdc`` line 61
+(registers to D pins in shift) as needing the project's own proof, which
+``make d-unsampled`` gives (``D-UNSAMPLED PASS`` above; its run also checks
+that both proofs fail with the other enable value).
+
+Not run or run in part
+----------------------
+
+- Trials C and D ran to the tree stage only; their figures are the flow's
+  own, on placement parasitics.
+- Run 016's flow (e9b3222) was not routed in detail here; its routed figures
+  are not known. Run 015 is the routed "before".
+- The sign-off command's notes, as at release 1.0: the DRC deck ran on 48 of
+  the die's 238 windows, and 34,194 markers in 16 rules that stock blocks
+  break too were not judged; the kit has no LVS deck (metal and vias traced
+  to the cells' pins); nets with a non-default rule were held to the LEF's
+  spacing; the kit has no antenna rules; power and IR drop rest on the
+  macro's typical view with 3 mW added for each macro.
+- No clock report of ``shift`` was made on the final database.
+- The placement's global placement saw the chains as first stitched, not
+  in leaf order; how much wire the order saves against a placement that
+  knew it was not measured.

@@ -16,4 +16,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 014,54d5cce (clean clone; brought from 3d97570 while routing),whole run by make signoff (recorded) and release bars on its build,51.3 (func SS),0,3.2 (func and shift FF),0,0,9350.6,SIGNOFF FAIL: 28 pass; electrical port_buffers (scan_en drives six flops directly); ECO DR with frozen nets 309 nets 30.3 min 0 violations; release bars in the run clone: same verdicts; 7 of 8 faults caught in their logs; scan_in_crossed and verdict line not reached at the stop
 015,0881ec6 (clean clone; release 1.0),whole run by make signoff (recorded) and release bars on its build,19.0 (func SS),0,3.1 (func FF; shift FF +3.6),0,0,9197.3,SIGNOFF PASS: 29 pass (make signoff) and 30 pass under --release; faults 8 of 8; ECO DR with frozen nets 446 nets 29.7 min 0 violations; release 1.0
 016,41d244e (clean clone; tree stage and global route only),hold cells at their causes: run 015 rebuilt to the tree stage; trials A (adb8060) and B to the tree stage; B to global route,54.6 (func SS at global route),0,15.6 (func FF at global route; shift FF +11.0 at the tree stage),0,,,NOT SIGNED: no detailed route; hold cells 6547 through global route (run 015: 10369 at the tree stage and 10978 at global route); trial A shift port exception failed the early run (port_hold)
-017,aa2ec12 (clean clone; flow inputs of 84795e3; release 1.1),tree-stage trials C and D on run 016 flow; whole run by make signoff (recorded) and release bars on its build,56.0 (func SS),0,7.9 (func FF; shift FF +9.1),0,0,8859.8,SIGNOFF PASS (make signoff: 29 pass); hold cells 4598 (run 015: 11089); chain order by clock leaf; SRAM write clocks one stage ahead; release bars below
+017,aa2ec12 (clean clone; flow inputs of 84795e3; release 1.1),tree-stage trials C and D on run 016 flow; whole run by make signoff (recorded) and release bars on its build,56.0 (func SS),0,7.9 (func FF; shift FF +9.1),0,0,8859.8,SIGNOFF PASS (make signoff: 29 pass); hold cells 4598 (run 015: 11089); chain order by clock leaf; SRAM write clocks one stage ahead; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.1

@@ -134,6 +134,7 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make four-state d-unsampled scan-shift gray-report clock-report cell-share check-views   # the project's own checks alone
     make risk-report DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef   # setup slack at SS of the read loop, the feed-through and each clock
     make final-timing cell-counts   # both modes at FF and SS on the final database; cells that each stage adds
+    make hold-report         # hold cells of each stage's database by repair round and endpoint class (build/reports/hold_report.rpt)
 
 The release bars must run in the clone that holds `build/`, because each
 fault is planted in a copy of the project and its build folder. From another
