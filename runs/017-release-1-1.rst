@@ -139,8 +139,9 @@ started without ``SIGNOFF_FLAGS=--record``: it was stopped seconds after its
 sign-off command started, and ``make signoff SIGNOFF_FLAGS=--record
 THREADS=8`` was run in its place, which found every stage up to date and ran
 the sign-off command and the own checks. Run 016's flow in ``/work/clean18``
-had been stopped before run 017 started; nothing else ran beside it but the
-hold reports (two threads).
+had been stopped before run 017 started. Beside it ran ``.ci/run`` on a clean
+clone of 84795e3 (four threads, 18:37 to 18:49, passed) and the hold reports
+(two threads).
 
 .. list-table:: Stage times (8 threads)
    :header-rows: 1
