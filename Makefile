@@ -20,10 +20,10 @@ constraints = $(func_constraints) constraints/shift.sdc
 
 synth_inputs = flow/synth.tcl $(settings) $(DESIGN) $(rtl_files)
 floorplan_inputs = flow/floorplan.tcl flow/grid.tcl $(settings) $(BUILD)/1_synth.v
-place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl $(func_constraints) $(BUILD)/2_floorplan.odb
+place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl scripts/scan_common.tcl $(func_constraints) $(BUILD)/2_floorplan.odb
 global_inputs = $(place_inputs) constraints/shift.sdc flow/ci_check.tcl
-cts_inputs = flow/cts.tcl scripts/scan_leaf_order.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb
-cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts_func.odb
+cts_inputs = flow/cts.tcl scripts/scan_leaf_order.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb
+cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts_func.odb
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
 eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
 eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb

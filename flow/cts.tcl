@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/timing.tcl
+source scripts/scan_common.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 read_corners
@@ -12,15 +13,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 # the clock mux at the root of a clock net, through any buffers
 proc clock_root {net} {

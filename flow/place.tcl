@@ -20,14 +20,9 @@ global_placement -timing_driven -density $place_density
 set block [ord::get_db_block]
 
 # scan chains by location
+source scripts/scan_common.tcl
 source scripts/scan_stitch.tcl
-set file [open $build/3_place_scan.rpt w]
-puts $file [format "%-5s %-40s %6s  %s" chain domain flops "first / last"]
-foreach line $report {
-  lassign $line chain root count first last
-  puts $file [format "%-5d %-40s %6d  %s / %s" $chain $root $count $first $last]
-}
-close $file
+write_scan_report $build/3_place_scan.rpt $report
 
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
   global_connect

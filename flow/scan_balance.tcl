@@ -12,6 +12,8 @@
 # the port budgets' mean leaves it out; scan_en is held at the scan flops' SE pins, as in the shift
 # constraints, so that the registers behind clock gates are reached.
 
+source scripts/scan_common.tcl
+
 # scan_clk alone, as in shift, for the arrivals; the mode's constraints are read after the balance
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
@@ -32,15 +34,6 @@ proc balance_resize {cell size} {
     }
     sta::arrivals_invalid
   }
-}
-
-proc balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # names of the register instances below a net, through buffers, inverters and clock gates; macros are
@@ -110,10 +103,10 @@ foreach cell [get_cells -hierarchical *clock_mux.u_select] {
     error "scan balance: [$inst getName] has no clock port on A1"
   }
   set chain {}
-  set driver [balance_driver [[$inst findITerm B1] getNet]]
+  set driver [net_driver [[$inst findITerm B1] getNet]]
   while {$driver ne "" && [string match ${port}_scan_delay* [$driver getName]]} {
     set chain [linsert $chain 0 [$driver getName]]
-    set driver [balance_driver [[$driver findITerm A] getNet]]
+    set driver [net_driver [[$driver findITerm A] getNet]]
   }
   dict set trees $port [dict create input [get_pins -of_objects $cell -filter "lib_pin_name == B1"] chain $chain \
     sinks [balance_sinks [[$inst findITerm Y] getNet]] pins {}]

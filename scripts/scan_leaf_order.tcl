@@ -11,15 +11,7 @@
 # session's end.
 
 source constraints/scan_chains.tcl
-
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
+source scripts/scan_common.tcl
 
 proc leaf_first_stage {inst} {
   return [regexp {(^|\.)stage1(\[[0-9]+\])?(\$|$)} [string map {\\ {}} [$inst getName]]]
@@ -31,12 +23,12 @@ proc leaf_feeds_d {a b} {
   if {$net eq "NULL"} {
     return 0
   }
-  set driver [leaf_driver $net]
+  set driver [net_driver $net]
   if {$driver eq $a} {
     return 1
   }
   if {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
-    return [expr {[leaf_driver [[$driver findITerm A] getNet]] eq $a}]
+    return [expr {[net_driver [[$driver findITerm A] getNet]] eq $a}]
   }
   return 0
 }
@@ -97,7 +89,7 @@ proc leaf_trace_chain {index} {
     if {$out} break
     lappend members [[lindex $si 0] getInst]
   }
-  set driver [leaf_driver [[$block findBTerm $out_name] getNet]]
+  set driver [net_driver [[$block findBTerm $out_name] getNet]]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     error "$out_name has no port buffer"
   }
@@ -299,12 +291,6 @@ foreach {clock count period} $scan_chain_plan {
 
 set leaf_dead [leaf_unloaded $leaf_passed]
 
-set file [open $build/4_cts_scan.rpt w]
-puts $file [format "%-5s %-40s %6s  %s" chain domain flops "first / last"]
-foreach line $leaf_report {
-  lassign $line chain root count first last
-  puts $file [format "%-5d %-40s %6d  %s / %s" $chain $root $count $first $last]
-}
-close $file
+write_scan_report $build/4_cts_scan.rpt $leaf_report
 puts "scan links between two clock leaves: $leaf_links_before as stitched, $leaf_links_after in leaf order;\
   [dict size $leaf_dead] buffers of the old links drive nothing now"
