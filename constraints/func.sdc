@@ -25,12 +25,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # scan inputs of the scan flops
-# scan_en low makes every scan flop load its functional input (SDFH's next state is !D whatever SI is, with SE
-# low: tests/scan/d_unsampled.py --pin SI --se 0 proves it from the Liberty function of each flavor), so no
-# register samples its SI pin in this mode, and the library's hold arc on SI, which carries no condition on SE
-# beside the ones that do, has no meaning here; SI keeps its hold check in shift, where it is exercised. The
-# cut starts at the registers, so each chain's scan_in port keeps its hold check to its first flop: the sign-off
-# command requires a clocked port to keep one (its early run failed all 26 scan_in ports with the cut unbounded)
+# cut hold from registers to SDFH SI pins, since with scan_en low no scan flop samples SI
+# (tests/scan/d_unsampled.py --pin SI --se 0 proves it from each flavor's Liberty function) although the kit's
+# hold arc on SI ignores SE. SI keeps its hold check in shift, and each scan_in port keeps its own to its first
+# flop, which sign-off requires of a clocked port.
 set_false_path -hold -from [all_registers -edge_triggered] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"]
 
 # on-chip variation
@@ -102,8 +100,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mgmt]
 
 # reset pins
 set reset_ports [get_ports {rst_rx0_n rst_rx1_n rst_rx2_n rst_rx3_n rst_core_n rst_mgmt_n}]
-# a reset pin has no budget of its own; a zero delay against its domain's clock at its pin, without the
-# tree's latency, only starts the bound below, so the bound is the delay from the pin to the first stage
+# a reset pin has no budget of its own, so its zero delay against its domain's clock, taken at the pin without
+# the tree's latency, only starts the bound below, from the pin to the first stage
 foreach {port clock} {rst_rx0_n clk_rx0 rst_rx1_n clk_rx1 rst_rx2_n clk_rx2 rst_rx3_n clk_rx3 rst_core_n clk_core rst_mgmt_n clk_mgmt} {
   set_input_delay -clock $clock 0 [get_ports $port]
 }

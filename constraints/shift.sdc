@@ -7,11 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # test_mode high makes every clock mux pass scan_clk, so every register shifts on the one clock
 set_case_analysis 1 [get_ports test_mode]
 # scan_en high makes every scan flop load its scan input and opens every clock gate
-# the value is set on the scan flops' SE pins rather than on the port, because the kit's clock gate
-# model gives its rising CLK-to-GCLK arc no condition beside falling arcs conditioned on
-# "(ENA) + (!ENA * SE)", and OpenSTA drops such a default arc once a constant makes the condition true,
-# which would leave every register behind a gate without a rising scan clock edge. The gates' SE pins
-# stay free, so the gates pass the clock on that arc, as the silicon does with scan_en high
+# set on the scan flops' SE pins rather than the port, because OpenSTA drops the kit clock gate's unconditioned
+# rising CLK-to-GCLK arc once a constant makes its falling arcs' condition "(ENA) + (!ENA * SE)" true. With the
+# gates' SE pins free, every register behind a gate keeps its rising scan clock edge, as in silicon.
 set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # on-chip variation
@@ -45,8 +43,8 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # reset pins
-# a reset pin has no budget of its own; a zero delay against the scan clock at its pin, without the
-# tree's latency, only starts the bound below, so the bound is the delay from the pin to the first stage
+# a reset pin has no budget of its own, so its zero delay against the scan clock, taken at the pin without
+# the tree's latency, only starts the bound below, from the pin to the first stage
 set_input_delay -clock scan_clk 0 $reset_ports
 # each reset pin is asynchronous and feeds only reset synchronizers, whose first stage it must reach within 600 ps
 set_max_delay 600 -ignore_clock_latency -from $reset_ports
@@ -54,12 +52,9 @@ set_max_delay 600 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # functional data pins of the scan flops
-# scan_en high makes every scan flop load its scan input (SDFH's next state is !SI whatever D is, with SE
-# high: tests/scan/d_unsampled.py proves it from the Liberty function of each flavor), so no register samples
-# its D pin in this mode, and the library's hold check on D, which carries no condition on SE, has no
-# meaning here; the six trees' arrivals differ by up to 115 ps at FF, and every path between them ends on D;
+# cut hold from registers to D pins, since with scan_en high no register samples D (tests/scan/d_unsampled.py
+# proves it from each SDFH flavor's Liberty function) although the kit's hold check on D ignores SE. This takes
+# the hold need off every path between the six trees, up to 115 ps apart at FF, as all of them end on D.
+# The cut starts at registers because the feed-through and member data ports reach only D pins in this mode,
+# and sign-off requires a clocked port to keep a hold check.
 set_false_path -hold -from [all_registers -edge_triggered] -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
-# paths from the data ports to D pins keep their hold check: the same proof covers them, but the sign-off
-# command's rule that a clocked port keeps its hold check refuses a port whose only hold paths are cut (an
-# early run on a rebuild of run 015's placed database failed 1,322 data ports so, ft_in[0] first), and in this mode the
-# feed-through and member data ports reach D pins alone

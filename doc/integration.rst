@@ -761,33 +761,45 @@ estimates:
 Known weaknesses
 ----------------
 
-- Hold at FF is the smallest slack in both modes (see Timing at sign-off):
-  in ``func`` it is 1.9 ps beyond the chip margin of 6 ps (see Hold margin). The ECO's detailed route lays the nets of the cells it
-  changed and the signal nets whose M1 or M2 wires cross those cells (345
-  nets in run 017), with every other routed net frozen.
-- The tree stage repairs ``shift`` hold on parasitics estimated from
-  placement, which undercount long port wires. Its ``shift`` session added
-  1,358 hold cells. On the routed parasitics ``scan_clk`` hold was still
-  -6.8 ps at FF and -8.9 ps at SS, with 5 endpoints failing, and the ECO's
-  shift round changed 68 cells to clear them (run record, section The whole
-  run).
-- The shift hold cells also delay the paths they sit on in ``func``. The
-  worst ``func`` setup path at SS is a feed-through input's path through
+- Hold at FF is the smallest slack in both modes (see Timing at sign-off).
+- In ``func`` the hold slack at FF is 1.9 ps beyond the chip margin of 6 ps
+  (see Hold margin).
+- The ECO's detailed route lays the nets of the cells it changed and the
+  signal nets whose M1 or M2 wires cross those cells (345 nets in run 017),
+  with every other routed net frozen.
+- The tree stage's ``shift`` session added its 1,358 hold cells on parasitics
+  estimated from placement, which undercount long port wires.
+- On the routed parasitics ``scan_clk`` hold was still -6.8 ps at FF and
+  -8.9 ps at SS, with 5 endpoints failing.
+- The ECO's shift round changed 68 cells to clear those endpoints (run record,
+  section The whole run).
+- The shift hold cells also delay the paths they sit on in ``func``.
+- The worst ``func`` setup path at SS is a feed-through input's path through
   three hold cells (see Timing at sign-off).
-- The members' scan paths scale from FF to SS unlike the core's. The tree
-  stage balances the scan clock on placement parasitics. After the balance the
-  mean over all registers was 321.9 ps at FF and 500.1 ps at SS, and every
-  tree was within 10.3 ps of it, against the core tree's mean (330.3 ps at FF,
-  491.2 ps at SS) as the target (``build/flow/4_cts_shift.log``).
+- The members' scan paths scale from FF to SS unlike the core's.
+- The tree stage balances the scan clock on placement parasitics, with the
+  core tree's mean (330.3 ps at FF, 491.2 ps at SS) as the target.
+- After the balance the mean over all registers was 321.9 ps at FF and
+  500.1 ps at SS (``build/flow/4_cts_shift.log``).
+- After the balance every tree was within 10.3 ps of the mean over all
+  registers.
 - The write clocks one stage ahead of their leaves widened the member trees'
-  skew to 39.0 to 50.3 ps (29.1 to 49.0 ps in release 1.0; limit 80).
+  skew to 39.0 to 50.3 ps, against 29.1 to 49.0 ps in release 1.0 and a limit
+  of 80 ps.
+- The block's own static IR drop in run 017 (1.77% on VDD at
+  ``u_sram_m3_l2`` and 1.84% on VSS at ``u_sram_m1_l2``, limit 2%) leaves the
+  chip only 0.23% and 0.16% of the 2% budget down to the block's feed points
+  (see Power). The block does not yet meet its share of the budget, a target
+  of at most 1.0% so that the chip keeps at least 1.0%.
 
 The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's 238 windows, and 34,194 markers in 16
-  rules that stock blocks also break were not judged.
-- The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins, and no device was extracted.
+- The DRC deck ran on 48 of the die's 238 windows.
+- The DRC's 34,194 markers in 16 rules that stock blocks also break were not
+  judged.
+- The kit has no LVS deck.
+- The GDS's metal and vias were traced to the cells' pins without extracting
+  any device.
 - The routing check held the nets with a non-default rule, the clock roots
   among them, to the LEF's spacing and not to their rule's.
-- The kit has no antenna rules, and no antenna check ran.
+- No antenna check ran, because the kit has no antenna rules.

@@ -7,12 +7,11 @@ How the run was made
 ``git clone`` of the repository at commit 8ac8acc into a folder placed beside
 the project, so that the sign-off command's ``lock`` check finds the issued
 limits, then ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` in it with an
-empty HOME (a new folder under ``/tmp``) and the default build folder
-``build/flow``. While the flow ran, the clone was fast-forwarded to b0db374,
-which changes one fault's command in ``signoff/aralia_foht.toml`` (read only
-by the sign-off command), and then to 0881ec6, which changes the integration
-notes alone. No input of a flow stage changed, so every stage matches 0881ec6,
-the commit of release 1.0.
+empty HOME and the default build folder ``build/flow``. While the flow ran,
+the clone was fast-forwarded to b0db374, which changes one fault's command in
+``signoff/aralia_foht.toml`` (read only by the sign-off command), and then to
+0881ec6, which changes the integration notes alone. No input of a flow stage
+changed, so every stage matches 0881ec6, the commit of release 1.0.
 
 This is the first whole run with the placement stage's port buffering of
 ``scan_en`` and ``test_mode`` (b2efc28), which run 014 missed sign-off for.

@@ -4,8 +4,8 @@ Run 016: hold cells at their causes, judged at the tree stage
 How the runs were made
 ----------------------
 
-Three builds, each in a clone of the repository under ``/var/cache`` with an
-empty HOME and ``THREADS=8``; none went past global route, and none is a
+Three builds, each in a clone of the repository of its own with an empty
+HOME and ``THREADS=8``; none went past global route, and none is a
 release.
 
 - **Run 015 rebuilt** (commit aafdb9c, whose flow inputs equal release 1.0's

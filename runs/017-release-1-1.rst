@@ -7,7 +7,7 @@ How the runs were made
 Every build ran in a clone of the repository with ``THREADS=8`` (trials C
 and D with 6 and 4 threads), with an empty HOME.
 
-- **Run 016's flow again** (commit e9b3222, clean clone ``/work/clean18``):
+- **Run 016's flow again** (commit e9b3222, in a clean clone):
   ``make signoff``, stopped in its first detailed route once trials C and D
   had decided. Its tree stage is the "before" of this run.
 - **Trial C**: e9b3222 with ``scripts/scan_leaf_order.tcl`` in the tree
@@ -16,7 +16,7 @@ and D with 6 and 4 threads), with an empty HOME.
   build/flow/4_cts.odb``.
 - **Trial D** (the files of commit 84795e3): trial C with the SRAM write
   clocks one stage ahead of their leaf, in the same way.
-- **Run 017** (commit 84795e3, clean clone ``/work/clean19`` beside the
+- **Run 017** (commit 84795e3, in a clean clone placed beside the
   project): ``make signoff``, then the release bars on the same build.
 
 ``make hold-report`` counted the hold cells of each database by the round
@@ -129,7 +129,7 @@ flow of run 017.
 The whole run
 -------------
 
-``git clone`` of the repository at 84795e3 into ``/work/clean19``, beside
+``git clone`` of the repository at 84795e3 into a folder placed beside
 the project, so that the sign-off command's ``lock`` check finds the issued
 limits, then ``make signoff THREADS=8`` with an empty HOME. While it routed,
 the clone was fast-forwarded to aa2ec12, which changes the SLVT fault's
@@ -138,10 +138,10 @@ changed, so every stage matches aa2ec12. That ``make signoff`` had been
 started without ``SIGNOFF_FLAGS=--record``: it was stopped seconds after its
 sign-off command started, and ``make signoff SIGNOFF_FLAGS=--record
 THREADS=8`` was run in its place, which found every stage up to date and ran
-the sign-off command and the own checks. Run 016's flow in ``/work/clean18``
-had been stopped before run 017 started. Beside it ran ``.ci/run`` on a clean
-clone of 84795e3 (four threads, 18:37 to 18:49, passed) and the hold reports
-(two threads).
+the sign-off command and the own checks. Run 016's flow in the clean clone of
+e9b3222 had been stopped before run 017 started. Beside it ran ``.ci/run`` on
+a clean clone of 84795e3 (four threads, 18:37 to 18:49, passed) and the hold
+reports (two threads).
 
 .. list-table:: Stage times (8 threads)
    :header-rows: 1
