@@ -13,7 +13,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 # M6 at twice the first width: the east-west straps carry each band's current to the M7 straps, and
 # their resistance was the larger part of the drop outside the SRAM column
 add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 carries most of the drop from the chip's feed rows, 21.6 um apart, to the SRAMs, which draw 7.9 mW each
+# with their allowance; at the widest strap that the kit allows, one strap of each rail every 2.7 um put the
+# worst drop at 0.56% and 0.72% on run 017's database, against 1.77% and 1.84% every 10.8 um
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -21,7 +24,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
   -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
+# each SRAM's 11 mA runs down its M5 straps to the M4 pins: at 0.216 um every 1.35 um the M5 share of its
+# drop fell from up to 5.4 mV to under 1.4 mV
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.459 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
