@@ -24,7 +24,7 @@ clock-report gray-report risk-report cell-share:
 
 # hold cells by repair round and endpoint class: a table from each stage's database that exists, in the
 # flow's order, then the report; HOLD_STAGES may name other databases as LABEL=PATH
-HOLD_STAGES ?= $(foreach stage,4_cts_func 4_cts 5_route 5_eco_shift 5_eco_func 6_final,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage)=$(BUILD)/$(stage).odb))
+HOLD_STAGES ?= $(foreach stage,4_cts_func 4_cts 5_route 5_eco_shift 5_eco_func 5_recover 6_final,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage)=$(BUILD)/$(stage).odb))
 .PHONY: hold-report
 hold-report:
 	@mkdir -p $(REPORTS)/hold
@@ -36,3 +36,23 @@ hold-report:
 	  tables="$$tables $$label=$(REPORTS)/hold/$$label.txt"; \
 	done; \
 	python3 scripts/hold_report.py $(REPORTS)/hold_report.rpt $$tables
+
+# static drop by layer, tile and region, and power by group, from the sign-off command's power table;
+# GRID and CHIP_PITCH try another grid or chip strap pitch on the same database, FEED_STRIDE fewer feed points
+IR_DB ?= $(BUILD)/6_final.odb
+POWER_TABLE ?= build/signoff/aralia_foht/power/instances.tsv
+GRID ?=
+CHIP_PITCH ?=
+FEED_STRIDE ?=
+.PHONY: ir-report
+ir-report:
+	@mkdir -p $(REPORTS)/ir
+	@test -f $(POWER_TABLE) || { echo "ir-report: no power table $(POWER_TABLE)"; exit 1; }
+	@for rail in VDD VSS; do \
+	  QT_QPA_PLATFORM=offscreen RAIL=$$rail DB=$(IR_DB) POWER=$(POWER_TABLE) OUT=$(REPORTS)/ir GRID=$(GRID) \
+	    CHIP_PITCH=$(CHIP_PITCH) FEED_STRIDE=$(FEED_STRIDE) THREADS=$(THREADS) \
+	    openroad -gui -no_init -exit scripts/ir_breakdown.tcl > $(REPORTS)/ir/$$rail.log 2>&1; \
+	  grep -q "^ir_breakdown: done" $(REPORTS)/ir/$$rail.log || { tail -5 $(REPORTS)/ir/$$rail.log; exit 1; }; \
+	  grep -E "feed points|Percentage" $(REPORTS)/ir/$$rail.log; \
+	done
+	python3 scripts/ir_power_report.py $(REPORTS)/ir $(POWER_TABLE) $(REPORTS)/ir_power.rpt
