@@ -6,9 +6,9 @@ corner its SS delay, and the block its area. For each single-input, single-outpu
 the given Liberty files (BUF* and HB*, every threshold flavor) this script reads the A-to-Y arc's
 cell_rise and cell_fall tables at the FF and SS corners, interpolates them at one input slew and one
 load, and prints the cell's area, its FF and SS delays (mean of rise and fall), the SS delay that each ps
-bought at FF costs, and the area that each ps bought at FF costs. The last line names the cells whose
-FF delay comes at the least SS delay and the least area: a cell is kept if no other cell is at least as
-good in both figures and better in one.
+bought at FF costs, and the area and the TT leakage that each ps bought at FF costs. The last line names
+the cells whose FF delay comes at the least SS delay, the least area and the least leakage: a cell is kept
+if no other cell is at least as good in all three figures and better in one.
 
     hold_cell_choice.py [--slew PS] [--load FF] LIBDIR
 
@@ -74,7 +74,13 @@ def cells(text, slew, load):
             raise SystemExit(f"FAIL {name}: no arc from A")
         delay = (lookup(table(arc.group(1), "cell_rise"), slew, load)
                  + lookup(table(arc.group(1), "cell_fall"), slew, load)) / 2
-        found[name] = (area, delay)
+        # the state-independent leakage groups, in pW
+        leakage = sum(float(value) for group, value in re.findall(
+            r"leakage_power\s*\(\s*\)\s*\{((?:(?!\}).)*?value\s*:\s*([0-9.eE+-]+)(?:(?!\}).)*)\}", body, re.S)
+            if "when" not in group) / 1000
+        if leakage <= 0:
+            raise SystemExit(f"FAIL {name}: no leakage")
+        found[name] = (area, delay, leakage)
     return found
 
 
@@ -85,7 +91,7 @@ def main():
     parser.add_argument("libdir")
     arguments = parser.parse_args()
     corners = {}
-    for corner in ("FF", "SS"):
+    for corner in ("FF", "SS", "TT"):
         paths = sorted(glob.glob(os.path.join(arguments.libdir, f"asap7sc7p5t_INVBUF_*VT_{corner}_nldm_220122.lib*")))
         if len(paths) != 3:
             print(f"FAIL {len(paths)} INVBUF files for {corner}, not one a flavor")
@@ -94,20 +100,23 @@ def main():
         for path in paths:
             corners[corner].update(cells(read(path), arguments.slew, arguments.load))
     names = sorted(corners["FF"])
-    if not names or set(names) != set(corners["SS"]):
+    if not names or set(names) != set(corners["SS"]) or set(names) != set(corners["TT"]):
         print("FAIL the corners list different cells, or none")
         return 1
     rows = []
     print(f"# slew {arguments.slew} ps, load {arguments.load} fF; delays in ps, area in um2")
-    print(f"{'cell':24s} {'area':>8s} {'ff_ps':>7s} {'ss_ps':>7s} {'ss_per_ff':>9s} {'area_per_ff':>11s}")
+    print(f"# leakage at TT in nW, as the kit's Liberty gives it")
+    print(f"{'cell':24s} {'area':>8s} {'ff_ps':>7s} {'ss_ps':>7s} {'leak_nw':>8s} {'ss_per_ff':>9s} {'area_per_ff':>11s} {'leak_per_ff':>11s}")
     for name in names:
-        area, fast = corners["FF"][name]
+        area, fast, _ = corners["FF"][name]
         slow = corners["SS"][name][1]
-        rows.append((name, area, fast, slow, slow / fast, area / fast))
-    for name, area, fast, slow, ratio, cost in sorted(rows, key=lambda row: row[4]):
-        print(f"{name:24s} {area:8.4f} {fast:7.1f} {slow:7.1f} {ratio:9.2f} {cost:11.5f}")
+        leakage = corners["TT"][name][2]
+        rows.append((name, area, fast, slow, slow / fast, area / fast, leakage, leakage / fast))
+    for name, area, fast, slow, ratio, cost, leakage, leak_cost in sorted(rows, key=lambda row: row[4]):
+        print(f"{name:24s} {area:8.4f} {fast:7.1f} {slow:7.1f} {leakage:8.3f} {ratio:9.2f} {cost:11.5f} {leak_cost:11.5f}")
+    figures = (4, 5, 7)
     kept = [row for row in rows if not any(
-        other[4] <= row[4] and other[5] <= row[5] and (other[4] < row[4] or other[5] < row[5]) for other in rows)]
+        all(other[i] <= row[i] for i in figures) and any(other[i] < row[i] for i in figures) for other in rows)]
     print("HOLD-CELLS " + " ".join(row[0] for row in sorted(kept, key=lambda row: row[4])))
     return 0
 
