@@ -27,7 +27,8 @@ cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl scripts/scan_common.tcl fl
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
 eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
 eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
-finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_eco_func.odb
+recover_inputs = flow/recover.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
+finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_recover.odb
 final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
 views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb $(BUILD)/6_final.spef
@@ -59,7 +60,8 @@ $(BUILD)/cts_shift.hash: $(BUILD)/4_cts_func.odb
 $(BUILD)/route.hash: $(BUILD)/4_cts.odb
 $(BUILD)/eco_shift.hash: $(BUILD)/5_route.odb
 $(BUILD)/eco_func.hash: $(BUILD)/5_eco_shift.odb
-$(BUILD)/finish.hash: $(BUILD)/5_eco_func.odb
+$(BUILD)/recover.hash: $(BUILD)/5_eco_func.odb
+$(BUILD)/finish.hash: $(BUILD)/5_recover.odb
 $(BUILD)/gds.hash $(BUILD)/views.hash $(BUILD)/final_timing.hash: $(BUILD)/6_final.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.hash
@@ -101,6 +103,13 @@ $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
 	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef ECO_REPORT=eco_func \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_func.log 2>&1 || { tail -20 $(BUILD)/5_eco_func.log; exit 1; }
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
+
+$(BUILD)/5_eco_func.spef: $(BUILD)/5_eco_func.odb
+
+# threshold recovery by setup slack on the routed parasitics; masters only, so the wires stay
+$(BUILD)/5_recover.odb: $(BUILD)/recover.hash
+	$(OPENROAD) flow/recover.tcl > $(BUILD)/5_recover.log 2>&1 || { tail -20 $(BUILD)/5_recover.log; exit 1; }
+	grep "^recover:" $(BUILD)/5_recover.log
 
 # fill, final database, netlist, DEF and parasitics
 $(BUILD)/6_final.odb: $(BUILD)/finish.hash

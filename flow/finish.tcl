@@ -2,7 +2,7 @@ source flow/settings.tcl
 set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 
-read_db $build/5_eco_func.odb
+read_db $build/5_recover.odb
 set block [ord::get_db_block]
 
 # fill

@@ -1,14 +1,13 @@
 read_db build/flow/6_final.odb
 set block [ord::get_db_block]
 
-# repair's buffer and inverter on SLVT, from RVT and LVT
-# RVT alone sufficed while the hold cells were BUFx2_R; with the hold cells on HB4xp67_SL, the RVT
-# BUFx2 and INVx1 took the share to about 26% at global route of run 017, under the 28% limit, while
-# the port buffers (BUFx2_L) take it to about 32%
+# repair's buffers, inverters and hold cells on SLVT, from RVT and LVT
+# the threshold recovery leaves about 2% of the cells on SLVT, and the BUFx2 and INVx1 alone then take the
+# share to 24% of run 017's recovered database, under the 28% limit; the hold cells take it over
 set swapped 0
 foreach inst [$block getInsts] {
   set old [[$inst getMaster] getName]
-  if {![regexp {^(BUFx2|INVx1)_ASAP7_75t_(R|L)$} $old -> cell]} continue
+  if {![regexp {^(BUFx2|INVx1|HB[1-4]xp67)_ASAP7_75t_(R|L)$} $old -> cell]} continue
   $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
   incr swapped
 }

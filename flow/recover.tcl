@@ -1,0 +1,160 @@
+# threshold recovery on the routed database: cells with setup slack to spare go one flavor up
+# (SLVT to LVT, LVT to RVT). The flavors of a cell share one footprint and pin layout, so the wires stay
+# as they are. Registers, clock gates, clock muxes, SRAMs and the clock trees keep their flavor, so that
+# clock arrivals, the port registers' spread and every register's own setup and hold stay as routed.
+source flow/settings.tcl
+source flow/timing.tcl
+set build $::env(BUILD)
+set_thread_count $::env(THREADS)
+read_corners
+
+read_db $build/5_eco_func.odb
+read_spef -corner slow $build/5_eco_func.spef
+read_spef -corner fast $build/5_eco_func.spef
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+write_timing_report $build/5_recover_before_timing.rpt
+
+# a cell moves only where the worst setup slack through it at SS is this much, and every swap that leaves
+# an endpoint below the floor is undone; the floor keeps the func target of 50 ps with room for the
+# final extraction
+set recover_slack 100
+set recover_floor 60
+set next_flavor {SL L L R}
+
+proc worst_setup {} {
+  set worst 1e9
+  foreach clock [clock_names] {
+    lassign [path_slacks $clock slow max] slack
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc worst_hold_fast {} {
+  set worst 1e9
+  foreach clock [clock_names] {
+    lassign [path_slacks $clock fast min] slack
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc flavor_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+proc candidate {inst} {
+  global sram_master
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(SDFH|DFF|DLL|DHL|ICG|TAPCELL|FILLER)} $master] || [string match *clock_mux* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  # a cell that no constrained path crosses in func, such as the scan clock's delay chain, stays
+  if {$worst == 1e9} {
+    return -1e9
+  }
+  return $worst
+}
+
+# undo the swaps on a path and on the cells that load its nets, whose input pins set its drivers' delay
+proc undo_on_path {path} {
+  upvar swapped swapped
+  set undone 0
+  foreach pin [[$path path] pins] {
+    set cells [get_cells -quiet -of_objects $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {![dict exists $swapped $name]} continue
+      replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict unset swapped $name
+      incr undone
+    }
+  }
+  return $undone
+}
+
+set setup_before [worst_setup]
+set hold_before [worst_hold_fast]
+set floor [expr {min($recover_floor, $setup_before)}]
+puts [format "recover: worst setup %.1f ps at SS, worst hold %.1f ps at FF, floor %.1f ps" $setup_before $hold_before $floor]
+
+foreach {from to} $next_flavor {
+  # swap
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {![candidate $inst]} continue
+    set parts [flavor_of [[$inst getMaster] getName]]
+    if {![llength $parts] || [lindex $parts 1] ne $from} continue
+    if {[output_slack $inst] < $recover_slack} continue
+    set target [get_lib_cells -quiet */[lindex $parts 0]$to]
+    if {![llength $target]} continue
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex $target 0]
+  }
+  puts "recover: [dict size $swapped] cells from $from to $to"
+
+  # undo on the paths that fell below the setup floor or below the hold they had at FF
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$floor - 0.01}]]
+    lappend paths {*}[find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {min($hold_before, $chip_hold_margin) - 0.01}]]
+    if {![llength $paths]} break
+    set undone 0
+    foreach path $paths {
+      incr undone [undo_on_path $path]
+    }
+    puts "recover: round $round, [llength $paths] endpoints below their floor, $undone swaps undone"
+    if {!$undone} {
+      error "recover: endpoints below their floor with no swapped cell on or beside their paths"
+    }
+  }
+  puts "recover: [dict size $swapped] cells kept at $to"
+}
+
+set setup_after [worst_setup]
+set hold_after [worst_hold_fast]
+puts [format "recover: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $setup_after $hold_after]
+if {$setup_after < $floor - 0.05 || $hold_after < min($hold_before, $chip_hold_margin) - 0.05} {
+  error "recover: timing fell below its floor"
+}
+
+write_db $build/5_recover.odb
+write_timing_report $build/5_recover_after_timing.rpt
