@@ -137,7 +137,7 @@ def power_section(out, folder, power_path, sram_mw):
             group[2] += float(row["internal_w"]) * 1000
             group[3] += float(row["leakage_w"]) * 1000
             match = re.search(r"_ASAP7_75t_([A-Z]+)$", row["cell"])
-            if match:
+            if match and classes[name] != "physical":
                 flavors[match.group(1)][0] += 1
                 flavors[match.group(1)][1] += float(row["leakage_w"]) * 1000
                 if classes[name] == "hold":
@@ -158,7 +158,7 @@ def power_section(out, folder, power_path, sram_mw):
     out.append(f"  {'SRAM allowance':26s}{srams:8d}{'':11s}{'':10s}{'':9s}{allowance:9.3f}")
     out.append(f"  {'total':26s}{'':8s}{'':11s}{'':10s}{'':9s}{total:9.3f}")
     out.append("")
-    out.append("standard-cell leakage by threshold flavor at TT, mW")
+    out.append("standard-cell leakage by threshold flavor at TT, mW (taps and fill left out)")
     for flavor in ("R", "L", "SL"):
         count, leakage = flavors[flavor]
         hold_count, hold_leakage = hold_flavors[flavor]
@@ -171,8 +171,10 @@ def main():
     with open("signoff/aralia_foht.limits.toml") as file:
         sram_mw = float(re.search(r"macro_mw\.\w+ = ([0-9.]+)", file.read()).group(1))
     regions = read_regions(folder)
-    out = [f"drop and power of {folder}: chip M8 pitch {regions['chip_pitch'][0]} um, fed at every "
-           f"{int(regions['feed_stride'][0])} M7 strap(s) of a rail, {sram_mw} mW allowance per SRAM", ""]
+    stride = int(regions["feed_stride"][0])
+    fed = "every M7 strap" if stride == 1 else f"one M7 strap in {stride}"
+    out = [f"drop and power: chip M8 pitch {regions['chip_pitch'][0]} um feeding {fed} of a rail, "
+           f"{sram_mw} mW allowance per SRAM", ""]
     for rail in ("VDD", "VSS"):
         drop_section(out, folder, rail, regions)
         region_section(out, folder, rail, regions)
