@@ -214,7 +214,7 @@ set setup_margin 0
 set hold_margin [expr {10 + $chip_hold_margin}]
 set hold_buffer_percent 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_hold func $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+repair_hold $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

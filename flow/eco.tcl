@@ -110,7 +110,7 @@ if {$mode eq "shift"} {
     $reference_shift [get_full_name $fast_reference]]
   puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
   set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
-  repair_hold shift $hold_margin -verbose
+  repair_hold $hold_margin -verbose
   set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
 } else {
   # slew and capacitance
@@ -124,7 +124,7 @@ if {$mode eq "shift"} {
   # routing left below zero or nearly so on the extracted parasitics (run 006 met hold at FF by 0.3 ps).
   # Only the changed nets are routed again, so a few ps cover their new wires; the chip's hold margin comes on top
   set hold_margin [expr {3 + $chip_hold_margin}]
-  repair_hold func $hold_margin -verbose
+  repair_hold $hold_margin -verbose
 
   # clock pin slew
   # after the hold repair, since the timer's parasitics go stale once a cell is swapped outside a repair

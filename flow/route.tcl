@@ -27,7 +27,7 @@ repair_design
 # the chip's hold margin (flow/settings.tcl) comes on top of the 10 ps that cover detailed routing
 set hold_margin [expr {10 + $chip_hold_margin}]
 repair_timing -setup -repair_tns 100 -verbose
-repair_hold func $hold_margin -verbose
+repair_hold $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_repair.rpt

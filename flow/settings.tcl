@@ -41,14 +41,10 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # and half the cells; the RVT and LVT delay cells buy more delay per area but cost 1.86 to 2.05 ps at SS for
 # each ps at FF. HB1xp67_SL (15.0 ps for 25.8, 1.72, 0.058 um2) follows for what the larger cell leaves:
 # an endpoint whose setup slack is below the larger cell's delay. Both are on the script's list of cells that
-# no other cell beats in SS cost, area and leakage for each ps bought.
+# no other cell beats in SS cost, area and leakage for each ps bought. Each leaks 3.6 or 5.1 nW at TT, where
+# HB4xp67_R leaks 0.04 nW, so the threshold recovery (flow/recover.tcl) moves a hold cell to LVT or RVT
+# wherever the routed path has setup slack to spare
 set hold_cells {HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL}
-# in func, HB4xp67_R goes first wherever the path keeps this much setup slack at SS after it: it gives 49.0 ps
-# at FF for 100.5 ps at SS (2.05), 28% less area for each ps bought than HB4xp67_SL, and leaks 0.04 nW at
-# TT against 3.6. The shift rounds leave it out, since their setup is timed at 100 MHz and would let it onto
-# func paths that have no slack to spare.
-set hold_cells_spare_setup {HB4xp67_ASAP7_75t_R}
-set hold_spare_setup_margin 70
 # a chip that times the block flat reads hold inside it 4 to 6 ps worse than the block's own timing, so every
 # hold repair works to its own margin plus this one, and the block meets hold at FF by at least this much
 set chip_hold_margin 6

@@ -136,30 +136,20 @@ proc write_path_reports {prefix} {
 }
 
 # hold repair with the project's hold cells, one master a pass, largest first: every other buffer and delay
-# cell is barred while the pass runs, and the flow's dont_use list is restored after it. MODE func adds the
-# cells that need setup slack to spare ahead of the others.
-proc repair_hold {mode margin args} {
-  global dont_use hold_cells hold_cells_spare_setup hold_spare_setup_margin
-  set passes {}
-  if {$mode eq "func"} {
-    foreach cell $hold_cells_spare_setup {
-      lappend passes $cell $hold_spare_setup_margin
-    }
-  }
-  foreach cell $hold_cells {
-    lappend passes $cell 0
-  }
+# cell is barred while the pass runs, and the flow's dont_use list is restored after it
+proc repair_hold {margin args} {
+  global dont_use hold_cells
   set buffers [get_lib_cells -quiet {*/BUF* */HB*}]
-  foreach {cell setup_margin} $passes {
+  foreach cell $hold_cells {
     if {![llength [get_lib_cells -quiet */$cell]]} {
       error "repair_hold: no hold cell $cell in the loaded libraries"
     }
   }
-  foreach {cell setup_margin} $passes {
+  foreach cell $hold_cells {
     set_dont_use $buffers
     unset_dont_use [get_lib_cells */$cell]
-    puts "repair_hold: $cell to a margin of $margin ps, keeping $setup_margin ps of setup slack"
-    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$args
+    puts "repair_hold: $cell to a margin of $margin ps"
+    repair_timing -hold -hold_margin $margin {*}$args
   }
   unset_dont_use $buffers
   set_dont_use $dont_use
