@@ -678,8 +678,11 @@ Power grid
 
 M1 rails with M2 followpins, M5 and M6 straps, M5 also over the macros to
 reach their M4 supply pins, and M7 straps as the block's supply pins. Static IR
-drop is at most 2% of the supply per rail with 3 mW per macro, fed where the
-chip's grid above joins the M7 straps. Signals route on M2 to M7.
+drop is at most 2% of the supply per rail with 3 mW per macro, from the chip's
+supply to the block's cells. The drops of the chip's grid and the block's grid
+add, so the block's own drop, fed where the chip's grid above joins the M7
+straps, is held to 1.0% of the supply per rail, and the chip's grid down to
+those points keeps the other 1.0%. Signals route on M2 to M7.
 
 .. list-table:: Straps (each rail; flow/grid.tcl)
    :header-rows: 1
@@ -699,12 +702,15 @@ chip's grid above joins the M7 straps. Signals route on M2 to M7.
      - carries each band's current east and west to the M7 straps
    * - M7
      - 0.544 um
-     - 10.8 um
-     - the block's supply pins, fed by the chip's straps above
-   * - M5 over macros
-     - 0.12 um
      - 2.7 um
-     - reaches the macros' M4 supply pins
+     - the block's supply pins, fed by the chip's straps above; the widest
+       strap that the kit's width table allows, so the pitch sets the drop
+       along the straps between the chip's feed rows 21.6 um apart
+   * - M5 over macros
+     - 0.216 um
+     - 1.35 um
+     - carries each macro's 7.9 mW (3 mW allowance included) down to its M4
+       supply pins
 
 The chip's feed points are taken at every crossing of the block's M7 straps
 with the chip's M8 straps, one strap of each rail every 21.6 um
