@@ -125,8 +125,9 @@ foreach {from to} $next_flavor {
     if {[output_slack $inst] < $recover_slack} continue
     set target [get_lib_cells -quiet */[lindex $parts 0]$to]
     if {![llength $target]} continue
-    dict set swapped [$inst getName] [[$inst getMaster] getName]
-    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex $target 0]
+    set name [string map {\\ {}} [$inst getName]]
+    dict set swapped $name [[$inst getMaster] getName]
+    replace_cell [get_cells $name] [lindex $target 0]
   }
   puts "recover: [dict size $swapped] cells from $from to $to"
 
@@ -155,6 +156,57 @@ puts [format "recover: worst setup %.1f ps at SS, worst hold %.1f ps at FF" $set
 if {$setup_after < $floor - 0.05 || $hold_after < min($hold_before, $chip_hold_margin) - 0.05} {
   error "recover: timing fell below its floor"
 }
+
+# hold by flavor
+# the ECO repairs hold before its own detailed route, whose new wires took a register path of run 018 from
+# 9 ps to 5.0 ps at FF. What stays below the chip's margin and 2 ps more is mended here without new wires:
+# the first cell of the path that can go one flavor up does, the launch register included, since a slower
+# clock-to-output or data cell only delays the data
+set hold_target [expr {$chip_hold_margin + 2}]
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_target - 0.01}]]
+  if {![llength $paths]} break
+  set held {}
+  foreach path $paths {
+    set pins [[$path path] pins]
+    set capture [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+    foreach pin [lreverse $pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {![llength $cell]} continue
+      set name [get_full_name $cell]
+      if {$name eq $capture || [dict exists $held $name]} continue
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      set parts [flavor_of $master]
+      if {![llength $parts] || [lindex $parts 1] eq "R" || [string match ICG* $master]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
+      set to [dict get {SL L L R} [lindex $parts 1]]
+      dict set held $name $master
+      replace_cell $cell [lindex [get_lib_cells */[lindex $parts 0]$to] 0]
+      break
+    }
+  }
+  if {![dict size $held]} {
+    puts "recover: [llength $paths] endpoints below $hold_target ps of hold at FF with no cell left to slow"
+    break
+  }
+  if {[worst_setup] < $floor - 0.05} {
+    dict for {name master} $held {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    puts "recover: hold round $round undone, setup fell below the floor"
+    break
+  }
+  puts "recover: hold round $round, [llength $paths] endpoints below $hold_target ps at FF, [dict size $held] cells one flavor up"
+}
+puts [format "recover: worst setup %.1f ps at SS, worst hold %.1f ps at FF" [worst_setup] [worst_hold_fast]]
 
 write_db $build/5_recover.odb
 write_timing_report $build/5_recover_after_timing.rpt
