@@ -17,3 +17,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 015,0881ec6 (clean clone; release 1.0),whole run by make signoff (recorded) and release bars on its build,19.0 (func SS),0,3.1 (func FF; shift FF +3.6),0,0,9197.3,SIGNOFF PASS: 29 pass (make signoff) and 30 pass under --release; faults 8 of 8; ECO DR with frozen nets 446 nets 29.7 min 0 violations; release 1.0
 016,41d244e (clean clone; tree stage and global route only),hold cells at their causes: run 015 rebuilt to the tree stage; trials A (adb8060) and B to the tree stage; B to global route,54.6 (func SS at global route),0,15.6 (func FF at global route; shift FF +11.0 at the tree stage),0,,,NOT SIGNED: no detailed route; hold cells 6547 through global route (run 015: 10369 at the tree stage and 10978 at global route); trial A shift port exception failed the early run (port_hold)
 017,aa2ec12 (clean clone; flow inputs of 84795e3; release 1.1),tree-stage trials C and D on run 016 flow; whole run by make signoff (recorded) and release bars on its build,56.0 (func SS),0,7.9 (func FF; shift FF +9.1),0,0,8859.8,SIGNOFF PASS (make signoff: 29 pass); hold cells 4598 (run 015: 11089); chain order by clock leaf; SRAM write clocks one stage ahead; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.1
+018a,37eace6 (clean clone beside the project; grid with an HB4xp67_R hold pass and threshold recovery),global route; stopped in its detailed route,4.9 (func SS at global route),0,16.0 (func FF at global route),0,,,NOT SIGNED: HB4xp67_R hold cells from the tree stage's func session plus a shift-session hold cell took ft_in[2] to +4.9 ps; trial G (a0adbc2; grid alone) at global route: +57.9 ps; hold +16.0 ps; overflow 0
+018,4737a70 (clean clone beside the project; release 1.2),whole run by make signoff (recorded) and release bars on its build,65.6 (func SS),0,12.1 (func FF; shift FF +9.1),0,0,8865.5,SIGNOFF PASS (make signoff: 29 pass); block's own IR drop VDD 0.56% VSS 0.72% (run 017: 1.77% 1.84%); power 132.6 mW; hold cells 4654; SLVT 2.32%; M7 straps every 2.7 um a rail; threshold recovery 5424 SLVT to LVT and 8736 LVT to RVT; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.2
