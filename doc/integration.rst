@@ -6,34 +6,38 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 57,514 standard cells (taps and fill aside) and 12
+group. The block contains 57,569 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.1 of the block, built from commit aa2ec12. The figures in
-these notes come from run 017, the release run, which made the block with
+This is release 1.2 of the block, built from commit 4737a70. The figures in
+these notes come from run 018, the release run, which made the block with
 ``make signoff`` in a clean clone and then ran the release bars on the same
 build. They are taken from its final database (``build/flow/6_final.odb``) and
-the reports of its build, and the run is recorded in *Run 017: chain order,
-SRAM write clocks and release 1.1*, called the run record below. Release 1.0
-(commit 0881ec6, run 015) had the same RTL, outline, pins and budgets; release
-1.1 changes the hold repair and the clock and scan wiring inside the block
-(see Hold margin).
+the reports of its build, and the run is recorded in *Run 018: the block's
+share of the IR budget and release 1.2*, called the run record below. Release
+1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run 015) had
+the same RTL, outline, pins and budgets. Release 1.2 changes the power grid
+(M7 straps every 2.7 um on each rail, and SRAM M5 straps 0.216 um wide every
+1.35 um) and the feed points (384 on VDD and 343 on VSS, on the same assumed
+chip M8 plan), and it adds the threshold recovery stage (see Power and Hold
+margin).
 
 Sign-off status
 ---------------
 
 ``make signoff`` gave SIGNOFF PASS with 29 checks passed and every one of the
-project's own checks passing. The release bars on the same build gave SIGNOFF
-PASS with 30 checks passed, the faults planted in every own check among them
-(run record, section Verdict). Nothing is pending at the sign-off command.
+project's own checks passing. The release bars on the same build gave
+SIGNOFF PASS with 30 checks passed, the faults planted in every own check
+among them (run record, section Verdict). Nothing is pending at the sign-off
+command.
 
 Hold margin
 -----------
 
-The block meets hold at FF with at least 6 ps to spare in both modes: +7.9 ps
+The block meets hold at FF with at least 6 ps to spare in both modes: +12.1 ps
 in ``func`` and +9.1 ps in ``shift`` in the sign-off command's figures (see
 Timing at sign-off). Every hold repair of the flow works to its own margin
 plus this chip margin of 6 ps (``chip_hold_margin`` in ``flow/settings.tcl``).
@@ -41,13 +45,18 @@ The reason is the chip's flat timing: with the kit, a chip that times a
 block flat, with the block's netlist and parasitics among its own, has read
 hold inside the block 4 to 6 ps worse than the block's own timing does. The
 margin lets such a chip meet hold inside the block without an ECO of it. A
-chip whose flat timing reads hold inside the block more than 7.9 ps worse
-than these figures must have the block repaired.
+chip whose flat timing reads hold inside the block more than 9.1 ps worse
+than the block's own timing must have the block repaired.
 
-The hold cells are the kit's delay cell HB4xp67_SL (4,598 of them, 469.3 um2),
+The hold cells are the kit's delay cell HB4xp67 (4,654 of them, 475.0 um2),
 bought where the hold need arises: the scan chains follow the clock tree's
 leaves, and each SRAM's write clock pin is clocked one tree stage ahead of
-its nearest leaf (see Clock trees and Scan).
+its nearest leaf (see Clock trees and Scan). The hold repairs place them as
+SLVT cells (HB4xp67_SL). The threshold recovery stage (``flow/recover.tcl``)
+then moves hold cells and other non-clock cells with at least 100 ps of setup
+slack at SS one flavor up on the routed database, without new wires. In run
+018 the stage left 3,409 hold cells as HB4xp67_R, 898 as HB4xp67_L and 347 as
+HB4xp67_SL (``runs/018/hold_report_run018.rpt``).
 
 Hand-off views
 --------------
@@ -94,8 +103,8 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 017 it passed all
-40 of its items (``runs/017/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 018 it passed all
+40 of its items (``runs/018/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +114,7 @@ View check
    * - abstract
      - name, size equal to the die, every signal pin as in the layout with its
        direction and shape, ``USE CLOCK`` on the seven clock ports, every pin
-       on the die edge, and the supplies (VDD 12 shapes, VSS 13, as in the
+       on the die edge, and the supplies (VDD 48 shapes, VSS 49, as in the
        layout)
    * - each timing model
      - the cell, VDD and VSS as ``pg_pin`` groups with a ``voltage_map`` (VDD
@@ -128,8 +137,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 017 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/017/check_views_selftest.rpt``).
+read. In run 018 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/018/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -152,14 +161,14 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 58.63% of the core (``runs/017/cell_share.rpt``).
+Cells, taps and macros fill 58.65% of the core (``runs/018/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-017's abstract (``build/flow/views/aralia_foht.lef``).
+018's abstract (``build/flow/views/aralia_foht.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +238,7 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
-to a member, which ends at x = 80.77 um. Their places are those of run 017
+to a member, which ends at x = 80.77 um. Their places are those of run 018
 (``build/flow/6_final.def``).
 
 .. list-table::
@@ -303,7 +312,7 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/017/clock_report.rpt``). The report covers SS only.
+SPEF (``runs/018/clock_report.rpt``). The report covers SS only.
 
 .. list-table::
    :header-rows: 1
@@ -316,33 +325,33 @@ SPEF (``runs/017/clock_report.rpt``). The report covers SS only.
    * - ``clk_core``
      - 3,881 (12)
      - 247
-     - 249.3 to 310.8, mean 268.7
-     - 61.5
+     - 250.8 to 310.4, mean 270.0
+     - 59.6
    * - ``clk_rx0``
      - 1,606 (3)
      - 88
-     - 169.6 to 219.8, mean 187.9
-     - 50.3
+     - 171.8 to 228.4, mean 189.9
+     - 56.6
    * - ``clk_rx1``
      - 1,606 (3)
      - 85
-     - 171.1 to 212.8, mean 185.7
-     - 41.7
+     - 168.6 to 211.8, mean 186.2
+     - 43.2
    * - ``clk_rx2``
      - 1,606 (3)
      - 85
-     - 164.2 to 203.2, mean 184.3
-     - 39.0
+     - 164.6 to 203.0, mean 184.3
+     - 38.4
    * - ``clk_rx3``
      - 1,606 (3)
      - 104
-     - 186.0 to 231.8, mean 209.8
-     - 45.7
+     - 192.3 to 232.2, mean 211.6
+     - 39.9
    * - ``clk_mgmt``
      - 618 (0)
      - 43
-     - 191.0 to 201.3, mean 196.1
-     - 10.3
+     - 190.2 to 200.4, mean 195.8
+     - 10.2
 
 Each macro's read clock pin hangs on the core tree's leaf nearest to it, and
 its write clock pin one stage ahead of the member tree's leaf nearest to it,
@@ -354,14 +363,14 @@ clock pins.
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit. Clock
-pin slew at TT is at most 51.2 ps against a limit of 60 ps (the sign-off
+pin slew at TT is at most 55.4 ps against a limit of 60 ps (the sign-off
 command's clocks check).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
 database the sign-off command found the mean arrival of ``scan_clk`` at its
-port registers at 338.2 ps at FF, 398.8 ps at TT and 513.8 ps at SS. No clock
+port registers at 341.4 ps at FF, 401.8 ps at TT and 516.8 ps at SS. No clock
 report of ``shift`` was made on the final database.
 
 Port budgets
@@ -411,11 +420,11 @@ clock's registers at every corner of the session. Macros and clock gates are
 left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
-names its own reference register. In run 017's ``func`` files ``clk_core``
-counts from ``u_feedthrough.first_stage[192]`` at the slow corner and from
-``ft_out[93]`` at the fast corner. In its ``shift`` files ``scan_clk`` counts
-from ``g_member[3].u_rx_framer.delay_4[146]`` at the slow corner and from
-``g_member[1].u_rx_framer.delay_4[23]`` at the fast corner.
+names its own reference register. In run 018's ``func`` files ``clk_core``
+counts from ``capture[44]`` at the slow corner and from ``ft_out[105]`` at the
+fast corner. In its ``shift`` files ``scan_clk`` counts from ``ft_out[323]``
+at the slow corner and from ``g_member[3].u_rx_framer.rot_data[101]`` at the
+fast corner.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -439,16 +448,16 @@ stand for all of them.
      - Spread
      - Limit
    * - ``clk_core``
-     - 38.1 ps at SS, 38.7 ps at TT, 40.3 ps at FF
+     - 36.5 ps at SS, 37.3 ps at TT, 39.1 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 19.1 ps (``clk_rx1`` at SS)
+     - at most 16.4 ps (``clk_rx1`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.7 ps at SS, 4.7 ps at TT, 4.9 ps at FF
+     - 4.1 ps at SS, 4.1 ps at TT, 4.4 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 44.2 ps at SS, 29.5 ps at TT, 35.7 ps at FF
+     - 44.0 ps at SS, 28.8 ps at TT, 35.4 ps at FF
      - 500 ps
 
 The reset pins have no budget of their own in either mode. The constraints
@@ -476,33 +485,33 @@ record, section Verdict).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +56.0 ps
-     - +170.8 ps
-     - +232.0 ps
-     - +43.0 ps
-     - +25.4 ps
-     - +7.9 ps
+     - +65.6 ps
+     - +179.0 ps
+     - +239.2 ps
+     - +41.5 ps
+     - +23.5 ps
+     - +12.1 ps
    * - ``shift``
-     - +379.0 ps
-     - +448.4 ps
-     - +486.0 ps
-     - +15.1 ps
-     - +17.1 ps
+     - +388.7 ps
+     - +454.3 ps
+     - +490.5 ps
+     - +30.7 ps
+     - +16.6 ps
      - +9.1 ps
 
-``func`` setup is worst at every corner on a port path of the feed-through,
-from ``ft_in[360]`` to its first-stage register, through three hold cells.
-``func`` hold is worst at FF from ``g_member[1].u_rx_framer.rot_data[51]`` to
-``g_member[1].u_deskew_write.word_data[51]``, at TT inside member 0's framer
-(``delay_3[154]`` to ``delay_4[154]``), and at SS from member 2's
-``word_marker[23]`` register to its ``sram_wdata[183]`` register. ``shift``
-hold at FF is worst from the aligner's ``write_gray[0]`` register of member 0
-to the SI pin of its synchronizer's ``stage1[5]``, at TT from the
-``ft_out[187]`` register to the SI pin of the ``ft_out[211]`` register, and
-at SS from ``scan_in[7]`` to the SI pin of
-``g_member[1].u_rx_framer.delay_3[134]``. ``shift`` setup is worst from
-``rst_rx3_n`` to a first synchronizer stage. The worst slew is 0.282 ns at SS,
-at the D pin of the ``ft_out[237]`` register, against a limit of 0.32 ns.
+``func`` setup is worst at every corner on a port path of the feed-through to
+its first-stage register, from ``ft_in[237]`` at SS, through two hold cells,
+and from ``ft_in[366]`` at TT and FF. ``func`` hold is worst at FF inside
+member 2's framer (``g_member[2].u_rx_framer.delay_3[95]`` to
+``delay_4[95]``), at TT inside member 0's framer (``delay_2[77]`` to
+``delay_3[77]``), and at SS from member 2's ``word_marker[23]`` register to
+its ``sram_wdata[183]`` register. ``shift`` hold at FF is worst from
+``g_member[0].u_deskew_write.sram_wdata[115]`` to the SI pin of
+``sram_wdata[181]`` in the same unit, and at TT and SS from the aligner's
+``u_sync_mf_toggle.stage1[0]`` register to the SI pin of its
+``mf_toggle_sync[0]`` register. ``shift`` setup is worst from ``rst_rx3_n`` to
+a first synchronizer stage. The worst slew is 0.306 ns at SS, at the B pin of
+the gate ``_59608_``, against a limit of 0.32 ns.
 
 Resets
 ------
@@ -608,7 +617,7 @@ chain's last flop and toggles with that register's function.
      - 2
      - 309, 309
 
-The lengths, 10,899 flops in all, are those of run 017's chain report from the
+The lengths, 10,899 flops in all, are those of run 018's chain report from the
 tree stage (``build/flow/4_cts_scan.rpt``), equal to the placement's. Every ``SDFH`` has only a QN output, so a
 chain of odd length returns its input inverted. The shift simulation of the
 final netlist (``make scan-shift``) measured every chain at its reported
@@ -635,19 +644,19 @@ Power
 -----
 
 The block's supply pins are its M7 straps, which run north to south over the
-core height (y = 2.151 to 161.199 um). They are 0.544 um wide, each rail has a
-strap every 10.8 um, and each VDD strap stands 5.4 um east of a VSS strap
-(``flow/grid.tcl``).
+core height (y = 2.151 to 161.199 um). They are 0.544 um wide, the widest M7
+width in the kit's width table. Each rail has a strap every 2.7 um, and the
+two rails alternate 1.35 um apart (``flow/grid.tcl``).
 
 Below M7 the block's grid has M6 straps (0.576 um wide, 5.4 um pitch), M5
-straps (0.12 um wide, 2.7 um pitch, also over the macros to reach their M4
-supply pins) and M1 rails with M2 followpins.
+straps (0.12 um wide, 2.7 um pitch), M5 straps over each macro (0.216 um wide,
+1.35 um pitch, reaching its M4 supply pins) and M1 rails with M2 followpins.
 
 The chip's grid must join the M7 straps where the IR analysis fed them.
 ``scripts/power_sources.tcl`` takes the chip's M8 straps to run east to west,
-one strap of each rail every 21.6 um with the two rails 10.8 um apart. It
-writes a feed point at every crossing of a rail's M8 strap with its own M7
-straps into ``signoff/power_sources.toml``.
+one strap of each rail every 21.6 um with the two rails 10.8 um apart, as for
+release 1.1. It writes a feed point at every crossing of a rail's M8 strap
+with its own M7 straps into ``signoff/power_sources.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -658,24 +667,29 @@ straps into ``signoff/power_sources.toml``.
      - M8 strap centres, y (um)
      - Feed points
    * - VDD
-     - 12
-     - 9.452 to 128.252
+     - 48
+     - 5.402 to 132.302
      - 5.4 + 21.6 n, n = 0 to 7
-     - 96
+     - 384
    * - VSS
-     - 13
+     - 49
      - 4.052 to 133.652
      - 16.2 + 21.6 n, n = 0 to 6
-     - 91
+     - 343
 
 A chip grid that joins the straps less densely, or at other places, changes
-the block's drop, which must then be analyzed again with those points.
+the block's drop, which must then be analyzed again with those points
+(``make ir-report`` with ``FEED_STRIDE`` or ``CHIP_PITCH``). Fed at one M7
+strap in four of each rail, the feed pattern of release 1.1 (96 and 91
+points), the block drops 1.22% on VDD and 1.38% on VSS.
 
-The static drop is held to 2% of the supply on each rail. It was found by the
-sign-off command's ir check with ideal supplies at the feed points above, at
-the power of the bench workload at TT. That power is 132.7 mW in the sign-off
-command's power check, in which each SRAM is assumed to draw 3 mW on top of
-its typical-view power.
+The limit of 2% of the supply holds from the chip's supply to the block's
+cells, and the drops of the chip's grid and the block's grid add. The
+block's own drop is held to 1.0% on each rail, so that the chip's grid down
+to the feed points keeps at least 1.0%. The block's drop was found by the
+sign-off command's ir check of run 018 with ideal supplies at the feed points
+above, at the power of the bench workload at TT (132.6 mW in its power check,
+in which each SRAM is assumed to draw 3 mW on top of its typical-view power).
 
 .. list-table::
    :header-rows: 1
@@ -686,27 +700,28 @@ its typical-view power.
      - Block's own drop
      - Left for the chip's grid
    * - VDD
-     - 12.4 mV
-     - ``u_sram_m3_l2``
-     - 1.77% (estimate)
-     - 0.23%
+     - 3.9 mV
+     - ``u_sram_m3_l1``
+     - 0.56% (estimate)
+     - 1.44%
    * - VSS
-     - 12.9 mV
-     - ``u_sram_m1_l2``
-     - 1.84% (estimate)
-     - 0.16%
+     - 5.1 mV
+     - ``clkbuf_4_1__f_core_clk_regs``, in the SRAM column
+     - 0.72% (estimate)
+     - 1.28%
 
-The drops of the chip's grid and the block's grid add. If the limit is to
-hold from the chip's supply to the block's cells, the chip's grid down to the
-feed points may drop at most the share in the last column. A larger share for
-the chip needs a lower limit for the block and a new run.
+The figures are estimates, since the SRAMs' power rests on their typical
+view. ``make ir-report`` splits the drop by layer, tile and region
+(``runs/018/ir_power_run018.rpt``): the M7 straps carry about 2 to 3 mV of
+the worst drop over the SRAMs, the SRAMs' M5 straps 0.4 to 1.4 mV and the via
+stacks from M5 to the M2 followpins up to 1.4 mV under the standard cells.
 
 Gray bus report
 ---------------
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/017/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/018/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
@@ -726,17 +741,17 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 95.7 ps, 27.4 ps
-     - 111.0 ps, 24.9 ps
+     - 98.1 ps, 29.4 ps
+     - 110.7 ps, 32.1 ps
    * - 1
-     - 85.6 ps, 19.4 ps
-     - 107.3 ps, 25.2 ps
+     - 86.0 ps, 21.2 ps
+     - 106.8 ps, 24.7 ps
    * - 2
-     - 85.6 ps, 18.2 ps
-     - 113.1 ps, 41.7 ps
+     - 86.2 ps, 18.5 ps
+     - 112.7 ps, 38.0 ps
    * - 3
-     - 95.8 ps, 26.7 ps
-     - 105.4 ps, 23.6 ps
+     - 98.4 ps, 29.5 ps
+     - 107.9 ps, 24.8 ps
 
 All eight buses are within both limits. Read pointer 2 has the largest delay
 and the largest skew.
@@ -762,40 +777,53 @@ Known weaknesses
 ----------------
 
 - Hold at FF is the smallest slack in both modes (see Timing at sign-off).
-- In ``func`` the hold slack at FF is 1.9 ps beyond the chip margin of 6 ps
-  (see Hold margin).
+- In run 018 the hold slack at FF is 3.1 ps beyond the chip margin of 6 ps in
+  ``shift`` and 6.1 ps beyond it in ``func`` (see Hold margin).
 - The ECO's detailed route lays the nets of the cells it changed and the
-  signal nets whose M1 or M2 wires cross those cells (345 nets in run 017),
-  with every other routed net frozen.
+  signal nets whose M1 or M2 wires cross those cells (399 nets in run 018, 166
+  without wires and 233 across the new cells), with every other routed net
+  frozen.
+- The ECO repairs hold before its own detailed route, whose new wires can take
+  a few ps off. In run 018 it left one member register path at +5.0 ps at FF,
+  which the threshold recovery's hold pass took to +12.1 ps by moving a
+  register one flavor up (``build/flow/5_recover.log``).
 - The tree stage's ``shift`` session added its 1,358 hold cells on parasitics
   estimated from placement, which undercount long port wires.
-- On the routed parasitics ``scan_clk`` hold was still -6.8 ps at FF and
-  -8.9 ps at SS, with 5 endpoints failing.
-- The ECO's shift round changed 68 cells to clear those endpoints (run record,
-  section The whole run).
+- On the routed parasitics of run 018 ``scan_clk`` hold was still -7.1 ps at
+  FF and -4.2 ps at SS, with 2 endpoints failing.
+- The ECO's shift round changed 76 cells to clear those endpoints
+  (``build/flow/5_eco_shift.log``).
 - The shift hold cells also delay the paths they sit on in ``func``.
 - The worst ``func`` setup path at SS is a feed-through input's path through
-  three hold cells (see Timing at sign-off).
+  two hold cells (see Timing at sign-off).
 - The members' scan paths scale from FF to SS unlike the core's.
 - The tree stage balances the scan clock on placement parasitics, with the
   core tree's mean (330.3 ps at FF, 491.2 ps at SS) as the target.
-- After the balance the mean over all registers was 321.9 ps at FF and
-  500.1 ps at SS (``build/flow/4_cts_shift.log``).
-- After the balance every tree was within 10.3 ps of the mean over all
-  registers.
+- After the balance in run 018 the mean over all registers was 321.9 ps at FF
+  and 500.1 ps at SS (``build/flow/4_cts_shift.log``).
+- After the balance in run 018 every tree was within 10.3 ps of the mean over
+  all registers.
 - The write clocks one stage ahead of their leaves widened the member trees'
-  skew to 39.0 to 50.3 ps, against 29.1 to 49.0 ps in release 1.0 and a limit
-  of 80 ps.
-- The block's own static IR drop in run 017 (1.77% on VDD at
-  ``u_sram_m3_l2`` and 1.84% on VSS at ``u_sram_m1_l2``, limit 2%) leaves the
-  chip only 0.23% and 0.16% of the 2% budget down to the block's feed points
-  (see Power). The block does not yet meet its share of the budget, a target
-  of at most 1.0% so that the chip keeps at least 1.0%.
+  skew to 38.4 to 56.6 ps in run 018, against 29.1 to 49.0 ps in release 1.0
+  and a limit of 80 ps.
+- The skew of ``clk_rx0`` rose from 37.7 ps at detailed route to 56.6 ps on
+  the final database of run 018, after the ECO sized five SRAM write clock
+  drivers up. The cause was not traced further.
+- The block now holds its own static IR drop to 0.56% on VDD and 0.72% on VSS
+  (target at most 1.0%), which leaves the chip 1.44% and 1.28% of the 2%
+  budget down to the block's feed points (see Power). These drops rest on the
+  SRAMs' typical view with 3 mW added for each SRAM, and are estimates.
+- The M6 straps are 0.576 um wide, which is not a width in the kit's M6 width
+  table (0.032 to 0.544 um). The router's checker and the sign-off command's
+  DRC pass them, but a deck that holds the width table would not.
+- The threshold recovery spends the setup slack of the member domains and
+  ``clk_mgmt`` at SS (worst +257.9 ps and +726.4 ps in run 018, against
+  +356.4 ps and +1,099.4 ps in run 017).
 
 The sign-off command ran these checks only in part, or not at all:
 
 - The DRC deck ran on 48 of the die's 238 windows.
-- The DRC's 34,194 markers in 16 rules that stock blocks also break were not
+- The DRC's 40,709 markers in 16 rules that stock blocks also break were not
   judged.
 - The kit has no LVS deck.
 - The GDS's metal and vias were traced to the cells' pins without extracting

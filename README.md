@@ -13,108 +13,118 @@ stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
 ![routed block, M5 to M7 and the supply grid](runs/routed.png)
 
-The routed block of release 1.1 (run 017; M5 to M7 and the grid),
-136.62 x 163.35 um: the column of twelve macros in the middle, the
-feed-through bus crossing from the north edge to the south edge, and the
-member inputs on the west edge. The placed block of run 006, coloured by
-unit, is in [runs/placed.png](runs/placed.png): members 0 to 3 in bands
-from north to south, each member's three macros in its band, the core units
-to the east and the feed-through flops along the north and south edges.
+The routed block of release 1.2 (run 018; M5 to M7 and the grid),
+136.62 x 163.35 um: the M7 supply straps, one of each rail every 2.7 um,
+cover most of it; the column of twelve macros in the middle shows through
+their denser M5 straps. The placed block of run 006, coloured by unit, is in
+[runs/placed.png](runs/placed.png): members 0 to 3 in bands from north to
+south, each member's three macros in its band, the core units to the east
+and the feed-through flops along the north and south edges.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is built from commit `aa2ec12`, whose flow inputs are those of
-`84795e3`. Run 017 (`runs/017-release-1-1.rst`) made it in a clean clone
-placed beside the project, with an empty HOME:
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` gave SIGNOFF PASS with 29
-checks passed and every own check passing, and `signoff run
-signoff/aralia_foht.toml --release` on the same build then gave SIGNOFF
-PASS with 30 checks passed, the faults planted in every own check among
-them. The integration notes (*Aralia-FOHT integration notes*), the Gray
-bus report and the hand-off views come from run 017. The commits after
-`aa2ec12` add run 017's record and figures to the documents.
+Release 1.2 is built from commit `4737a70`. Run 018
+(`runs/018-release-1-2.rst`) made it in a clean clone placed beside the
+project, with an empty HOME: `make signoff SIGNOFF_FLAGS=--record THREADS=8`
+gave SIGNOFF PASS with 29 checks passed and every own check passing, and
+`signoff run signoff/aralia_foht.toml --release` on the same build then gave
+SIGNOFF PASS with 30 checks passed, the faults planted in every own check
+among them. The integration notes (*Aralia-FOHT integration notes*), the Gray
+bus report and the hand-off views come from run 018. The commits after
+`4737a70` add run 018's record and figures to the documents.
 
-Release 1.1 keeps the RTL and the outline of release 1.0 and changes the
-constraints and the flow, to recover hold cells at their causes and to
-leave the chip a hold margin:
+Release 1.2 keeps the RTL and the outline and leaves the chip its share of
+the IR budget. The block's own static drop fell from 1.77% to 0.56% on VDD
+and from 1.84% to 0.72% on VSS, so the chip's grid keeps 1.44% and 1.28% of
+the 2% limit down to the block's feed points:
 
-- Func drops the hold check on the scan flops' SI pins, from registers
-  only, since no scan flop samples SI with `scan_en` low (`make
-  d-unsampled` proves it from the kit's Liberty); each `scan_in` port keeps
-  its hold check.
-- Hold is repaired with the kit's delay cell HB4xp67_SL, then HB1xp67_SL,
-  chosen from the kit's Liberty by `scripts/hold_cell_choice.py`, in place
-  of BUFx2_R, which buys each ps at FF with more SS delay and area.
-- The tree stage orders the scan chains by clock tree leaf
-  (`scripts/scan_leaf_order.tcl`): 636 of the 10,873 links between flops
-  cross between leaves, against 5,776 as stitched at placement, and the SI
-  hold cells fell from 1,727 to 192 at the tree stage.
-- Each SRAM's write clock pin hangs one tree stage ahead of its nearest
-  leaf, at about its tree's earliest arrival, which takes a stage's delay
-  off the hold need of every write input (the macro wants 50 ps on each);
-  the SRAM input hold cells at the tree stage fell from 1,306 to 846.
-- Every hold repair adds the chip's margin of 6 ps (`chip_hold_margin`),
-  so that a chip that times the block flat, which reads hold inside a
-  block 4 to 6 ps worse than the block alone, still meets hold.
+- `make ir-report` splits the drop of each rail by layer and via level, by
+  10.8 um tile and by region, with OpenROAD's solver on the sign-off
+  command's feed points, resistances and currents, and the power by group
+  and threshold flavor (`runs/018/ir_power_run017.rpt` and
+  `runs/018/ir_power_run018.rpt`). Most of run 017's drop was in the M7
+  straps between the chip's feed rows and the SRAMs, which draw 7.9 mW each
+  with their allowance.
+- The M7 straps of each rail stand every 2.7 um (10.8 um before), at 0.544
+  um, the widest M7 width in the kit's width table, and the M5 straps over
+  each SRAM are 0.216 um wide every 1.35 um (0.12 um every 2.7 um). The
+  chip's assumed M8 plan is unchanged; it now crosses four times as many M7
+  straps (384 and 343 feed points). Fed at release 1.1's pattern, one M7
+  strap in four, the block drops 1.22% and 1.38%.
+- A threshold recovery stage (`flow/recover.tcl`) moves every non-clock
+  cell with 100 ps of setup slack at SS one flavor up on the routed
+  database, without new wires, and mends the last hold misses at FF the
+  same way: 5,424 cells from SLVT to LVT and 8,736 from LVT to RVT in run
+  018, 4,307 of the 4,654 hold cells among them. The SLVT share fell from
+  11.66% to 2.32%, and standard-cell leakage at TT from 0.095 to 0.075 mW.
+- Power at TT on the bench workload is 132.6 mW (132.7 mW in run 017).
+  Standard-cell leakage is under 0.1% of it. Most of it is the SRAMs'
+  allowance (36 mW) and their clock pin energy (56.9 mW), and then the
+  registers' internal power (12.9 mW), which only an RTL change can recover
+  (run record, section Where the power goes).
 
-`make hold-report` counts the hold cells of each stage's database by the
-round that added them and the endpoints that they serve
-(`runs/017/hold_report_run017.rpt`).
-
-Release 1.0 is built from commit `0881ec6` (run 015,
-`runs/015-release.rst`), with the same verdicts; it stays buildable from
-that commit, and its figures stand beside release 1.1's below.
+Release 1.1 is built from commit `aa2ec12` (run 017,
+`runs/017-release-1-1.rst`): it recovered the hold cells at their causes
+and gave the chip a hold margin of 6 ps. Release 1.0 is built from commit
+`0881ec6` (run 015, `runs/015-release.rst`). Both stay buildable from their
+commits, with the same verdicts; release 1.0's figures are in its run
+record.
 
 ## Targets
 
 The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since). The die
 outline is 136.62 x 163.35 um (22,317 um2), fixed at the RTL freeze.
-Figures are from run 017 (release 1.1, commit `aa2ec12`) and run 015
-(release 1.0, commit `0881ec6`).
+Figures are from run 018 (release 1.2, commit `4737a70`) and run 017
+(release 1.1, commit `aa2ec12`).
 
-| Target | Limit | Release 1.1 (run 017) | Release 1.0 (run 015) |
+| Target | Limit | Release 1.2 (run 018) | Release 1.1 (run 017) |
 |---|---|---|---|
 | Cells at first synthesis | about 50,000 | 49,633 (`MARKER_BITS` 63) | 49,633 |
 | Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s |
 | Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | +92.0 ps |
 | Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | +393.7 ps |
 | Utilization at floorplan | 54% | 53.90% | 53.90% |
-| Hold cells | at most 5,500 (release 1.1) | 4,598, 469.3 um2 | 11,089, 808.4 um2 |
-| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +56.0 ps (+170.8 at TT, +232.0 at FF) | +19.0 ps (+160.9 at TT, +240.3 at FF) |
-| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +7.9 ps at FF (+25.4 at TT, +43.0 at SS) | +3.1 ps at FF (+11.7 at TT, +25.4 at SS) |
-| Setup, shift | no violation | met, +379.0 ps (SS) | +361.8 ps |
-| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+17.1 at TT, +15.1 at SS) | +3.6 ps at FF (+11.7 at TT, +24.9 at SS) |
-| Clock skew per domain | at most 80 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps | members 29.1 to 49.0, mgmt 10.8, core 61.8 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 231.8, core 310.8 ps | members at most 242.4, core 309.3 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 40.3 ps (FF; limit 47.05), members at most 19.1 ps | core at most 40.3 ps, members at most 15.6 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 113.1 ps | at most 121.1 ps |
-| Gray buses, bit skew | at most 250 ps | at most 41.7 ps | at most 50.6 ps |
-| SLVT share of cells | at most 28% | 11.66% of 57,514 cells | 3.29% of 63,999 cells |
-| Clock pin slew at TT | at most 60 ps | at most 51.2 ps | at most 55.8 ps |
-| Static IR drop per rail | at most 2% | VDD 1.77%, VSS 1.84% | VDD 1.77%, VSS 1.85% |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.282 ns at SS (limit 0.32), capacitance 14.9 fF (limit 23.04) | worst slew 0.285 ns, capacitance 15.1 fF |
+| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
+| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
+| Hold cells | at most 5,500 (release 1.1) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
+| Setup, shift | no violation | met, +388.7 ps (SS) | +379.0 ps |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
+| Clock skew per domain | at most 80 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 112.7 ps | at most 113.1 ps |
+| Gray buses, bit skew | at most 250 ps | at most 38.0 ps | at most 41.7 ps |
+| SLVT share of cells | at most 28% | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
+| Clock pin slew at TT | at most 60 ps | at most 55.4 ps | at most 51.2 ps |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
 | Ports behind a buffer | every port | met | met |
 | Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | the same |
+| Global route | no overflow | met, 0 (M7 5.8% used) | 0 |
 | Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
-| Cells and cell area (taps, fill and macros aside) | reported | 57,514 cells, 8,859.8 um2 | 63,999 cells, 9,197.3 um2 |
-| Power (bench workload, TT) | reported | 132.7 mW, with 3 mW added for each SRAM | 134.8 mW |
+| Cells and cell area (taps, fill and macros aside) | reported | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
+| Wire length | reported | 417,178 um | 416,239 um |
 
-The SLVT share rose because the hold cells are now SLVT delay cells (4,598
-HB4xp67_SL). The setup slack at SS of the named risks (`make risk-report`,
-`runs/017/risk_report.rpt`) is +74.3 ps for the lockstep read loop
-(+133.7 ps through the common enable), +56.0 ps for the feed-through,
-+356.4 to +377.2 ps for the members' worst paths and +1099.4 ps for
-`clk_mgmt`. The cells that each stage adds, from 49,633 after the floorplan
-to 57,514 at the end, are in `runs/017/cell_counts.rpt`.
+The IR figures are the sign-off command's, fed at the points of
+`signoff/power_sources.toml`, and rest on the SRAMs' typical view with 3 mW
+added for each; they are estimates. The setup slack at SS of the named risks
+(`make risk-report`, `runs/018/risk_report.rpt`) is +79.2 ps for the
+lockstep read loop (+107.0 ps through the common enable), +65.6 ps for the
+feed-through, +257.9 to +341.9 ps for the members' worst paths and +726.4
+ps for `clk_mgmt`; the threshold recovery spent member and `clk_mgmt` slack
+that no target asks for. The cells that each stage adds, from 49,633 after
+the floorplan to 57,569 at the end, are in `runs/018/cell_counts.rpt`.
 
-| Stage | Cells added, run 017 | Run 015 |
+| Stage | Cells added, run 018 | Run 017 |
 |---|---|---|
 | placement | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) | the same |
-| tree stage, func session | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers (net, after the chain order took out 38 wire buffers), 2,943 hold cells | 203 repair buffers, 7,159 hold cells |
-| tree stage, shift session | 1,358 hold cells | 3,210 |
-| routing (global route repair) | 225 hold cells, 2 repair buffers | 609 hold cells, 2 repair buffers |
-| ECO, shift round | 68 hold cells | 103 |
-| ECO, func round | 4 hold cells, 1 repair buffer | 8 hold cells, 1 repair buffer |
+| tree stage, func session | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers, 2,943 hold cells | the same |
+| tree stage, shift session | 1,358 hold cells | 1,358 |
+| routing (global route repair) | 274 hold cells, 2 repair buffers | 225 hold cells, 2 repair buffers |
+| ECO, shift round | 76 hold cells | 68 |
+| ECO, func round | 3 hold cells | 4 hold cells, 1 repair buffer |
+| threshold recovery | none (5,424 cells from SLVT to LVT and 8,736 from LVT to RVT, and one more for hold) | no such stage |
 
 ## Build and test
 
@@ -135,6 +145,8 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make risk-report DB=build/flow/6_final.odb SPEF=build/flow/6_final.spef   # setup slack at SS of the read loop, the feed-through and each clock
     make final-timing cell-counts   # both modes at FF and SS on the final database; cells that each stage adds
     make hold-report         # hold cells of each stage's database by repair round and endpoint class (build/reports/hold_report.rpt)
+    make ir-report           # after make signoff: drop by layer, tile and region, power by group (build/reports/ir_power.rpt)
+    make ir-report GRID=grid.tcl FEED_STRIDE=4   # the same with another grid, or fed at fewer M7 straps
 
 The release bars must run in the clone that holds `build/`, because each
 fault is planted in a copy of the project and its build folder. From another
@@ -144,9 +156,10 @@ The sign-off command's `lock` check compares `signoff/aralia_foht.limits.toml`
 with the issued limits, which it looks for in a fixed place beside the
 clone. In a clone placed elsewhere it prints N/A for `lock`, and a release
 run must then be repeated in a clone placed where the limits are found.
-`make signoff` took about an hour and forty minutes at eight threads in run
-017 (three and a half hours in run 015, whose routing took three times as
-long) and needs about 25 GB of memory during detailed routing.
+`make signoff` took about an hour and forty minutes at eight threads in runs
+017 and 018 and needs about 25 GB of memory during detailed routing.
+`make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
+platform, for the solver's per-layer drop, and needs no display.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
 then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
@@ -172,7 +185,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-Closed at release 1.1 (run 017, commit `aa2ec12`):
+Closed at release 1.2 (run 018, commit `4737a70`):
 
 - specification, interface and design review; RTL of every unit at full
   size, frozen at `9c1e44c` with the die outline, which the floorplan takes
@@ -182,22 +195,26 @@ Closed at release 1.1 (run 017, commit `aa2ec12`):
   its reason in the specification (*Aralia-FOHT specification*, section
   Mutants that stay)
 - the flow from synthesis to GDS, with scan stitching, the chain order by
-  clock leaf, clock trees, routing and the post-route ECO, end to end from
-  a clean clone by `make signoff`
+  clock leaf, clock trees, routing, the post-route ECO and the threshold
+  recovery, end to end from a clean clone by `make signoff`
 - SIGNOFF PASS by `make signoff` and `signoff run --release`, with every own check
   passing and nothing in `signoff/pending`
-- the hold cells at their causes and the chip's hold margin: 4,598 hold
-  cells (target at most 5,500; release 1.0 had 11,089), func setup at SS
-  +56.0 ps (target at least +50), hold at FF +7.9 ps in func and +9.1 ps in
-  shift (target at least +6 in both)
+- the block's share of the IR budget: its own static drop is 0.56% on VDD
+  and 0.72% on VSS (target at most 1.0%), with power at TT 132.6 mW (at
+  most run 017's 132.7 mW)
+- release 1.1's targets kept: 4,654 hold cells (at most 5,500), func setup
+  at SS +65.6 ps (at least +50), hold at FF +12.1 ps in func and +9.1 ps in
+  shift (at least +6 in both)
 - the hand-off views for both modes at both corners, their check against
-  the layout, the integration notes and the Gray bus report
-  (`runs/017/gray_report.rpt`)
+  the layout, the integration notes with the grid, feed points and the
+  chip's share of the drop, and the Gray bus report
+  (`runs/018/gray_report.rpt`)
 - CI through placement (`.ci/run`)
 
 Open: nothing is pending at the sign-off command. Capture mode is not a mode
 of this block and is not signed off (*Aralia-FOHT specification*, section
-Modes).
+Modes). The SRAMs' clock gating, the largest power that is left, needs an
+RTL change and is listed in run 018's record as a candidate.
 
 ### The flow
 
@@ -211,7 +228,9 @@ Modes).
   11 ps, and 10 ps more on the data inputs' paths.
 - Every hold repair uses the delay cell HB4xp67_SL, then HB1xp67_SL
   (`repair_hold` in `flow/timing.tcl`), and every hold margin includes the
-  chip's 6 ps (`chip_hold_margin` in `flow/settings.tcl`).
+  chip's 6 ps (`chip_hold_margin` in `flow/settings.tcl`). The threshold
+  recovery later moves a hold cell to LVT or RVT where its path has setup
+  slack to spare.
 - The routing stage routes every cell once and repairs func timing at
   global route (hold to 16 ps).
 - The ECO stage repairs what the routed parasitics still show (shift hold
@@ -220,8 +239,19 @@ Modes).
   detailed route every routed net is frozen (its wire marked FIXED), so the
   router lays only the ECO's nets and the signal nets with M1 or M2 wires
   across the new cells and never rips up a routed net. The marks go back to
-  ROUTED afterwards. In run 017 that was 345 nets (153 without wires, 192
-  across the new cells) in 16 minutes, with no violation left.
+  ROUTED afterwards. In run 018 that was 399 nets (166 without wires, 233
+  across the new cells) in 17 minutes, with no violation left.
+- The threshold recovery stage (`flow/recover.tcl`) reads the ECO's
+  database and extraction. Cells that drive no clock net and are not
+  registers, clock gates or macros go one flavor up (SLVT to LVT, then LVT
+  to RVT) where the worst setup slack through them at SS is at least
+  100 ps, and the swaps on any path that falls below 60 ps of setup or below
+  its hold are undone. A path still below 8 ps of hold at FF gets its first
+  cell that can go one flavor up, the launch register included. The flavors
+  share a footprint and pin layout, so no wire changes.
+- The grid (`flow/grid.tcl`, with the floorplan) has M7 straps of each rail
+  every 2.7 um, which are the block's supply pins, M6 straps every 5.4 um,
+  M5 straps every 2.7 um and, over each SRAM, every 1.35 um.
 - Placement buffers every input port, `scan_en` and `test_mode` included,
   with their case analysis lifted while it does so.
 - `make final-timing` reports both modes at FF and SS on the final database
@@ -255,28 +285,46 @@ condition.
 
 ### Known weaknesses
 
-- Hold at FF is met by 7.9 ps in func (`g_member[1].u_rx_framer.rot_data[51]`
-  to `word_data[51]`) and by 9.1 ps in shift in run 017: the chip's 6 ps and
-  2 to 3 ps more. The ECO repairs hold to 9 ps on the routed parasitics, and
-  the margin rests on the kit's experience that flat timing reads hold
+- Hold at FF is met by 12.1 ps in func (`g_member[2].u_rx_framer.delay_3[95]`
+  to `delay_4[95]`) and by 9.1 ps in shift (a member's write data flop to
+  the next one's SI) in run 018: the chip's 6 ps and 3 ps more in shift.
+  The margin rests on the kit's experience that flat timing reads hold
   inside a block 4 to 6 ps worse; a chip whose flat timing reads more than
-  7.9 ps worse must repair inside the block.
+  9.1 ps worse must repair inside the block.
+- The ECO repairs hold to 9 ps before its own detailed route, whose new
+  wires can take a few ps off: run 018's ECO left a member register path at
+  +5.0 ps at FF, which the recovery stage's hold pass took to +12.1 ps by
+  one register's flavor.
 - Shift hold on the data inputs still costs func setup on the same paths:
-  func setup at SS is worst on `ft_in[360]` through three HB4xp67_SL hold
-  cells in run 017 (+56.0 ps; run 015 had +19.0 ps through seven BUFx2).
+  func setup at SS is worst on `ft_in[237]` through shift hold cells
+  (+65.6 ps in run 018, +56.0 ps in run 017). For that reason the hold
+  repair keeps the SLVT delay cells, which cost the least SS delay for each
+  ps of hold; an RVT delay cell ahead of them in func took `clk_core` to
+  +4.9 ps at global route (run 018a).
 - The SRAM write clocks hang one stage ahead of their leaf, which widened
-  the member trees' skew (39.0 to 50.3 ps in run 017, against 29.1 to 49.0
-  in run 015; limit 80). The read clocks stay on their leaves because the
-  core tree's skew (61.5 ps) has less room.
+  the member trees' skew (38.4 to 56.6 ps in run 018, against 29.1 to 49.0
+  in run 015; limit 80). `clk_rx0`'s rose from 37.7 ps at detailed route to
+  56.6 ps at the end, after the ECO sized five SRAM write clock drivers up
+  for slew; the cause was not traced further.
+- The M6 straps are 0.576 um wide, which is not a width of the kit's M6
+  width table (0.032 to 0.544 um). The router's checker and the sign-off
+  command's DRC pass them; a deck that holds the width table would not.
+- The sign-off command's DRC leaves the markers of 16 rules that stock
+  blocks break unjudged: 40,709 in run 018 against 34,194 in run 017. Most
+  of the rise is in V6.M7.AUX.2 (8,113 against 2,166), at the four times as
+  many M6 to M7 via arrays of the new grid.
+- The M7 straps cover 40% of M7. Global routing used 5.8% of M7's capacity
+  in run 018; a change that needs more M7 for signals has less room.
+- The threshold recovery spends the setup slack of the member domains and
+  `clk_mgmt` (worst +257.9 ps and +726.4 ps in run 018, against +356.4 and
+  +1099.4 in run 017), which no target asks for but a later change may want.
 - The chain order by clock leaf runs after the trees are built, so the
   placement's wire lengths were judged with the chains as first stitched.
-  Wire length fell all the same (416,239 um in run 017 against 452,250 in
-  run 015, with 6,485 fewer cells).
 - The tree stage's shift repair works on placement parasitics, which
   undercount long port wires, so the ECO's shift round still repairs a tail
-  (run 017: 5 endpoints, -6.8 ps at FF, 68 cells changed).
+  (run 018: 2 endpoints, -7.1 ps at FF, 76 cells changed).
 - The members' scan paths scale from FF to SS unlike the core's. After the
-  balance in run 017 every tree was within 10.3 ps of the mean over all
+  balance in run 018 every tree was within 10.3 ps of the mean over all
   registers (321.9 ps at FF, 500.1 ps at SS), against the core tree's mean
   of 330.3 ps at FF and 491.2 ps at SS as the target
   (`build/flow/4_cts_shift.log`).
@@ -286,9 +334,9 @@ condition.
   stopped 9 member cycles into multiframe 16, which is the framer's delay
   to the write pointer, and the core stopped 250 ns to 2 us from 10 to 45
   words into member 0's frame).
-- The bench's twelve runs took 24.4 s of simulation together in run 017's
-  sign-off run (27.6 s in run 015's), against the sign-off command's guide of 40 s, so a longer
-  test leaves little room.
+- The bench's twelve runs took 18.9 s of simulation together in run 018's
+  sign-off run (24.4 s in run 017's), against the sign-off command's guide
+  of 40 s, so a longer test leaves little room.
 - The aligner's skew window counts core cycles, so a core clock stop across
   the members' starts lets their real spread exceed the buffer's depth. The
   slip check then drops alignment. The specification's skew limit does not
