@@ -156,9 +156,9 @@ The sign-off command's `lock` check compares `signoff/aralia_foht.limits.toml`
 with the issued limits, which it looks for in a fixed place beside the
 clone. In a clone placed elsewhere it prints N/A for `lock`, and a release
 run must then be repeated in a clone placed where the limits are found.
-`make signoff` took about an hour and forty minutes at eight threads in runs
-017 and 018 and needs about 25 GB of memory during detailed routing.
-`make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
+`make signoff` took about an hour and forty minutes at eight threads in run
+017 and about two hours in run 018, and needs about 25 GB of memory during
+detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
 platform, for the solver's per-layer drop, and needs no display.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
