@@ -190,3 +190,4 @@ placed-picture: $(BUILD)/3_place.odb
 include mk/reports.mk
 include mk/verify.mk
 include mk/signoff.mk
+include mk/eco1.mk
