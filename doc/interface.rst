@@ -246,6 +246,34 @@ logic by up to three ``clk_mgmt`` cycles. In-frame and multiframe-locked bits
 read 0 for a member that is lost or in reset. After all resets ``STATUS``
 reads 0x4000 (RPF set, nothing in frame).
 
+RPF in release 1.2 and from ECO 1 on
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``txf_rpf`` and ``STATUS`` bit 14 carry the same RPF, the bit three
+``clk_mgmt`` cycles later at most. ECO 1 changes only when RPF clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RPF
+     - Release 1.2
+     - From ECO 1
+   * - Clears
+     - at a good overhead check
+     - at the second of two consecutive good checks, with no status fault
+       between them, in the same cycle relative to that check as in release 1.2
+   * - Sets
+     - at a mismatch, and in any cycle with a status fault
+     - unchanged
+   * - After a core reset
+     - 1
+     - 1, and the first good check after it does not clear RPF
+
+A good check, a status fault and the full list of cases are defined in the
+specification, section Overhead unit, RPF from ECO 1. A transmit framer
+sees RPF clear at least one frame later than in release 1.2 after the far end
+recovers.
+
 After a management reset every domain is sent the default configuration once,
 so that a domain whose clock was stopped through the reset also returns to the
 defaults. ``CONFIG_STATUS`` therefore reads 0x1F after the reset and clears as

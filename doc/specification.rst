@@ -361,6 +361,49 @@ RPF is also set, in any cycle, while the group is not aligned, while a member
 is lost, not in frame or not multiframe locked. It is 1 after reset, so it
 clears only after alignment has returned and a good overhead check has passed.
 
+RPF from ECO 1
+~~~~~~~~~~~~~~
+
+In release 1.2 RPF clears at the first good check, so a single good frame
+among mismatching or corrupted ones drops RPF for one frame, and the far end
+sees it chatter. From ECO 1 on, RPF clears only at the second of two
+consecutive good checks. A good check is an overhead check at which the group
+is aligned and all four members are judged and match. The second good check
+counts only if no status fault (not aligned, a member lost, not in frame or
+not multiframe locked) occurred in any cycle since the first. RPF then clears
+in the same cycle, relative to that check, as in release 1.2. ``txf_rpf`` and
+the RPF bit of ``STATUS`` follow the same rule, since the bit is ``txf_rpf``
+taken through a synchronizer.
+
+.. list-table:: RPF at each event
+   :header-rows: 1
+
+   * - Event
+     - Release 1.2
+     - From ECO 1
+   * - Good check, the previous check good and no status fault since
+     - cleared
+     - cleared
+   * - Good check, the previous check not good, a status fault since, or
+       the first check after reset
+     - cleared
+     - unchanged, and this check starts the count
+   * - Check with a mismatch in a judged member
+     - set
+     - set, and the count restarts
+   * - Check with a member not judged (CRC failed) and no mismatch
+     - unchanged
+     - unchanged, and the count restarts
+   * - Status fault, in any cycle
+     - set
+     - set, and the count restarts
+   * - Core reset
+     - 1
+     - 1, and the count is zero
+
+Setting RPF, the overhead-mismatch event, the other ``STATUS`` bits, the FCC
+and OSMC queues and the time-of-day stamp are the same in both.
+
 FCC and OSMC
 ~~~~~~~~~~~~
 
