@@ -36,3 +36,59 @@ $(ECO1)/synth.hash: $(ECO1)/design.json
 $(ECO1)/1_synth.v: $(ECO1)/synth.hash
 	BUILD=$(ECO1) DESIGN=$(ECO1)/design.json $(YOSYS) -q -l $(ECO1)/1_synth.log -c flow/synth.tcl
 	cat $(ECO1)/1_synth_cells.rpt
+
+# the stage: cones copied into the final database, the old cone swept, new flops stitched and clocked,
+# new cells placed with every other cell locked, and the changed nets routed with the rest frozen; its
+# database takes the name that the finish stage reads
+ECO1_REGISTERS = txf_rpf$$*
+eco1_stage_inputs = flow/eco1.tcl flow/timing.tcl $(settings) scripts/eco_cone.py scripts/route_freeze.tcl \
+  scripts/scan_common.tcl constraints/func.sdc constraints/ports.sdc constraints/scan_chains.tcl \
+  $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/4_cts_scan.rpt $(ECO1)/1_synth.v
+eco1_finish_inputs = flow/finish.tcl $(settings) $(ECO1)/5_recover.odb
+eco1_final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constraints) $(ECO1)/6_final.odb
+eco1_gds_inputs = flow/gds.py $(ECO1)/6_final.def
+eco1_views_inputs = flow/views.tcl flow/timing.tcl $(settings) $(constraints) $(ECO1)/6_final.odb $(ECO1)/6_final.spef
+
+$(ECO1)/stage.hash: $(BUILD)/6_final.odb $(ECO1)/1_synth.v
+$(ECO1)/finish.hash: $(ECO1)/5_recover.odb
+$(ECO1)/gds.hash $(ECO1)/views.hash $(ECO1)/final_timing.hash: $(ECO1)/6_final.odb
+
+.PHONY: eco1 eco1-final
+eco1: $(ECO1)/5_recover.odb
+eco1-final: $(ECO1)/6_final.gds $(ECO1)/6_final_timing.rpt $(ECO1)/views/aralia_foht.lef
+
+$(ECO1)/5_recover.odb: $(ECO1)/stage.hash
+	python3 scripts/eco_cone.py $(BUILD)/1_synth.v $(ECO1)/1_synth.v $(ECO1)/cone.tcl $(ECO1)/cone.rpt '$(ECO1_REGISTERS)'
+	ECO=$(ECO1) ECO_PREFIX=eco1_ $(OPENROAD) flow/eco1.tcl > $(ECO1)/5_eco1.log 2>&1 || { tail -20 $(ECO1)/5_eco1.log; exit 1; }
+	cat $(ECO1)/eco1.rpt
+
+# fill, parasitics, timing, layout and views of the ECO's database, by the released scripts
+$(ECO1)/6_final.odb: $(ECO1)/finish.hash
+	BUILD=$(ECO1) $(OPENROAD) flow/finish.tcl > $(ECO1)/6_final.log 2>&1 || { tail -20 $(ECO1)/6_final.log; exit 1; }
+
+$(ECO1)/6_final.def $(ECO1)/6_final.spef $(ECO1)/6_final.v: $(ECO1)/6_final.odb
+
+$(ECO1)/6_final_timing.rpt: $(ECO1)/final_timing.hash $(ECO1)/6_final.spef
+	for mode in func shift; do \
+	  BUILD=$(ECO1) MODE=$$mode $(OPENROAD) flow/final_timing.tcl > $(ECO1)/6_final_timing_$$mode.log 2>&1 || { tail -20 $(ECO1)/6_final_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(ECO1)/6_final_timing_func.rpt $(ECO1)/6_final_timing_shift.rpt > $@
+	cat $@
+
+$(ECO1)/6_final.gds: $(ECO1)/gds.hash
+	$(PYTHON_EXE) flow/gds.py $(ECO1) > $(ECO1)/6_final_gds.log 2>&1 || { tail -20 $(ECO1)/6_final_gds.log; exit 1; }
+	tail -1 $(ECO1)/6_final_gds.log
+
+$(ECO1)/views/aralia_foht.lef: $(ECO1)/views.hash $(ECO1)/6_final.gds
+	for view in slow,func fast,func slow,shift fast,shift; do \
+	  corner=$${view%,*}; mode=$${view#*,}; \
+	  BUILD=$(ECO1) CORNER=$$corner MODE=$$mode $(OPENROAD) flow/views.tcl > $(ECO1)/views_$${mode}_$$corner.log 2>&1 || \
+	    { tail -20 $(ECO1)/views_$${mode}_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO1)/6_final.v $(ECO1)/6_final.spef $(ECO1)/6_final.gds $(ECO1)/views/
+	ls $(ECO1)/views
+
+# the four-state run on the patched RTL
+.PHONY: eco1-four-state
+eco1-four-state: $(ECO1)/design.json
+	$(MAKE) four-state FOUR_STATE_RTL="$(eco1_rtl)" SIM_BUILD=$(ECO1)/sim
