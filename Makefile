@@ -173,9 +173,12 @@ cell-counts:
 clean-flow:
 	rm -rf $(BUILD)
 
-# continuous integration: function checks with coverage (from the RTL freeze), the flow through global placement, the early sign-off and the floorplan targets
+# continuous integration: function checks with coverage (from the RTL freeze), the ECO 1 patch and its
+# bench, the flow through global placement, the early sign-off and the floorplan targets
 ci:
 	$(SIGNOFF) run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	$(MAKE) eco1-source
+	$(SIGNOFF) run signoff/aralia_foht_eco1.toml --only design,bench -j $(THREADS) --out $(ECO1)/signoff-function
 	$(MAKE) d-unsampled
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/aralia_foht.toml --early $(BUILD)/3_place.odb -j $(THREADS)
@@ -189,5 +192,5 @@ placed-picture: $(BUILD)/3_place.odb
 
 include mk/reports.mk
 include mk/verify.mk
-include mk/signoff.mk
 include mk/eco1.mk
+include mk/signoff.mk

@@ -1,4 +1,5 @@
-read_db build/flow/6_final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/flow"}]
+read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # core leaf buffer with the most clock pins
@@ -24,4 +25,4 @@ set new [regsub {^BUFx[0-9]+f?_} $old BUFx2_]
 $driver swapMaster [[ord::get_db] findMaster $new]
 puts "[$driver getName] on [$leaf getName] ([expr {$most - 1}] pins): $old to $new"
 
-write_db build/flow/6_final.odb
+write_db $build/6_final.odb

@@ -1,4 +1,5 @@
-read_db build/flow/6_final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/flow"}]
+read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # write pointer 3 bit 1 at its first synchronizer stage
@@ -25,10 +26,10 @@ for {set index 1} {$index <= $length} {incr index} {
   [$buffer findITerm Y] connect $from
 }
 $sink connect $from
-write_db build/flow/6_final.odb
+write_db $build/6_final.odb
 
 # matching parasitics, with a short wire for each new net
-set spef build/flow/6_final.spef
+set spef $build/6_final.spef
 set file [open $spef]
 set text [read $file]
 close $file

@@ -1,4 +1,5 @@
-read_db build/flow/6_final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/flow"}]
+read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # the scan input pin of a chain's first flop, past the buffers and hold delay cells on the port
@@ -34,4 +35,4 @@ $first connect $second_net
 $second connect $first_net
 puts "[[$first getInst] getName] now on [$second_net getName], [[$second getInst] getName] on [$first_net getName]"
 
-write_db build/flow/6_final.odb
+write_db $build/6_final.odb

@@ -1,4 +1,5 @@
-read_db build/flow/6_final.odb
+set build [expr {[info exists ::env(FAULT_BUILD)] ? $::env(FAULT_BUILD) : "build/flow"}]
+read_db $build/6_final.odb
 set block [ord::get_db_block]
 
 # repair's buffers, inverters and hold cells on SLVT, from RVT and LVT
@@ -13,4 +14,4 @@ foreach inst [$block getInsts] {
 }
 puts "$swapped cells swapped to SLVT"
 
-write_db build/flow/6_final.odb
+write_db $build/6_final.odb
