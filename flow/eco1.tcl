@@ -330,12 +330,8 @@ foreach inst $added {
 # the new cells' nets have no parasitics yet, so every net is estimated from placement here; the hold
 # margin is the post-route ECO's, 3 ps for the new wires plus the chip's margin
 set endpoints {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI}} {
-      lappend endpoints $iterm
-    }
-  }
+foreach inst $new_flops {
+  lappend endpoints [$inst findITerm D] [$inst findITerm SI]
 }
 foreach entry $eco_changed_registers {
   lappend endpoints [[find_inst [lindex $entry 0]] findITerm D]
