@@ -92,3 +92,10 @@ $(ECO1)/views/aralia_foht.lef: $(ECO1)/views.hash $(ECO1)/6_final.gds
 .PHONY: eco1-four-state
 eco1-four-state: $(ECO1)/design.json
 	$(MAKE) four-state FOUR_STATE_RTL="$(eco1_rtl)" SIM_BUILD=$(ECO1)/sim
+
+# the ECO's routed picture without the supply nets, and a close view of its cells and rerouted nets
+.PHONY: eco1-pictures
+eco1-pictures: $(ECO1)/6_final.def
+	area=$$(python3 scripts/eco_mark.py $(ECO1)/eco1.rpt $(ECO1)/eco1_mark.txt 4) && \
+	$(PYTHON_EXE) scripts/routed_picture.py $(ECO1)/6_final.def $(ECO1)/routed.png 700 && \
+	$(PYTHON_EXE) scripts/routed_picture.py $(ECO1)/6_final.def $(ECO1)/eco1_close.png 800 $(ECO1)/eco1_mark.txt $$area

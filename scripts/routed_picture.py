@@ -1,8 +1,9 @@
 """Picture of a routed DEF without its supply nets: routed_picture.py DEF PNG WIDTH [MARK AREA]
 
-The SPECIALNETS section (rails and straps) is left out, so the macros, the cells (registers coloured by
-unit) and the signal and clock wiring show: M4 to M7 on the whole block, M2 to M7 in a close view. MARK names a file of 'inst NAME' and 'net NAME' lines drawn on top in black, and
-AREA (x1,y1,x2,y2 in um) gives a close view.
+The SPECIALNETS section (rails and straps) is left out, so that the macros, the cells (registers coloured
+by unit) and the signal and clock wiring show: M4 to M7 on the whole block, M2 to M7 in a close view.
+MARK names a file of 'inst NAME' and 'net NAME' lines, drawn red and black on top, and AREA
+(x1,y1,x2,y2 in um) gives the close view.
 """
 import os
 import re
@@ -52,7 +53,7 @@ if mark:
                 continue
             if len(fields) != 2 or fields[0] not in ("inst", "net"):
                 sys.exit(f"routed_picture: unread line in {mark}: {line.strip()}")
-            (marked_insts if fields[0] == "inst" else marked_nets).add(fields[1])
+            (marked_insts if fields[0] == "inst" else marked_nets).add(fields[1].replace("\\", ""))
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -67,24 +68,28 @@ with tempfile.TemporaryDirectory() as folder:
     layout.read(plain, options)
     top = layout.top_cell()
 
-    # marked wiring and cells as one black layer on top
+    # marked wiring on top
     marked = layout.layer(250, 0)
+    marked_cells = layout.layer(251, 0)
     if marked_nets:
         nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS\n", text, re.S).group(1)
-        kept = [entry for entry in nets.split(";\n") if entry.strip().startswith("- ")
-                and entry.strip().split()[1].replace("\\", "") in marked_nets]
-        only = re.sub(r"\nNETS \d+ ;.*?\nEND NETS\n", f"\nNETS {len(kept)} ;\n" + ";\n".join(kept) + ";\nEND NETS\n",
-                      text, flags=re.S)
-        only = re.sub(r"\nCOMPONENTS \d+ ;.*?\nEND COMPONENTS\n", "\n", only, flags=re.S)
-        wires = os.path.join(folder, "marked.def")
-        with open(wires, "w") as file:
-            file.write(only)
-        overlay = db.Layout()
-        overlay.read(wires, options)
-        for index in overlay.layer_indexes():
-            info = overlay.get_info(index)
-            if info.layer in (20, 30, 40, 50, 60, 70, 21, 25, 35, 45, 55, 65):
-                top.shapes(marked).insert(overlay.top_cell().begin_shapes_rec(index))
+        half = round(0.03 / layout.dbu)
+        scale = 1000 * layout.dbu
+        for entry in nets.split(";\n"):
+            fields = entry.split()
+            if len(fields) < 2 or fields[0] != "-" or fields[1].replace("\\", "") not in marked_nets:
+                continue
+            # each wire segment of the net's ROUTED and NEW paths as a thin box
+            for path in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+                points = []
+                for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", path):
+                    previous = points[-1] if points else (0, 0)
+                    points.append((previous[0] if x == "*" else round(int(x) / scale),
+                                   previous[1] if y == "*" else round(int(y) / scale)))
+                for (x1, y1), (x2, y2) in zip(points, points[1:]):
+                    top.shapes(marked).insert(db.Box(min(x1, x2) - half, min(y1, y2) - half,
+                                                     max(x1, x2) + half, max(y1, y2) + half))
+
     # cells as boxes, registers coloured by unit, macros dark
     sizes = {}
     for path in lefs:
@@ -115,7 +120,7 @@ with tempfile.TemporaryDirectory() as folder:
             layer = MACRO
         top.shapes(layout.layer(layer, 0)).insert(box)
         if name in marked_insts:
-            top.shapes(marked).insert(box)
+            top.shapes(marked_cells).insert(box)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -127,7 +132,7 @@ with tempfile.TemporaryDirectory() as folder:
     view.add_missing_layers()
     view.max_hier()
     colors = {(20, 0): 0x909090, (30, 0): 0x2060c0, (40, 0): 0xc03030, (50, 0): 0x30a040, (60, 0): 0xe08000,
-              (70, 0): 0x8040b0, (235, 0): 0x404040, (237, 0): 0x202020, (249, 0): 0xe0e0e0, (250, 0): 0x000000,
+              (70, 0): 0x8040b0, (235, 0): 0x404040, (237, 0): 0x202020, (249, 0): 0xe0e0e0, (250, 0): 0x000000, (251, 0): 0xff0000,
               (240, 0): 0xf4b6b6, (241, 0): 0xb6d7f4, (242, 0): 0xb9e6b3, (243, 0): 0xf4dcae,
               (244, 0): 0xd9c2ef, (245, 0): 0xaee9e6, (246, 0): 0xf7a8d8, (247, 0): 0xd6d6a0, (248, 0): 0xc8c8c8}
     layers = view.begin_layers()
