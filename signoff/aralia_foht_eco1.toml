@@ -90,17 +90,17 @@ needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_pla
          "build/eco1/views/*"]
 release = true
 
-# ECO 1 starts from release 1.2's final database and may change only its own cells: the cone cells it adds
-# (eco1_*), the new register, which is also the one clock sink it adds, and the dead gates of the old cone
-# that it removes
+# ECO 1 starts from release 1.2's final database and may change only its own cells. The cells that it
+# adds (eco1_* and the new register) move no start cell; the new register is the one clock sink that it
+# adds, and the old cone's five dead gates are the cells that it removes
 [frozen]
 start = "$build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "u_overhead_unit.good_before$_SDFFE_PP0P_", "_78732_", "_78733_", "_78734_", "_78735_", "_78736_"]
-reason = "ECO 1 adds its cone cells and the new register, whose clock pin joins a core leaf, and removes the old cone's dead gates"
+except = ["u_overhead_unit.good_before$_SDFFE_PP0P_", "_78732_", "_78733_", "_78734_", "_78735_", "_78736_"]
+reason = "ECO 1 adds the new register, whose clock pin joins a core leaf, and removes the old cone's dead gates"
 
 # the ECO's size, from the patch's cones before the run: 19 cone cells and one flop added, five dead
-# gates removed, 91 nets routed again (trial 019a, on run 019's routed database)
+# gates removed, 91 nets routed again by the stage's count (trial 019a, on run 019's routed database)
 [[goal]]
 figure = "cells_moved"
 max = 0
