@@ -99,3 +99,13 @@ eco1-pictures: $(ECO1)/6_final.def
 	area=$$(python3 scripts/eco_mark.py $(ECO1)/eco1.rpt $(ECO1)/eco1_mark.txt 4) && \
 	$(PYTHON_EXE) scripts/routed_picture.py $(ECO1)/6_final.def $(ECO1)/routed.png 700 && \
 	$(PYTHON_EXE) scripts/routed_picture.py $(ECO1)/6_final.def $(ECO1)/eco1_close.png 800 $(ECO1)/eco1_mark.txt $$area
+
+# slack of the paths that end at the ECO's endpoints, in both modes
+.PHONY: eco1-paths
+eco1-paths: $(ECO1)/6_final.spef
+	@mkdir -p $(ECO1_REPORTS)
+	for mode in func shift; do \
+	  MODE=$$mode DB=$(ECO1)/6_final.odb SPEF=$(ECO1)/6_final.spef ECO_REPORT=$(ECO1)/eco1.rpt REPORT=$(ECO1_REPORTS)/eco1_paths_$$mode.rpt \
+	    $(OPENROAD) scripts/eco_paths.tcl > $(ECO1_REPORTS)/eco1_paths_$$mode.log 2>&1 || { tail -5 $(ECO1_REPORTS)/eco1_paths_$$mode.log; exit 1; }; \
+	done
+	cat $(ECO1_REPORTS)/eco1_paths_func.rpt $(ECO1_REPORTS)/eco1_paths_shift.rpt
