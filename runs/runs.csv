@@ -19,3 +19,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 017,aa2ec12 (clean clone; flow inputs of 84795e3; release 1.1),tree-stage trials C and D on run 016 flow; whole run by make signoff (recorded) and release bars on its build,56.0 (func SS),0,7.9 (func FF; shift FF +9.1),0,0,8859.8,SIGNOFF PASS (make signoff: 29 pass); hold cells 4598 (run 015: 11089); chain order by clock leaf; SRAM write clocks one stage ahead; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.1
 018a,37eace6 (clean clone beside the project; grid with an HB4xp67_R hold pass and threshold recovery),global route; stopped in its detailed route,4.9 (func SS at global route),0,16.0 (func FF at global route),0,,,NOT SIGNED: HB4xp67_R hold cells from the tree stage's func session plus a shift-session hold cell took ft_in[2] to +4.9 ps; trial G (a0adbc2; grid alone) at global route: +57.9 ps; hold +16.0 ps; overflow 0
 018,4737a70 (clean clone beside the project; release 1.2),whole run by make signoff (recorded) and release bars on its build,65.6 (func SS),0,12.1 (func FF; shift FF +9.1),0,0,8865.5,SIGNOFF PASS (make signoff: 29 pass); block's own IR drop VDD 0.56% VSS 0.72% (run 017: 1.77% 1.84%); power 132.6 mW; hold cells 4654; SLVT 2.32%; M7 straps every 2.7 um a rail; threshold recovery 5424 SLVT to LVT and 8736 LVT to RVT; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.2
+019a,4392700 (ECO stage alone on run 019's routed database before the post-route ECO),ECO 1 stage (trial),,,,,0,,ECO 1 sized before the run: 20 cells added; 5 removed; 91 nets routed again; detailed route 0 violations; goals of signoff/aralia_foht_eco1.toml set from it
+019,374234c (clean clone beside the project; release 1.2 rebuilt from 3ec22ab then ECO 1 on it; release 1.3),whole run by make signoff (recorded) for release 1.2 and ECO 1 and release bars on ECO 1's build,66.4 (func SS),0,12.1 (func FF; shift FF +9.1),0,0,8867.0,SIGNOFF PASS (make signoff: aralia_foht 29 pass with figures equal to run 018; aralia_foht_eco1 30 pass); ECO 1: RPF clears at the second of two good checks; 20 cells added; 5 removed; 0 moved; 94 nets rerouted; power 132.6 mW; IR VDD 0.56% VSS 0.72%; hold cells 4654; release 1.3
