@@ -6,33 +6,137 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 57,569 standard cells (taps and fill aside) and 12
+group. The block contains 57,584 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.2 of the block, built from commit 4737a70. The figures in
-these notes come from run 018, the release run, which made the block with
-``make signoff`` in a clean clone and then ran the release bars on the same
-build. They are taken from its final database (``build/flow/6_final.odb``) and
-the reports of its build, and the run is recorded in *Run 018: the block's
-share of the IR budget and release 1.2*, called the run record below. Release
-1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run 015) had
-the same RTL, outline, pins and budgets. Release 1.2 changes the power grid
-(M7 straps every 2.7 um on each rail, and SRAM M5 straps 0.216 um wide every
-1.35 um) and the feed points (384 on VDD and 343 on VSS, on the same assumed
-chip M8 plan), and it adds the threshold recovery stage (see Power and Hold
-margin).
+This is release 1.3 of the block, built from commit 374234c: ECO 1 on the
+routed database of release 1.2 (commit 4737a70). ECO 1 changes when RPF
+clears and nothing else (see ECO 1). Its figures, the views, the Gray bus
+report and the routed picture come from run 019, which rebuilt release 1.2's
+database, made ECO 1 on it and signed off both with ``make signoff`` in a
+clean clone, then ran the release bars on ECO 1's build. The run is recorded
+in *Run 019: ECO 1 and release 1.3*. The other figures in these notes come
+from run 018, release 1.2's release run, recorded in *Run 018: the block's
+share of the IR budget and release 1.2*, called the run record below; ECO 1
+moved their slacks by at most 0.8 ps, the power by 0.002 mW and the drop
+and the SLVT share by at most 0.01 points (run 019's record). The ECO's
+database is ``build/eco1/6_final.odb`` and release 1.2's
+``build/flow/6_final.odb``. Release 1.1 (commit aa2ec12, run 017) and release
+1.0 (commit 0881ec6, run 015) had the same RTL, outline, pins and budgets.
+Release 1.2 changed the power grid (M7 straps every 2.7 um on each rail, and
+SRAM M5 straps 0.216 um wide every 1.35 um) and the feed points (384 on VDD
+and 343 on VSS, on the same assumed chip M8 plan), and it added the
+threshold recovery stage (see Power and Hold margin).
 
 Sign-off status
 ---------------
 
-``make signoff`` gave SIGNOFF PASS with 29 checks passed and every one of the
-project's own checks passing. The release bars on the same build gave
-SIGNOFF PASS with 30 checks passed, the faults planted in every own check
-among them (run record, section Verdict). Nothing is pending at the sign-off
-command.
+In run 019 ``make signoff`` gave SIGNOFF PASS for release 1.2 (29 checks) and
+for ECO 1's configuration (30 checks, the frozen check and the ECO's goals
+among them), with every one of the project's own checks passing on both
+databases. The release bars on ECO 1's build gave RELEASE13BARS. Nothing is
+pending at the sign-off command.
+
+ECO 1
+-----
+
+Release 1.3 is ECO 1 on release 1.2's routed database. ECO 1 changes when RPF
+clears: only at the second of two consecutive good overhead checks
+(*Aralia-FOHT specification*, section Overhead unit, RPF from ECO 1). The
+block is past its freeze, so ``rtl/`` stays release 1.2's, and the change is
+a patch, ``eco/eco1.patch``, to ``rtl/overhead_unit.v`` and the testbench.
+ECO 1 lives there until the next full build takes it into the RTL. ``make
+eco1`` applies the patch to a copy, synthesizes it with the released
+synthesis script and changes the final database of release 1.2 as follows:
+
+- the fan-in cones of ``txf_rpf`` and of the new register
+  ``u_overhead_unit.good_before`` are copied from the new netlist
+  (``scripts/eco_cone.py``), and the gates of the old cone that nothing else
+  reads are removed;
+- the new register is a scan flop (``SDFHx1_ASAP7_75t_L``) clocked from the
+  nearest ``clk_core`` leaf, and is stitched into the chain of that leaf;
+- the new cells are placed with every other cell locked, and only the nets
+  whose pins changed, and the signal nets whose M1 or M2 wires crossed the
+  new cells, are routed again, with every other routed net frozen;
+- fill, parasitics, timing, the GDS and the views are made by the released
+  scripts (``flow/eco1.tcl``, ``mk/eco1.mk``).
+
+The database has no spare cells, so ECO 1 changes the base layers. Its 20
+new cells stand in the rows beside the overhead unit's registers, where five
+gates were removed, and the fill is placed again around them. Nothing
+changes at the ports: no pin is added, moved or resized, and the outline,
+pin order and the placement of every other cell are those of release 1.2, as
+the sign-off command's frozen check of run 019 confirms. Only the function
+of ``txf_rpf`` and of RPF in ``STATUS`` changes (*Aralia-FOHT interface*,
+section RPF in release 1.2 and from ECO 1 on).
+
+.. list-table:: Cells and nets of ECO 1 (run 019, ``build/eco1/eco1.rpt``)
+   :header-rows: 1
+
+   * - Change
+     - Count
+     - Cells or nets
+   * - Cells added
+     - 20
+     - the new register (``SDFHx1_ASAP7_75t_L``), six ``INVx1``, three
+       ``AND4x1``, two ``NOR2x1``, two ``OR4x1``, two ``OR5x1``, one each of
+       ``OR3x1``, ``AOI21x1``, ``AO21x1`` and ``BUFx2`` (``eco1_*``)
+   * - Cells removed
+     - 5
+     - the old cone's ``OR5x1``, two ``OR4x1``, ``OR3x1`` and ``AO21x1``
+       (``_78732_`` to ``_78736_``)
+   * - Cells resized or moved
+     - 0
+     -
+   * - Nets routed again
+     - 94
+     - by the sign-off command's count; the stage routed 91: 20 new nets, 29
+       whose pins changed (among them the core leaf
+       ``clknet_leaf_65_core_clk_regs``, the chain's scan enable and the
+       status registers' outputs) and 42 across the new cells
+
+The new register joins scan chain 22 (``scan_in[22]``, ``clk_core``) at place
+79, in front of ``cfg_pid[14]``, on the same clock leaf, so that both of its
+chain links stay within one leaf. The chain grows from 484 to 485 flops, and
+the block has 10,900 scan flops. ``build/eco1/4_cts_scan.rpt`` is the ECO's
+chain report, which the shift simulation and the release's chain flush read.
+
+.. list-table:: Paths to the ECO's endpoints, run 019 (``make eco1-paths``), ps
+   :header-rows: 1
+
+   * - Endpoint
+     - ``func`` setup SS
+     - ``func`` hold FF
+     - ``shift`` setup SS
+     - ``shift`` hold FF
+   * - ``u_overhead_unit.good_before`` D
+     - +586.5
+     - +40.2
+     - +9,373.8
+     - not timed (D)
+   * - ``txf_rpf`` D
+     - +592.5
+     - +40.4
+     - +9,379.8
+     - not timed (D)
+   * - ``u_overhead_unit.good_before`` SI
+     - +806.0
+     - not timed (SI)
+     - +9,593.3
+     - +21.8
+   * - ``cfg_pid[14]`` SI, from the new register
+     - +820.8
+     - not timed (SI)
+     - +9,608.1
+     - +16.6
+
+The paths not timed are those whose hold check the constraints drop on scan
+flop pins (see Scan). No hold cell was needed: every endpoint had more than
+the post-route ECO's margin of 9 ps at FF on placement parasitics, and the
+block's worst slacks are those of release 1.2 (see Timing at sign-off).
 
 Hold margin
 -----------
@@ -62,7 +166,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
-database and its parasitics. Each mode and corner is written in a session of
+database and its parasitics, and ``make eco1-final`` writes release 1.3's
+views into ``build/eco1/views/`` from the ECO's database in the same way. The
+ECO changes no pin, so the abstract's pins are release 1.2's. Each mode and corner is written in a session of
 its own, so no view mixes corners. The slow corner reads the kit's SS
 libraries and the fast corner its FF libraries. Both read the macro's one
 typical Liberty file.
@@ -611,18 +717,20 @@ chain's last flop and toggles with that register's function.
    * - 16 to 23
      - ``clk_core``
      - 8
-     - 483, 484, 483, 484, 484, 483, 484, 484
+     - 483, 484, 483, 484, 484, 483, 485, 484
    * - 24 to 25
      - ``clk_mgmt``
      - 2
      - 309, 309
 
-The lengths, 10,899 flops in all, are those of run 018's chain report from the
-tree stage (``build/flow/4_cts_scan.rpt``), equal to the placement's. Every ``SDFH`` has only a QN output, so a
-chain of odd length returns its input inverted. The shift simulation of the
-final netlist (``make scan-shift``) measured every chain at its reported
-length with no mismatch (``build/flow/sim/scan_shift/scan_shift.log``:
-``SCAN SHIFT PASS: 26 chains``).
+The lengths, 10,900 flops in all, are those of the ECO's chain report
+(``build/eco1/4_cts_scan.rpt``): release 1.2's chain report from the tree
+stage, equal to the placement's, with ECO 1's flop in chain 22 (see ECO 1).
+Every ``SDFH`` has only a QN output, so a chain of odd length returns its
+input inverted. The shift simulation of the ECO's final netlist (``make
+scan-shift``) measured every chain at its reported length with no mismatch
+(``build/eco1/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
+chains``).
 
 The shift constraints drop the hold check from registers to scan flops' D
 pins, because no scan flop samples D while ``scan_en`` is 1. ``make
@@ -721,15 +829,16 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/018/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/019/gray_report.rpt`` reports every bus on the ECO's final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
 spread of the bits' arrivals, counted from the launch clock edge at the port
 with capture latency left out. The limits are 600 ps of delay and 250 ps of
-skew. ``make gray-report DB=build/flow/6_final.odb
-SPEF=build/flow/6_final.spef`` writes the report again into
-``build/reports/gray_report.rpt``.
+skew. ``make gray-report DB=build/eco1/6_final.odb
+SPEF=build/eco1/6_final.spef`` writes the report again into
+``build/reports/gray_report.rpt``. On release 1.2's database the figures
+differ only in write pointer 0's skew (29.4 ps).
 
 Write pointer K is launched on ``clk_rxK`` and captured on ``clk_core``. Read
 pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
@@ -741,7 +850,7 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 98.1 ps, 29.4 ps
+     - 98.1 ps, 29.3 ps
      - 110.7 ps, 32.1 ps
    * - 1
      - 86.0 ps, 21.2 ps
@@ -776,6 +885,21 @@ estimates:
 Known weaknesses
 ----------------
 
+- ECO 1's testbench sees a status fault only through the loss of alignment
+  that every status fault causes, after 16 cycles without a group word. If
+  the aligner ever kept alignment through a fault, that rule would have to
+  change.
+- A core reset that left ECO 1's count set cannot be seen at the ports,
+  because the status fault during the reset clears the count too. The
+  sign-off command's mutant draw put no mutant in the changed logic, so the
+  faults planted by hand in the run record are its only mutation test.
+- ECO 1 routes every net whose pins change again whole, rather than adding
+  one pin to its wires. The core clock leaf that took the new flop,
+  ``clknet_leaf_65_core_clk_regs``, was routed again so, and its skew figures
+  stayed those of release 1.2.
+- ECO 1 removed the fill and the finish stage placed it again over the whole
+  block (279,903 fillers), so the base layers differ from release 1.2's
+  beyond the ECO's own rows. The frozen check does not count fill.
 - Hold at FF is the smallest slack in both modes (see Timing at sign-off).
 - In run 018 the hold slack at FF is 3.1 ps beyond the chip margin of 6 ps in
   ``shift`` and 6.1 ps beyond it in ``func`` (see Hold margin).

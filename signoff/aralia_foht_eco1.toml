@@ -65,7 +65,9 @@ says = "FAIL orientation u_sram_m2_l1.u_macro"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb"]
 
 # two chains crossed at their first flops, as a stitching mix-up would leave them; the flush reads the
-# ECO's chain report, which counts the new flop
+# ECO's chain report, which counts the new flop. The needs name every built file of over 1 MB whose
+# contents a stage's hash reads, since a copy of a project over 3 GB lacks them otherwise and make would
+# rebuild from the recovery stage
 [[fault]]
 name = "scan_in_crossed"
 build = "FAULT_BUILD=build/eco1 openroad -no_init -exit tests/faults/scan_in_crossed.tcl"
@@ -73,6 +75,7 @@ command = "make scan-shift SCAN_DB=build/eco1/6_final.odb SCAN_REPORT=build/eco1
 says = "SCAN SHIFT FAIL"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb", "build/flow/4_cts_func.odb",
          "build/flow/4_cts.odb", "build/flow/5_route.odb", "build/flow/5_eco_shift.odb", "build/flow/5_eco_func.odb", "build/flow/5_recover.odb",
+         "build/flow/5_eco_func.spef",
          "build/flow/6_final.odb", "build/flow/4_cts_scan.rpt", "build/eco1/design.json", "build/eco1/source/*", "build/eco1/1_synth.v",
          "build/eco1/5_recover.odb", "build/eco1/4_cts_scan.rpt", "build/eco1/6_final.odb"]
 release = true
@@ -85,6 +88,7 @@ command = "make eco1-check-views"
 says = "FAIL lef clock pins"
 needs = ["build/flow/1_synth.v", "build/flow/2_floorplan.odb", "build/flow/3_place.odb", "build/flow/4_cts_func.odb",
          "build/flow/4_cts.odb", "build/flow/5_route.odb", "build/flow/5_eco_shift.odb", "build/flow/5_eco_func.odb", "build/flow/5_recover.odb",
+         "build/flow/5_eco_func.spef",
          "build/flow/6_final.odb", "build/flow/4_cts_scan.rpt", "build/eco1/design.json", "build/eco1/source/*", "build/eco1/1_synth.v",
          "build/eco1/5_recover.odb", "build/eco1/6_final.odb", "build/eco1/6_final.spef", "build/eco1/6_final.def", "build/eco1/6_final.gds",
          "build/eco1/views/*"]

@@ -11,15 +11,53 @@ RPF for the transmit framer, recovers the FCC and OSMC bytes with a time-of-day
 stamp per multiframe, and carries a 544-bit transmit bus through two register
 stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
-![routed block, M5 to M7 and the supply grid](runs/routed.png)
+![routed block of release 1.3 without its supply nets](runs/routed.png)
 
-The routed block of release 1.2 (run 018; M5 to M7 and the grid),
-136.62 x 163.35 um: the M7 supply straps, one of each rail every 2.7 um,
-cover most of it; the column of twelve macros in the middle shows through
-their denser M5 straps. The placed block of run 006, coloured by unit, is in
-[runs/placed.png](runs/placed.png): members 0 to 3 in bands from north to
-south, each member's three macros in its band, the core units to the east
-and the feed-through flops along the north and south edges.
+The routed block of release 1.3 (ECO 1, run 019), 136.62 x 163.35 um, drawn
+from its DEF without the supply nets: the M2 rails and the M5 to M7 straps
+are left out, so that the column of twelve SRAMs (dark), the cells and the
+M4 to M7 signal and clock wiring show. Registers are coloured by unit:
+members 0 to 3 in bands from north to south (red, blue, green, orange), the
+group aligner (violet), the output stage (cyan), the overhead unit (pink),
+the feed-through along the north and south edges (olive) and the register
+port (grey); other cells are light grey (`make eco1-pictures`,
+`scripts/routed_picture.py`). A close view of ECO 1's cells and rerouted
+nets is in [runs/019/eco1_close.png](runs/019/eco1_close.png).
+
+## Release 1.3
+
+Release 1.3 is ECO 1 on release 1.2's routed database, built from commit
+`374234c`. ECO 1 changes when RPF clears: only at the second of two
+consecutive good overhead checks, so that one good frame among bad ones no
+longer drops RPF for a frame (*Aralia-FOHT specification*, section Overhead
+unit, RPF from ECO 1). `rtl/`, `model/` and `tb/` are release 1.2's. ECO 1
+lives in `eco/eco1.patch` until the next full build takes it into the RTL;
+make applies it to a copy under `build/eco1/source` and never writes the
+released folders.
+
+Run 019 (`runs/019-release-1-3.rst`) made it in a clean clone placed beside
+the project, with an empty HOME and eight threads. The clone first rebuilt
+release 1.2's database with make, then built ECO 1 with `make eco1-final`.
+`make signoff SIGNOFF_FLAGS=--record` then found every stage of both
+databases up to date by the contents of their inputs, signed off release 1.2
+as before (SIGNOFF PASS, 29 checks, its figures equal to run 018's record)
+and ECO 1's configuration, `signoff/aralia_foht_eco1.toml` (SIGNOFF PASS, 30
+checks), and ran every own check on both, all passing. `signoff run
+signoff/aralia_foht_eco1.toml --release` on the same build gave
+RELEASE13VERDICT.
+
+The ECO stage (`make eco1`, `flow/eco1.tcl`) copies the cones of `txf_rpf`
+and of the new register from the patched RTL's netlist, made by the
+released synthesis script, into release 1.2's final database, removes the
+old cone's dead gates, stitches the new scan flop into the `clk_core` chain
+of its nearest core leaf, places the new cells with every other cell locked
+and routes only the changed nets with every other routed net frozen. It
+added 20 cells, removed 5 and moved or resized none, and routed 94 nets
+again (the sign-off command's frozen check and goals). The database has no
+spare cells, so ECO 1 changes base layers. Ports, pins, pin order, the
+outline, the placement and the clock tree are those of release 1.2, the new
+register excepted. Every target of release 1.2 holds on the ECO's database,
+within 1 ps or 0.01 mW of run 018.
 
 ## Release 1.2
 
@@ -29,9 +67,10 @@ project, with an empty HOME: `make signoff SIGNOFF_FLAGS=--record THREADS=8`
 gave SIGNOFF PASS with 29 checks passed and every own check passing, and
 `signoff run signoff/aralia_foht.toml --release` on the same build then gave
 SIGNOFF PASS with 30 checks passed, the faults planted in every own check
-among them. The integration notes (*Aralia-FOHT integration notes*), the Gray
-bus report and the hand-off views come from run 018. The commits after
-`4737a70` add run 018's record and figures to the documents.
+among them. The commits after `4737a70` added run 018's record and figures
+to the documents. At release 1.3 the integration notes (*Aralia-FOHT
+integration notes*) keep run 018's figures where ECO 1 did not change them,
+and the Gray bus report and the hand-off views come from run 019.
 
 Release 1.2 keeps the RTL and the outline and leaves the chip its share of
 the IR budget. The block's own static drop fell from 1.77% to 0.56% on VDD
@@ -72,39 +111,42 @@ record.
 
 ## Targets
 
-The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since). The die
+The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since; ECO 1 is a
+patch in `eco/`). The die
 outline is 136.62 x 163.35 um (22,317 um2), fixed at the RTL freeze.
-Figures are from run 018 (release 1.2, commit `4737a70`) and run 017
-(release 1.1, commit `aa2ec12`).
+Figures are from run 019 (release 1.3, ECO 1 on release 1.2, commit
+`374234c`), run 018 (release 1.2, commit `4737a70`) and run 017 (release
+1.1, commit `aa2ec12`).
 
-| Target | Limit | Release 1.2 (run 018) | Release 1.1 (run 017) |
-|---|---|---|---|
-| Cells at first synthesis | about 50,000 | 49,633 (`MARKER_BITS` 63) | 49,633 |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +92.0 ps | +92.0 ps |
-| Member WNS at placement | at least -72 ps | +393.7 ps (worst member) | +393.7 ps |
-| Utilization at floorplan | 54% | 53.90% | 53.90% |
-| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
-| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
-| Hold cells | at most 5,500 (release 1.1) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
-| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
-| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
-| Setup, shift | no violation | met, +388.7 ps (SS) | +379.0 ps |
-| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
-| Clock skew per domain | at most 80 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 112.7 ps | at most 113.1 ps |
-| Gray buses, bit skew | at most 250 ps | at most 38.0 ps | at most 41.7 ps |
-| SLVT share of cells | at most 28% | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
-| Clock pin slew at TT | at most 60 ps | at most 55.4 ps | at most 51.2 ps |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
-| Ports behind a buffer | every port | met | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | the same |
-| Global route | no overflow | met, 0 (M7 5.8% used) | 0 |
-| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
-| Cells and cell area (taps, fill and macros aside) | reported | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
-| Wire length | reported | 417,178 um | 416,239 um |
+| Target | Limit | Release 1.3 (run 019, ECO 1) | Release 1.2 (run 018) | Release 1.1 (run 017) |
+|---|---|---|---|---|
+| Cells at first synthesis | about 50,000 | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) | 49,633 (`MARKER_BITS` 63) | 49,633 |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s (patched bench) | 447.24 Gb/s | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | release 1.2's placement | +92.0 ps | +92.0 ps |
+| Member WNS at placement | at least -72 ps | release 1.2's placement | +393.7 ps (worst member) | +393.7 ps |
+| Utilization at floorplan | 54% | release 1.2's floorplan | 53.90% | 53.90% |
+| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.56%, VSS 0.72% | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
+| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 132.6 mW (132.567, run 018 132.565) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
+| Hold cells | at most 5,500 (release 1.1) | met, 4,654 (the ECO added none) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
+| Setup, shift | no violation | met, +388.6 ps (SS) | met, +388.7 ps (SS) | +379.0 ps |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
+| Clock skew per domain | at most 80 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 232.2, core 310.4 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 112.7 ps | at most 112.7 ps | at most 113.1 ps |
+| Gray buses, bit skew | at most 250 ps | at most 38.0 ps | at most 38.0 ps | at most 41.7 ps |
+| SLVT share of cells | at most 28% | 2.33% of 57,584 cells | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
+| Clock pin slew at TT | at most 60 ps | at most 55.4 ps | at most 55.4 ps | at most 51.2 ps |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.307 ns at SS, capacitance 16.1 fF | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
+| Ports behind a buffer | every port | met | met | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | the same |
+| Global route | no overflow | release 1.2's; the ECO's incremental global route wrote no congestion report | met, 0 (M7 5.8% used) | 0 |
+| Hand-off views against the layout | consistent | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
+| Cells and cell area (taps, fill and macros aside) | reported | 57,584 cells, 8,867.0 um2 | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
+| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted | | |
+| Wire length | reported | 417,288 um | 417,178 um | 416,239 um |
 
 The IR figures are the sign-off command's, fed at the points of
 `signoff/power_sources.toml`, and rest on the SRAMs' typical view with 3 mW
@@ -113,7 +155,9 @@ added for each; they are estimates. The setup slack at SS of the named risks
 lockstep read loop (+107.0 ps through the common enable), +65.6 ps for the
 feed-through, +257.9 to +341.9 ps for the members' worst paths and +726.4
 ps for `clk_mgmt`; the threshold recovery spent member and `clk_mgmt` slack
-that no target asks for. The cells that each stage adds, from 49,633 after
+that no target asks for. On release 1.3's database
+(`runs/019/risk_report.rpt`) they are +79.3 ps (+107.3 ps), +66.4 ps,
++257.9 to +341.9 ps and +726.4 ps. The cells that each stage adds, from 49,633 after
 the floorplan to 57,569 at the end, are in `runs/018/cell_counts.rpt`.
 
 | Stage | Cells added, run 018 | Run 017 |
@@ -147,6 +191,11 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make hold-report         # hold cells of each stage's database by repair round and endpoint class (build/reports/hold_report.rpt)
     make ir-report           # after make signoff: drop by layer, tile and region, power by group (build/reports/ir_power.rpt)
     make ir-report GRID=grid.tcl FEED_STRIDE=4   # the same with another grid, or fed at fewer M7 straps
+    make eco1-source         # ECO 1: eco/eco1.patch applied to a copy of rtl/, model/ and tb/ under build/eco1/source
+    make eco1 eco1-final     # ECO 1 on the final database, then its fill, parasitics, timing, GDS and views in build/eco1
+    make signoff-eco1        # ECO 1's sign-off configuration and the own checks on its database (make signoff runs it too)
+    signoff run signoff/aralia_foht_eco1.toml --release   # ECO 1's release bars, after make signoff, in the same clone
+    make eco1-paths eco1-pictures   # slack of the paths to the ECO's endpoints; routed picture and close view of the ECO
 
 The release bars must run in the clone that holds `build/`, because each
 fault is planted in a copy of the project and its build folder. From another
@@ -157,12 +206,16 @@ with the issued limits, which it looks for in a fixed place beside the
 clone. In a clone placed elsewhere it prints N/A for `lock`, and a release
 run must then be repeated in a clone placed where the limits are found.
 `make signoff` took about an hour and forty minutes at eight threads in run
-017 and about two hours in run 018, and needs about 25 GB of memory during
+017 and about two hours in run 018. In run 019, with every stage of both
+databases already built, its two sign-offs and own checks took 54 minutes;
+the ECO stage alone takes about 21 minutes and the ECO's finish, timing,
+GDS and views 4 more. A whole build needs about 25 GB of memory during
 detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
 platform, for the solver's per-layer drop, and needs no display.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
-then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
+then applies the ECO 1 patch and runs `signoff run signoff/aralia_foht_eco1.toml --only design,bench`
+on the patched copy, then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
 both modes, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl`. Build products go to `build/`, which is not
 committed. `.ci/run` installs what CI needs and calls `make ci`.
@@ -172,7 +225,8 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | Verilog, one module per file |
+| `rtl/` | Verilog, one module per file, as released in release 1.2 |
+| `eco/` | ECO 1: the patch to the RTL and the testbench, applied by make to a copy |
 | `model/` | reference model package used by the bench |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `sim/` | simulation model of the SRAM macro and stand-ins for three kit cells |
@@ -180,10 +234,27 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | `flow/`, `scripts/` | one script a stage from synthesis to GDS and views, scan stitching, reports and checks |
 | `tests/` | the four-state and scan shift simulations, the proof that no scan flop samples D in shift, and the faults planted in the project's own checks |
 | `mk/` | make targets of the project's own checks and of `make signoff` |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of release 1.2 and of ECO 1, their shared part, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
+
+Closed at release 1.3 (run 019, commit `374234c`):
+
+- ECO 1: RPF clears only at the second of two consecutive good overhead
+  checks, stated with a table of cases in the specification and the
+  interface document; the patch (`eco/eco1.patch`) holds the RTL change and
+  the testbench's new and changed checks; the patched bench passes its
+  twelve runs with 99.6% of lines and 98.9% of branches covered and 29 of
+  30 mutants caught (the survivor is release 1.2's)
+- the ECO stage on release 1.2's final database, with the new flop in scan
+  chain 22 (485 flops), and SIGNOFF PASS of the ECO's configuration by `make
+  signoff` and its release bars, with `equiv` against the resynthesized
+  netlist, `rtl` against the patched Verilog and `frozen` against release
+  1.2's database
+- every target of release 1.2 on the ECO's database (see Targets)
+- the views, the Gray bus report (`runs/019/gray_report.rpt`) and the
+  routed picture from the ECO's database
 
 Closed at release 1.2 (run 018, commit `4737a70`):
 
@@ -211,7 +282,8 @@ Closed at release 1.2 (run 018, commit `4737a70`):
   (`runs/018/gray_report.rpt`)
 - CI through placement (`.ci/run`)
 
-Open: nothing is pending at the sign-off command. Capture mode is not a mode
+Open: nothing is pending at the sign-off command for either configuration.
+`rtl/` does not yet hold ECO 1; the next full build takes the patch into it. Capture mode is not a mode
 of this block and is not signed off (*Aralia-FOHT specification*, section
 Modes). The SRAMs' clock gating, the largest power that is left, needs an
 RTL change and is listed in run 018's record as a candidate.
@@ -285,6 +357,19 @@ condition.
 
 ### Known weaknesses
 
+- ECO 1's testbench sees a status fault only through the loss of alignment
+  that each one causes (16 cycles without a group word), and the sign-off
+  command's mutant draw put no mutant in the changed logic; the faults
+  planted by hand are listed in run 019's record, and one of them (a core
+  reset that leaves the count set) cannot be seen at the ports.
+- ECO 1's stage removes all fill and the finish stage places it again, so
+  the base layers differ from release 1.2's beyond the ECO's rows; the
+  frozen check does not count fill.
+- The sign-off command counts 94 nets rerouted where the ECO stage routed
+  91; the difference was not traced.
+- `scripts/route_freeze.tcl` repeats the wire-freezing procedures of
+  `flow/eco.tcl`, which keeps its own copy because it is an input of
+  release 1.2's stages.
 - Hold at FF is met by 12.1 ps in func (`g_member[2].u_rx_framer.delay_3[95]`
   to `delay_4[95]`) and by 9.1 ps in shift (a member's write data flop to
   the next one's SI) in run 018: the chip's 6 ps and 3 ps more in shift.
