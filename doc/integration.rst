@@ -37,7 +37,9 @@ Sign-off status
 In run 019 ``make signoff`` gave SIGNOFF PASS for release 1.2 (29 checks) and
 for ECO 1's configuration (30 checks, the frozen check and the ECO's goals
 among them), with every one of the project's own checks passing on both
-databases. The release bars on ECO 1's build gave RELEASE13BARS. Nothing is
+databases. The release bars on ECO 1's build gave SIGNOFF PASS with 31
+checks passed, the faults planted in every own check among them (run 019's
+record, section Verdict). Nothing is
 pending at the sign-off command.
 
 ECO 1

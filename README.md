@@ -43,8 +43,11 @@ databases up to date by the contents of their inputs, signed off release 1.2
 as before (SIGNOFF PASS, 29 checks, its figures equal to run 018's record)
 and ECO 1's configuration, `signoff/aralia_foht_eco1.toml` (SIGNOFF PASS, 30
 checks), and ran every own check on both, all passing. `signoff run
-signoff/aralia_foht_eco1.toml --release` on the same build gave
-RELEASE13VERDICT.
+signoff/aralia_foht_eco1.toml --release` on the same build gave SIGNOFF PASS with 31 checks passed, the faults planted
+in every own check (8 of 8, on the ECO's database) and the record (16 of 16)
+among them. It ran at commit `047ce53`, which adds one built file to two
+faults' needs after a first release run had failed them (run record,
+Verdict).
 
 The ECO stage (`make eco1`, `flow/eco1.tcl`) copies the cones of `txf_rpf`
 and of the new register from the patched RTL's netlist, made by the
