@@ -196,13 +196,13 @@ no start cell and need no entry, and the fill is not counted.
      - at most 0, 0
    * - cells_added
      - 20
-     - at most 20 (the issue's bar: 40)
+     - at most 20 (the release's bar: 40)
    * - cells_removed
      - 5
-     - at most 5 (20)
+     - at most 5 (the release's bar: 20)
    * - nets_rerouted
      - 94
-     - at most 100 (150)
+     - at most 100 (the release's bar: 150)
    * - equiv, against the resynthesized netlist
      - pass, 6 of 6
      -
