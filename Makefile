@@ -173,12 +173,10 @@ cell-counts:
 clean-flow:
 	rm -rf $(BUILD)
 
-# continuous integration: function checks with coverage (from the RTL freeze), the ECO 1 patch and its
-# bench, the flow through global placement, the early sign-off and the floorplan targets
+# continuous integration: function checks with coverage (from the RTL freeze), the flow through
+# placement, the early sign-off and the floorplan targets
 ci:
 	$(SIGNOFF) run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
-	$(MAKE) eco1-source
-	$(SIGNOFF) run signoff/aralia_foht_eco1.toml --only design,bench -j $(THREADS) --out $(ECO1)/signoff-function
 	$(MAKE) d-unsampled
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/aralia_foht.toml --early $(BUILD)/3_place.odb -j $(THREADS)

@@ -483,10 +483,19 @@ module aralia_foht_tb #(
   stream_byte_t osmc_expect [$];
   longint fcc_due = 0;
   longint osmc_due = 0;
-  longint rpf_fall_until = -1;
+  longint rpf_fall_at = -1;
   longint rpf_zero_at = -1;
+  longint rpf_zero_until = -1;
   longint rpf_one_at = -1;
+  longint rpf_one_until = -1;
+  longint rpf_fell_at = -1;
+  longint rpf_rose_at = -1;
+  longint check_at [256] = '{default: -1};
   bit prev_rpf = 1'b1;
+
+  // One after a good overhead check with no status fault since, else zero.
+  // A check against a configuration that is still changing leaves it open (-1).
+  int good_run = 0;
 
   // feed-through and time of day
   logic [543:0] ft_history [2];
@@ -507,7 +516,7 @@ module aralia_foht_tb #(
       fail($sformatf("%s byte missing, %0d still queued", name, expect_queue.size()));
   endfunction
 
-  function automatic void overhead_check(bit crc_ok [4]);
+  function automatic void overhead_check(logic [7:0] mfas, bit crc_ok [4]);
     bit all_judged;
     bit mismatch;
     logic [159:0] oh0;
@@ -535,19 +544,30 @@ module aralia_foht_tb #(
     if (osmc_empty)
       osmc_due = core_cycle + 5;
     check_count++;
+    check_at[mfas] = core_cycle;
     if ($realtime < cfg_settled_at) begin
-      rpf_fall_until = core_cycle + 8;
+      if (all_judged && good_run != 0)
+        rpf_fall_at = core_cycle + 1;
+      good_run = all_judged ? -1 : 0;
       return;
     end
     last_check_mismatch = mismatch;
     if (mismatch) begin
       mismatch_count++;
-      rpf_one_at = core_cycle + 6;
+      rpf_one_at = core_cycle + 1;
+      rpf_one_until = core_cycle + 6;
+      good_run = 0;
     end else if (all_judged) begin
       good_check_count++;
-      rpf_fall_until = core_cycle + 8;
-      rpf_zero_at = core_cycle + 8;
-    end
+      if (good_run != 0)
+        rpf_fall_at = core_cycle + 1;
+      if (good_run == 1) begin
+        rpf_zero_at = core_cycle + 1;
+        rpf_zero_until = core_cycle + 8;
+      end
+      good_run = 1;
+    end else
+      good_run = 0;
   endfunction
 
   // a group word whose members sit at different positions is taken only while
@@ -617,6 +637,7 @@ module aralia_foht_tb #(
         fail($sformatf("unexpected realignment to multiframe %0d", mfas));
       realign_count++;
       align_mfas.push_back(mfas);
+      good_run = 0;
       for (int k = 0; k < 4; k++)
         chk_crc_valid[k] = 1'b0;
     end
@@ -648,7 +669,7 @@ module aralia_foht_tb #(
       all_mf_start = all_mf_start && marker[k][1];
     end
     if (index == CRC_WORD && chk_crc_valid[0])
-      overhead_check(crc_ok);
+      overhead_check(mfas, crc_ok);
 
     // time of day
     if (all_mf_start) begin
@@ -671,6 +692,11 @@ module aralia_foht_tb #(
   endfunction
 
   function automatic void check_core_cycle();
+    if (prev_rpf && txf_rpf === 1'b0)
+      rpf_fell_at = core_cycle;
+    if (!prev_rpf && txf_rpf === 1'b1)
+      rpf_rose_at = core_cycle;
+
     if (!core_up) begin
       core_down_cycles++;
       chk_started = 1'b0;
@@ -679,8 +705,12 @@ module aralia_foht_tb #(
       idle_cycles = 0;
       fcc_expect.delete();
       osmc_expect.delete();
+      rpf_fall_at = -1;
       rpf_zero_at = -1;
+      rpf_zero_until = -1;
       rpf_one_at = -1;
+      rpf_one_until = -1;
+      good_run = 0;
       if (core_down_cycles > 2) begin
         if (grp_valid !== 1'b0 || txf_fcc_valid !== 1'b0 || txf_osmc_valid !== 1'b0 || txf_tod_valid !== 1'b0)
           fail("a valid output during core reset");
@@ -698,6 +728,10 @@ module aralia_foht_tb #(
       check_group_word();
     end else begin
       idle_cycles++;
+      // Only a loss of alignment leaves a gap this long, and every status
+      // fault drops alignment, so the count of good checks restarts here.
+      if (idle_cycles == 16)
+        good_run = 0;
       if (grp_data != hold_data || grp_marker != hold_marker)
         fail("grp_data or grp_marker changed while grp_valid was low");
       if (txf_tod_valid === 1'b1)
@@ -708,12 +742,12 @@ module aralia_foht_tb #(
     check_stream_byte("OSMC", txf_osmc_valid, txf_osmc_member, txf_osmc_data, osmc_expect, osmc_due);
 
     // remote PHY fault
-    if (rpf_one_at == core_cycle && txf_rpf !== 1'b1)
+    if (core_cycle >= rpf_one_at && core_cycle <= rpf_one_until && txf_rpf !== 1'b1)
       fail("txf_rpf not set after an overhead mismatch");
-    if (rpf_zero_at == core_cycle && txf_rpf !== 1'b0)
-      fail("txf_rpf not cleared after a good overhead check");
-    if (prev_rpf && txf_rpf === 1'b0 && core_cycle > rpf_fall_until)
-      fail("txf_rpf cleared without a good overhead check");
+    if (core_cycle >= rpf_zero_at && core_cycle <= rpf_zero_until && txf_rpf !== 1'b0)
+      fail("txf_rpf not cleared at the second good overhead check in a row");
+    if (prev_rpf && txf_rpf === 1'b0 && core_cycle != rpf_fall_at)
+      fail("txf_rpf cleared without two good overhead checks in a row");
     if (idle_cycles > 24 && txf_rpf !== 1'b1)
       fail("txf_rpf low while the group is not aligned");
     prev_rpf = txf_rpf;
@@ -1034,7 +1068,7 @@ module aralia_foht_tb #(
       "reset_core": watchdog_ns = 170000.0;
       "reset_mgmt": watchdog_ns = 110000.0;
       "clock_loss": watchdog_ns = 80000.0;
-      "overhead": watchdog_ns = 120000.0;
+      "overhead": watchdog_ns = 220000.0;
       "line_errors": watchdog_ns = 60000.0;
       "relock": watchdog_ns = 90000.0;
       "overflow": watchdog_ns = 70000.0;
