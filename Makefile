@@ -19,7 +19,7 @@ func_constraints = constraints/func.sdc constraints/ports.sdc constraints/scan_c
 constraints = $(func_constraints) constraints/shift.sdc
 
 synth_inputs = flow/synth.tcl $(settings) $(DESIGN) $(rtl_files)
-floorplan_inputs = flow/floorplan.tcl flow/grid.tcl $(settings) $(BUILD)/1_synth.v
+floorplan_inputs = flow/floorplan.tcl flow/grid.tcl scripts/read_gate_place.tcl scripts/spare_place.tcl $(settings) $(BUILD)/1_synth.v
 place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl scripts/scan_common.tcl $(func_constraints) $(BUILD)/2_floorplan.odb
 global_inputs = $(place_inputs) constraints/shift.sdc flow/ci_check.tcl
 cts_inputs = flow/cts.tcl scripts/scan_leaf_order.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb

@@ -6,6 +6,7 @@
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
     "rtl/sram_128x64_2clk.v",
+    "rtl/spare_group.v",
     "rtl/config_rx.v",
     "rtl/rx_framer.v",
     "rtl/deskew_write.v",

@@ -132,6 +132,12 @@ puts "sram layout: $layout"
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# read clock gates beside their macros' read clock pins
+source scripts/read_gate_place.tcl
+
+# spare cell groups on their grid
+source scripts/spare_place.tcl
+
 # power grid
 source flow/grid.tcl
 

@@ -259,135 +259,147 @@ module aralia_foht #(
 
   // deskew buffers, three lanes per member
   sram_128x64_2clk u_sram_m0_l0 (
-    .wclk  (member_clk[0]),
-    .wen   (sram_wen[0]),
-    .waddr (sram_waddr[6:0]),
-    .wdata (sram_wdata[63:0]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[0]),
-    .raddr (sram_raddr[6:0]),
-    .rdata (sram_rdata[63:0])
+    .wclk        (member_clk[0]),
+    .wen         (sram_wen[0]),
+    .waddr       (sram_waddr[6:0]),
+    .wdata       (sram_wdata[63:0]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[0]),
+    .raddr       (sram_raddr[6:0]),
+    .rdata       (sram_rdata[63:0]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m0_l1 (
-    .wclk  (member_clk[0]),
-    .wen   (sram_wen[0]),
-    .waddr (sram_waddr[6:0]),
-    .wdata (sram_wdata[127:64]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[0]),
-    .raddr (sram_raddr[6:0]),
-    .rdata (sram_rdata[127:64])
+    .wclk        (member_clk[0]),
+    .wen         (sram_wen[0]),
+    .waddr       (sram_waddr[6:0]),
+    .wdata       (sram_wdata[127:64]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[0]),
+    .raddr       (sram_raddr[6:0]),
+    .rdata       (sram_rdata[127:64]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m0_l2 (
-    .wclk  (member_clk[0]),
-    .wen   (sram_wen[0]),
-    .waddr (sram_waddr[6:0]),
-    .wdata (sram_wdata[191:128]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[0]),
-    .raddr (sram_raddr[6:0]),
-    .rdata (sram_rdata[191:128])
+    .wclk        (member_clk[0]),
+    .wen         (sram_wen[0]),
+    .waddr       (sram_waddr[6:0]),
+    .wdata       (sram_wdata[191:128]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[0]),
+    .raddr       (sram_raddr[6:0]),
+    .rdata       (sram_rdata[191:128]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m1_l0 (
-    .wclk  (member_clk[1]),
-    .wen   (sram_wen[1]),
-    .waddr (sram_waddr[13:7]),
-    .wdata (sram_wdata[255:192]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[1]),
-    .raddr (sram_raddr[13:7]),
-    .rdata (sram_rdata[255:192])
+    .wclk        (member_clk[1]),
+    .wen         (sram_wen[1]),
+    .waddr       (sram_waddr[13:7]),
+    .wdata       (sram_wdata[255:192]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[1]),
+    .raddr       (sram_raddr[13:7]),
+    .rdata       (sram_rdata[255:192]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m1_l1 (
-    .wclk  (member_clk[1]),
-    .wen   (sram_wen[1]),
-    .waddr (sram_waddr[13:7]),
-    .wdata (sram_wdata[319:256]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[1]),
-    .raddr (sram_raddr[13:7]),
-    .rdata (sram_rdata[319:256])
+    .wclk        (member_clk[1]),
+    .wen         (sram_wen[1]),
+    .waddr       (sram_waddr[13:7]),
+    .wdata       (sram_wdata[319:256]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[1]),
+    .raddr       (sram_raddr[13:7]),
+    .rdata       (sram_rdata[319:256]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m1_l2 (
-    .wclk  (member_clk[1]),
-    .wen   (sram_wen[1]),
-    .waddr (sram_waddr[13:7]),
-    .wdata (sram_wdata[383:320]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[1]),
-    .raddr (sram_raddr[13:7]),
-    .rdata (sram_rdata[383:320])
+    .wclk        (member_clk[1]),
+    .wen         (sram_wen[1]),
+    .waddr       (sram_waddr[13:7]),
+    .wdata       (sram_wdata[383:320]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[1]),
+    .raddr       (sram_raddr[13:7]),
+    .rdata       (sram_rdata[383:320]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m2_l0 (
-    .wclk  (member_clk[2]),
-    .wen   (sram_wen[2]),
-    .waddr (sram_waddr[20:14]),
-    .wdata (sram_wdata[447:384]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[2]),
-    .raddr (sram_raddr[20:14]),
-    .rdata (sram_rdata[447:384])
+    .wclk        (member_clk[2]),
+    .wen         (sram_wen[2]),
+    .waddr       (sram_waddr[20:14]),
+    .wdata       (sram_wdata[447:384]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[2]),
+    .raddr       (sram_raddr[20:14]),
+    .rdata       (sram_rdata[447:384]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m2_l1 (
-    .wclk  (member_clk[2]),
-    .wen   (sram_wen[2]),
-    .waddr (sram_waddr[20:14]),
-    .wdata (sram_wdata[511:448]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[2]),
-    .raddr (sram_raddr[20:14]),
-    .rdata (sram_rdata[511:448])
+    .wclk        (member_clk[2]),
+    .wen         (sram_wen[2]),
+    .waddr       (sram_waddr[20:14]),
+    .wdata       (sram_wdata[511:448]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[2]),
+    .raddr       (sram_raddr[20:14]),
+    .rdata       (sram_rdata[511:448]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m2_l2 (
-    .wclk  (member_clk[2]),
-    .wen   (sram_wen[2]),
-    .waddr (sram_waddr[20:14]),
-    .wdata (sram_wdata[575:512]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[2]),
-    .raddr (sram_raddr[20:14]),
-    .rdata (sram_rdata[575:512])
+    .wclk        (member_clk[2]),
+    .wen         (sram_wen[2]),
+    .waddr       (sram_waddr[20:14]),
+    .wdata       (sram_wdata[575:512]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[2]),
+    .raddr       (sram_raddr[20:14]),
+    .rdata       (sram_rdata[575:512]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m3_l0 (
-    .wclk  (member_clk[3]),
-    .wen   (sram_wen[3]),
-    .waddr (sram_waddr[27:21]),
-    .wdata (sram_wdata[639:576]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[3]),
-    .raddr (sram_raddr[27:21]),
-    .rdata (sram_rdata[639:576])
+    .wclk        (member_clk[3]),
+    .wen         (sram_wen[3]),
+    .waddr       (sram_waddr[27:21]),
+    .wdata       (sram_wdata[639:576]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[3]),
+    .raddr       (sram_raddr[27:21]),
+    .rdata       (sram_rdata[639:576]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m3_l1 (
-    .wclk  (member_clk[3]),
-    .wen   (sram_wen[3]),
-    .waddr (sram_waddr[27:21]),
-    .wdata (sram_wdata[703:640]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[3]),
-    .raddr (sram_raddr[27:21]),
-    .rdata (sram_rdata[703:640])
+    .wclk        (member_clk[3]),
+    .wen         (sram_wen[3]),
+    .waddr       (sram_waddr[27:21]),
+    .wdata       (sram_wdata[703:640]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[3]),
+    .raddr       (sram_raddr[27:21]),
+    .rdata       (sram_rdata[703:640]),
+    .test_enable (scan_en)
   );
 
   sram_128x64_2clk u_sram_m3_l2 (
-    .wclk  (member_clk[3]),
-    .wen   (sram_wen[3]),
-    .waddr (sram_waddr[27:21]),
-    .wdata (sram_wdata[767:704]),
-    .rclk  (core_clk),
-    .ren   (sram_ren[3]),
-    .raddr (sram_raddr[27:21]),
-    .rdata (sram_rdata[767:704])
+    .wclk        (member_clk[3]),
+    .wen         (sram_wen[3]),
+    .waddr       (sram_waddr[27:21]),
+    .wdata       (sram_wdata[767:704]),
+    .rclk        (core_clk),
+    .ren         (sram_ren[3]),
+    .raddr       (sram_raddr[27:21]),
+    .rdata       (sram_rdata[767:704]),
+    .test_enable (scan_en)
   );
 
   // core configuration
@@ -522,5 +534,41 @@ module aralia_foht #(
     .rpf_async                (txf_rpf),
     .oh_mismatch_async        (oh_mismatch)
   );
+
+  // spare cells, placed on a grid by the floorplan: eight groups in each member band, 30 in the core
+  // zone and two beside the register port
+  genvar group;
+  generate
+    for (group = 0; group < 8; group = group + 1) begin : spare_rx0
+      spare_group u_group (
+        .clk (member_clk[0])
+      );
+    end
+    for (group = 0; group < 8; group = group + 1) begin : spare_rx1
+      spare_group u_group (
+        .clk (member_clk[1])
+      );
+    end
+    for (group = 0; group < 8; group = group + 1) begin : spare_rx2
+      spare_group u_group (
+        .clk (member_clk[2])
+      );
+    end
+    for (group = 0; group < 8; group = group + 1) begin : spare_rx3
+      spare_group u_group (
+        .clk (member_clk[3])
+      );
+    end
+    for (group = 0; group < 30; group = group + 1) begin : spare_core
+      spare_group u_group (
+        .clk (core_clk)
+      );
+    end
+    for (group = 0; group < 2; group = group + 1) begin : spare_mgmt
+      spare_group u_group (
+        .clk (mgmt_clk)
+      );
+    end
+  endgenerate
 
 endmodule
