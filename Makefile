@@ -190,5 +190,5 @@ placed-picture: $(BUILD)/3_place.odb
 
 include mk/reports.mk
 include mk/verify.mk
-include mk/eco1.mk
+include mk/eco.mk
 include mk/signoff.mk

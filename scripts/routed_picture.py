@@ -30,7 +30,7 @@ UNITS = [
     (r"g_member\[0\]", 240), (r"g_member\[1\]", 241), (r"g_member\[2\]", 242), (r"g_member\[3\]", 243),
     (r"u_group_aligner|sram_raddr|align", 244),
     (r"capture|grp_", 245),
-    (r"u_overhead_unit|txf_|eco1_", 246),
+    (r"u_overhead_unit|txf_|eco[0-9]+_", 246),
     (r"u_feedthrough|ft_", 247),
     (r"u_reg_port|reg_|cfg_|core_cfg", 248),
 ]

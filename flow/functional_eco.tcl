@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set fillers [expr {[dict size $before] - [llength [$block getInsts]]}]
-puts "eco1: $fillers fillers removed, fill is placed again by the finish stage"
+puts "functional eco: $fillers fillers removed, fill is placed again by the finish stage"
 
 # every net whose pins change is routed again globally
 global_route -start_incremental
@@ -46,7 +46,7 @@ proc find_inst {name} {
   global block
   set inst [$block findInst [regsub -all {[][]} $name {\\&}]]
   if {$inst eq "NULL"} {
-    error "eco1: no instance $name in the database"
+    error "functional eco: no instance $name in the database"
   }
   return $inst
 }
@@ -64,7 +64,7 @@ set new_flops {}
 foreach entry $eco_new_registers {
   lassign $entry name master pins
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive flavor]} {
-    error "eco1: new register $name is a $master, which has no scan twin"
+    error "functional eco: new register $name is a $master, which has no scan twin"
   }
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
   lappend added $inst
@@ -84,7 +84,7 @@ foreach leaf $eco_leaves {
     set net [[[find_inst $name] findITerm $pin] getNet]
   }
   if {$net eq "NULL"} {
-    error "eco1: cone input $name $pin has no net in the database"
+    error "functional eco: cone input $name $pin has no net in the database"
   }
   dict set net_of $netlist_net $net
   touch $net
@@ -165,7 +165,7 @@ while {[llength $sweep]} {
     odb::dbNet_destroy $net
   }
 }
-puts "eco1: [llength $added] cells added, [llength $removed] removed: [lsort -index 0 $removed]"
+puts "functional eco: [llength $added] cells added, [llength $removed] removed: [lsort -index 0 $removed]"
 
 # first places: each new cell at the mean of the cells that it connects, a few rounds
 proc pin_place {iterm} {
@@ -213,7 +213,7 @@ set chains {}
 set firsts {}
 while {[gets $scan_report line] >= 0} {
   if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+) / (\S+)$} $line -> chain root count first last]} {
-    error "eco1: unread line in $build/4_cts_scan.rpt: $line"
+    error "functional eco: unread line in $build/4_cts_scan.rpt: $line"
   }
   dict set chains $chain [list $chain $root $count $first $last]
   dict set firsts $first 1
@@ -232,12 +232,12 @@ proc chain_of {flop} {
     } elseif {[regexp {^(BUF|HB)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
-      error "eco1: scan path of [$flop getName] reaches [$driver getName] ($master)"
+      error "functional eco: scan path of [$flop getName] reaches [$driver getName] ($master)"
     }
   }
   set port [[lindex [$net getBTerms] 0] getName]
   if {![regexp {^scan_in\[(\d+)\]$} $port -> chain]} {
-    error "eco1: scan path of [$flop getName] starts at $port"
+    error "functional eco: scan path of [$flop getName] starts at $port"
   }
   return [list $chain $position]
 }
@@ -322,7 +322,7 @@ place_new $added
 foreach inst $added {
   lassign [dict get $target [$inst getName]] x y
   lassign [$inst getLocation] px py
-  puts [format "eco1: %s %s at %.3f %.3f, %.3f um from its first place" [$inst getName] [[$inst getMaster] getName] \
+  puts [format "functional eco: %s %s at %.3f %.3f, %.3f um from its first place" [$inst getName] [[$inst getMaster] getName] \
     [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]]
 }
 
@@ -381,7 +381,7 @@ for {set round 1} {$round <= 4} {incr round} {
     lappend added $cell
     lappend new_cells $cell
     touch $net
-    puts "eco1: hold cell [$cell getName] in front of [pin_name $iterm]"
+    puts "functional eco: hold cell [$cell getName] in front of [pin_name $iterm]"
   }
   place_new $new_cells
 }
@@ -405,9 +405,9 @@ foreach net [nets_over $block $added $site_width {M1 M2}] {
     touch $net
   }
 }
-puts "eco1: [llength $crossing] signal nets with M1 or M2 wires across the new cells"
+puts "functional eco: [llength $crossing] signal nets with M1 or M2 wires across the new cells"
 set rerouted [lsort [dict keys $touched]]
-puts "eco1: wires of [destroy_wires [dict values $touched]] nets destroyed, [llength $rerouted] nets to route"
+puts "functional eco: wires of [destroy_wires [dict values $touched]] nets destroyed, [llength $rerouted] nets to route"
 global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
 global_connect
 
@@ -415,29 +415,29 @@ global_connect
 set drt_log ${report}_drt.log
 set drc_report ${report}_drc.rpt
 for {set try 1} {$try <= 2} {incr try} {
-  puts "eco1: wires of [freeze_wires $block] routed nets frozen"
+  puts "functional eco: wires of [freeze_wires $block] routed nets frozen"
   file delete -force $drc_report
   utl::teeFileBegin $drt_log
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} message]
   utl::teeFileEnd
-  puts "eco1: wires of [thaw_wires $block] frozen nets marked ROUTED again"
+  puts "functional eco: wires of [thaw_wires $block] frozen nets marked ROUTED again"
   if {$failed} {
     set file [open $drt_log]
     set retry [blocked_nets $block [read $file]]
     close $file
-    puts "eco1: detailed route try $try stopped: $message"
+    puts "functional eco: detailed route try $try stopped: $message"
   } else {
     lassign [violation_nets $block $drc_report] count retry
-    puts "eco1: detailed route try $try left $count violations on [llength $retry] signal nets"
+    puts "functional eco: detailed route try $try left $count violations on [llength $retry] signal nets"
     if {$count == 0} break
   }
   if {$try == 2 || ![llength $retry]} {
-    error "eco1: detailed route did not finish clean, see $drt_log and $drc_report"
+    error "functional eco: detailed route did not finish clean, see $drt_log and $drc_report"
   }
   foreach net $retry {
     lappend rerouted [$net getName]
   }
-  puts "eco1: wires of [destroy_wires $retry] nets destroyed for another try"
+  puts "functional eco: wires of [destroy_wires $retry] nets destroyed for another try"
 }
 set rerouted [lsort -unique $rerouted]
 check_antennas
@@ -457,7 +457,7 @@ foreach name [dict keys $before] {
     lappend moved $name
   }
 }
-set file [open $eco/eco1.rpt w]
+set file [open $eco/eco.rpt w]
 puts $file "cells added: [llength $added]"
 foreach inst $added {
   lassign [$inst getLocation] x y
@@ -483,4 +483,4 @@ foreach line $timing_lines {
   puts $file "  $line"
 }
 close $file
-puts "eco1: done"
+puts "functional eco: done"
