@@ -251,6 +251,8 @@ RPF in release 1.2 and from ECO 1 on
 
 ``txf_rpf`` and ``STATUS`` bit 14 carry the same RPF, the bit three
 ``clk_mgmt`` cycles later at most. ECO 1 changes only when RPF clears.
+Release 1.3 holds ECO 1 as a functional ECO, and from release 1.4 on the RTL
+holds it, so the column from ECO 1 is the block's behavior.
 
 .. list-table::
    :header-rows: 1

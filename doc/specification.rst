@@ -355,19 +355,22 @@ each member it holds the OH0 and OH1 fields of the current frame (word indices
 - a mismatch in any judged member sets RPF and sends one overhead-mismatch
   event;
 - when all four members are judged and all match, and the group is aligned,
-  RPF is cleared.
+  the check is good, and RPF clears at the second of two consecutive good
+  checks (see RPF from ECO 1).
 
 RPF is also set, in any cycle, while the group is not aligned, while a member
 is lost, not in frame or not multiframe locked. It is 1 after reset, so it
-clears only after alignment has returned and a good overhead check has passed.
+clears only after alignment has returned and two good overhead checks have
+passed.
 
 RPF from ECO 1
 ~~~~~~~~~~~~~~
 
 In release 1.2 RPF clears at the first good check, so a single good frame
 among mismatching or corrupted ones drops RPF for one frame, and the far end
-sees it chatter. From ECO 1 on, RPF clears only at the second of two
-consecutive good checks. A good check is an overhead check at which the group
+sees it chatter. From ECO 1 on (release 1.3 by a functional ECO, and the RTL
+from release 1.4), RPF clears only at the second of two consecutive good
+checks. A good check is an overhead check at which the group
 is aligned and all four members are judged and match. The second good check
 counts only if no status fault (not aligned, a member lost, not in frame or
 not multiframe locked) occurred in any cycle since the first. RPF then clears
@@ -624,10 +627,88 @@ The ports are ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and
 ``scan_clk``; in the RTL ``scan_in`` is unread and ``scan_out`` is tied low.
 
 Clock gates are ``ICGx*`` cells behind the wrapper ``clock_gate``, with their
-test enable on ``scan_en``. They gate the read capture register on the read
+test enable on ``scan_en``. Its parameter ``DRIVE`` picks the cell (2, 4, 5,
+or 8 for ``ICGx8DC``). They gate the read capture register on the read
 enable, the group word register and its markers on the capture valid or the
-core reset, and the configuration bank on a register write or the management
-reset. The marker search is not gated.
+core reset, the configuration bank on a register write or the management
+reset, and each macro's read clock. The marker search is not gated.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Cell
+     - Enable
+     - Clocks
+   * - ``u_output_stage.u_capture_gate``
+     - ``ICGx2``
+     - read done
+     - read capture register
+   * - ``u_output_stage.u_group_gate``
+     - ``ICGx2``
+     - capture full or core reset
+     - group word and marker registers
+   * - ``u_reg_port.u_bank_gate``
+     - ``ICGx2``
+     - register write or management reset
+     - configuration bank
+   * - ``u_sram_mK_lL.u_read_gate`` (12)
+     - ``ICGx4``
+     - the macro's ``ren_in`` (the common enable)
+     - the macro's ``rclk`` pin
+
+Read clock gates
+~~~~~~~~~~~~~~~~
+
+The macro's view charges an edge of either clock pin whether or not the port
+is enabled, so each macro's read clock is gated with its read enable inside
+``sram_128x64_2clk`` (parameter ``READ_GATE_DRIVE``, 4). ``ren_in`` stays
+connected, so the macro reads only when enabled whatever its clock does, and
+the macro holds ``rdata_out`` when it does not read, so the gate changes
+nothing at the ports. In ``shift`` the gate's test enable opens it in every
+cycle. The write clocks are not gated, because a member writes in every cycle
+while it is in frame.
+
+One gate serves one macro, since one ``rclk`` pin with its wire is about
+28 fF and a gate shared by a member's three macros is too slow and its output
+slew too long. The gate stands next to the macro's ``rclk`` pin. Its enable
+closes the lockstep read loop, one gate delay ahead of the macro, so the clock
+tree drives the gate's clock pin earlier than its leaf by the gate's delay at
+its real load. The macro pin then keeps the arrival of an ungated pin on the
+same leaf, and skew, insertion and clock pin slew are measured at the macro
+pins.
+
+Spare cells
+~~~~~~~~~~~
+
+Sixty-four spare groups let a later change be made in metal only. A group
+(``spare_group``) holds two-input NAND and NOR gates, two inverters, a
+buffer, an ``AOI22``, an ``AO22`` that serves as a two-input mux with one of
+the inverters on its select (the kit has no mux cell), a tie-low cell and two
+flops, all LVT. Every gate input and both flops' data inputs are tied low,
+and the gate outputs are unread. The flops become scan flops like every other
+register, are clocked by their group's clock and are stitched into that
+domain's chains.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Instances
+     - Clock
+     - Region
+   * - ``spare_rxK[0..7]``
+     - ``clk_rxK``
+     - member zone of band K
+   * - ``spare_core[0..29]``
+     - ``clk_core``
+     - core zone
+   * - ``spare_mgmt[0..1]``
+     - ``clk_mgmt``
+     - next to the register port
+
+The floorplan places the groups on a regular grid over the standard-cell
+area, away from the pin channels and the macro halos, and fixes them before
+placement.
 
 Verification
 ------------
@@ -796,10 +877,12 @@ modes at SS (0.63 V, 100 C), and hold also at FF, with 5% on-chip variation on
 cells and nets and 10% on the macros, which have only a typical view (218 ps
 clock to output). Each clock tree has at most 80 ps of skew and at most 350 ps
 of insertion delay for ``clk_core`` and each member clock, measured from the
-clock port through the clock mux. The clock path is built from SLVT cells, and
+clock port through the clock mux, with the macro clock pins among the sinks
+(behind the read gates for ``rclk``). The clock path is built from SLVT cells, and
 SLVT cells are at most 28% of all cells.
 
 The lockstep read loop is the core's critical path: pointer register, Gray
-compare, four-input AND, pointer increment and the read enables of 12 macros
-across the SRAM column, within one 941 ps cycle. The pointer registers sit
+compare, four-input AND, pointer increment, the read enables of 12 macros
+and the enables of their 12 read gates across the SRAM column, within one
+941 ps cycle. The pointer registers sit
 next to the middle of the column and drive ``raddr_in`` directly.
