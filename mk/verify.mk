@@ -31,3 +31,26 @@ d-unsampled:
 	! python3 tests/scan/d_unsampled.py --pin SI --se 1 $(SEQ_LIBS) > $(BUILD)/d_unsampled_bad_si.log
 	grep -q "^SI-UNSAMPLED FAIL" $(BUILD)/d_unsampled_bad_si.log
 	@echo "d-unsampled: both proofs pass, and both fail with the other enable value"
+
+# read clock gates in func (the workload and a core reset in mid-traffic) and in shift, then on a
+# copy of the RTL with the enable of u_sram_m2_l1's gate tied high and the SE of u_sram_m1_l0's
+# tied low, where each run must fail on exactly that macro
+READ_GATING_BUILD ?= $(BUILD)/read_gating
+read_gating_fault = tests/faults/read_gate_enable_and_se.patch
+
+.PHONY: read-gating
+read-gating:
+	tests/read_gating/read_gating.sh func . $(READ_GATING_BUILD)/func "workload reset_core"
+	tests/read_gating/read_gating.sh shift . $(READ_GATING_BUILD)/shift
+	rm -rf $(READ_GATING_BUILD)/fault
+	mkdir -p $(READ_GATING_BUILD)/fault
+	cp -r rtl $(READ_GATING_BUILD)/fault/
+	patch -s -d $(READ_GATING_BUILD)/fault -p1 --no-backup-if-mismatch < $(read_gating_fault)
+	! tests/read_gating/read_gating.sh func $(READ_GATING_BUILD)/fault $(READ_GATING_BUILD)/fault_func > $(READ_GATING_BUILD)/fault_func.log
+	grep -E "READ-GATE|READ-GATING" $(READ_GATING_BUILD)/fault_func.log
+	[ "$$(grep -o 'READ-GATE FAIL u_sram_m[0-3]_l[0-2]' $(READ_GATING_BUILD)/fault_func.log | sort -u)" = "READ-GATE FAIL u_sram_m2_l1" ]
+	! tests/read_gating/read_gating.sh shift $(READ_GATING_BUILD)/fault $(READ_GATING_BUILD)/fault_shift > $(READ_GATING_BUILD)/fault_shift.log
+	grep -E "READ-GATE|READ-GATING" $(READ_GATING_BUILD)/fault_shift.log
+	[ "$$(grep -o 'READ-GATE FAIL u_sram_m[0-3]_l[0-2]' $(READ_GATING_BUILD)/fault_shift.log | sort -u)" = "READ-GATE FAIL u_sram_m1_l0" ]
+	@echo "READ-GATING PASS"
+
