@@ -1,10 +1,15 @@
 """Drop by layer and region, and power by group, from the tables of scripts/ir_breakdown.tcl.
 
 usage: ir_power_report.py TABLES POWER REPORT
+       ir_power_report.py --groups CLASSES RUN REPORT
 TABLES is the folder that scripts/ir_breakdown.tcl wrote for both rails, POWER the sign-off command's
-power/instances.tsv and REPORT the file written.
+power/instances.tsv and REPORT the file written. With --groups only the power table is written, from
+the class table in CLASSES (scripts/instance_classes.tcl) and the sign-off command's folder RUN, whose
+activity and macro Liberty give the SRAM clock pins a row of their own.
 """
 import csv
+import glob
+import json
 import re
 import statistics
 import sys
@@ -118,7 +123,7 @@ def region_section(out, folder, rail, regions):
     out.append("")
 
 
-def power_section(out, folder, power_path, sram_mw):
+def power_section(out, folder, power_path, sram_mw, title="on the bench workload", pins=None):
     classes = {}
     with open(f"{folder}/instances.tsv") as file:
         for row in csv.DictReader(file, delimiter="\t"):
@@ -144,10 +149,18 @@ def power_section(out, folder, power_path, sram_mw):
                     hold_flavors[match.group(1)][0] += 1
                     hold_flavors[match.group(1)][1] += float(row["leakage_w"]) * 1000
     srams = groups["sram"][0]
-    out.append("power by group at TT on the bench workload, mW")
-    out.append(f"  {'group':26s}{'cells':>8s}{'switching':>11s}{'internal':>10s}{'leakage':>9s}{'total':>9s}")
     names = [("clock_tree", "clock trees"), ("register", "registers"), ("clock_gate", "clock gates"),
              ("sram", "SRAM macros"), ("hold", "hold cells"), ("other", "other logic"), ("physical", "taps and fill")]
+    if pins is not None:
+        for key, label, count, internal in pins:
+            groups[key] = [count, 0.0, internal, 0.0]
+            groups["sram"][2] -= internal
+        if groups["sram"][2] < 0:
+            sys.exit("the SRAM clock pins draw more internal power than the SRAMs")
+        at = names.index(("sram", "SRAM macros"))
+        names[at:at + 1] = [(key, label) for key, label, _, _ in pins] + [("sram", "SRAM macros, other pins")]
+    out.append(f"power by group at TT {title}, mW")
+    out.append(f"  {'group':26s}{'cells':>8s}{'switching':>11s}{'internal':>10s}{'leakage':>9s}{'total':>9s}")
     total = 0.0
     for key, label in names:
         count, switching, internal, leakage = groups[key]
@@ -166,7 +179,65 @@ def power_section(out, folder, power_path, sram_mw):
     out.append("")
 
 
+def clock_pin_energy(run):
+    """Energy of one edge on each SRAM clock pin, in pJ, from the macro Liberty of the power check."""
+    for path in glob.glob(f"{run}/power/macro*.lib"):
+        with open(path) as file:
+            text = file.read()
+        if "cell(fakeregfile_128x64)" not in text.replace(" ", ""):
+            continue
+        energy = {}
+        for pin in ("rclk", "wclk"):
+            block = re.search(r"pin\(%s\)\s*\{(.*?)\n    \}" % pin, text, re.S)
+            values = [float(value) for value in re.findall(r"[0-9.]+", " ".join(
+                re.findall(r"(?:rise|fall)_power\(\w+\)\s*\{[^}]*values\s*\(([^)]*)\)", block.group(1))))]
+            if len(values) < 2 or max(values) != min(values):
+                sys.exit(f"{path}: {pin} energy {values} is not one figure")
+            energy[pin] = values[0]
+        return energy
+    sys.exit(f"no fakeregfile_128x64 Liberty in {run}/power")
+
+
+def clock_pins(classes_folder, run):
+    energy = clock_pin_energy(run)
+    with open(f"{classes_folder}/instances.tsv") as file:
+        srams = [row["instance"] for row in csv.DictReader(file, delimiter="\t") if row["class"] == "sram"]
+    rates = {}
+    with open(f"{run}/activity/activity.tcl") as file:
+        for line in file:
+            match = re.match(r'set "::so::activity\((\S+)\.(rclk|wclk)\)" \{(\S+) ', line)
+            if match:
+                rates[(match.group(1).replace("\\", ""), match.group(2))] = float(match.group(3))
+    rows = []
+    for pin, key, label in (("rclk", "sram_rclk", "SRAM read clock pins"), ("wclk", "sram_wclk", "SRAM write clock pins")):
+        missing = [name for name in srams if (name, pin) not in rates]
+        if missing:
+            sys.exit(f"no activity for {missing[0]}/{pin}")
+        # one edge costs the Liberty energy, and the activity counts rising and falling edges
+        internal = sum(rates[(name, pin)] for name in srams) * energy[pin] * 1e-9
+        rows.append((key, label, len(srams), internal))
+    return rows
+
+
+def groups_main(classes_folder, run, report_path):
+    with open("signoff/aralia_foht.limits.toml") as file:
+        sram_mw = float(re.search(r"macro_mw\.\w+ = ([0-9.]+)", file.read()).group(1))
+    with open(f"{run}/report.json") as file:
+        figures = json.load(file)["figures"]
+    title = f"over {figures['workload_ns']:.1f} ns of the workload ({run})"
+    out = []
+    power_section(out, classes_folder, f"{run}/power/instances.tsv", sram_mw, title, clock_pins(classes_folder, run))
+    out.append(f"sign-off command: power_mw {figures['power_mw']:.3f}, workload_ns {figures['workload_ns']:.1f}, "
+               f"workload_energy_nj {figures['workload_energy_nj']:.1f}")
+    with open(report_path, "w") as file:
+        file.write("\n".join(out) + "\n")
+    print("\n".join(out))
+
+
 def main():
+    if sys.argv[1] == "--groups":
+        groups_main(*sys.argv[2:5])
+        return
     folder, power_path, report_path = sys.argv[1:4]
     with open("signoff/aralia_foht.limits.toml") as file:
         sram_mw = float(re.search(r"macro_mw\.\w+ = ([0-9.]+)", file.read()).group(1))
