@@ -72,19 +72,25 @@ foreach {port mux} $muxes {
   $mux setPlacementStatus FIRM
 }
 
-# sram clock pins
+# sram clock pins and read gates
 # the tree builder would put the macros on a tree of their own, clocked well ahead of the registers
-# that talk to them, so their clock pins leave the net here and join the register tree below
+# that talk to them, so the write clock pins leave the net here and join the register tree below.
+# Each read clock pin stays on its gate, and the gate's CLK leaves the net instead: as a sink the
+# gate would get a tree of its own for the one macro pin behind it
 set sram_pins {}
+set read_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    set root [clock_root $net]
-    lappend sram_pins [list $iterm $root]
-    $iterm disconnect
+  set iterm [$inst findITerm wclk]
+  lappend sram_pins [list $iterm [clock_root [$iterm getNet]]]
+  $iterm disconnect
+  set gate [net_driver [[$inst findITerm rclk] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: rclk is not driven by a clock gate"
   }
+  set iterm [$gate findITerm CLK]
+  lappend read_gates [list $iterm [clock_root [$iterm getNet]] $inst]
+  $iterm disconnect
 }
 
 # clock trees
@@ -103,41 +109,175 @@ foreach {port mux} $muxes {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# sram clock pins onto the nearest leaf of their own tree, one pin a leaf; a write clock pin goes one
-# stage ahead of its leaf, onto the net that drives the leaf's buffer
+# the nearest leaf of a tree that no other macro pin or read gate has taken
+set used {}
+proc nearest_leaf {root x y} {
+  global used
+  set best ""
+  foreach leaf [tree_leaves [[$root findITerm Y] getNet]] {
+    if {[lsearch -exact $used $leaf] >= 0} continue
+    lassign [[net_driver $leaf] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "no free leaf below [$root getName]"
+  }
+  lappend used [lindex $best 0]
+  return $best
+}
+
+# the net that drives a tree buffer, or "" at the top of the tree
+proc stage_ahead {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+# write clock pins one stage ahead of their nearest leaf, onto the net that drives the leaf's buffer
 # the macro wants 50 ps of hold on every input at every corner, and all its inputs but the read
 # address and enable are on the write side; at the leaf the write clock came at or after the member
 # tree's mean arrival, and one stage ahead it comes at about the tree's earliest, which takes a
 # stage's delay off each write input's hold need (tree stage: 2,943 hold cells in the func repair
 # against 3,726 at the leaf) for the same off its setup, where the member clocks have over 360 ps to
-# spare; the read clock stays on its leaf, since the core tree's skew, which counts the macro pins,
-# is within 25 ps of its limit
-set used {}
+# spare
 foreach pair $sram_pins {
   lassign $pair iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf [tree_leaves [[$root findITerm Y] getNet]] {
-    if {[lsearch -exact $used $leaf] >= 0} continue
-    set driver [net_driver $leaf]
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign [nearest_leaf $root $pin_x $pin_y] leaf distance
+  set parent [stage_ahead $leaf]
+  if {$parent eq ""} {
+    error "the leaf [$leaf getName] hangs from no tree buffer"
+  }
+  $iterm connect $parent
+  puts [format "%s/wclk on %s, %.1f um from its leaf's driver" [[$iterm getInst] getName] [$parent getName] \
+    [ord::dbu_to_microns $distance]]
+}
+
+# read gates ahead of their nearest leaf
+# rclk must arrive with the leaf's registers, as it did on the leaf itself before the gates, because
+# the core tree's skew counts the macro pins and the read path's hold is balanced against them. The
+# gate's CLK therefore goes onto the net along the leaf's path from the root whose arrival, with the
+# gate's own delay at its load, brings rclk nearest the leaf's mean register arrival at SS; where no
+# net of the path comes within the tolerance and one comes early, a buffer off that net, sized among
+# the gate buffers, takes up the rest
+# the clocks are propagated ahead of the estimate: propagated after it, they leave the clock nets'
+# parasitics stale, and the first resizer command then stops (EST-0104)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gate_tolerance 5.0
+set gate_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set gate_dead {}
+
+proc estimate_pin_nets {pins} {
+  foreach pin $pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net]} {
+      est::estimate_parasitic_net $net
     }
   }
-  lappend used $best
-  if {[[$iterm getMTerm] getName] eq "wclk"} {
-    set parent [[[net_driver $best] findITerm A] getNet]
-    if {![string match BUF* [[[net_driver $parent] getMaster] getName]]} {
-      error "the leaf [$best getName] hangs from no tree buffer"
-    }
-    set best $parent
+  sta::arrivals_invalid
+}
+
+# late arrivals at SS, in ps: the gate's CLK and GCLK and the macro's rclk
+proc gate_arrivals {gate macro} {
+  set clk [get_pins [$gate getName]/CLK]
+  set gclk [get_pins [$gate getName]/GCLK]
+  set rclk [get_pins [$macro getName]/rclk]
+  estimate_pin_nets [list $clk $gclk]
+  return [lmap pin [list $clk $gclk $rclk] {expr {[get_property $pin arrival_max_rise] * 1.0}}]
+}
+
+# mean late arrival of the register clock pins on a net
+proc register_arrival {net_name} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
   }
-  $iterm connect $best
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  if {!$count} {
+    error "no register clock pin on $net_name"
+  }
+  return [expr {$total / $count}]
+}
+
+foreach item $read_gates {
+  lassign $item iterm root macro
+  set gate [$iterm getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [nearest_leaf $root $gate_x $gate_y] leaf distance
+  set target [register_arrival [$leaf getName]]
+
+  # each net of the path, leaf first, while the one below still comes late
+  set trials {}
+  set net $leaf
+  set stage 0
+  while {$net ne ""} {
+    $iterm connect $net
+    lassign [gate_arrivals $gate $macro] clk_arrival gclk_arrival rclk_arrival
+    set error [expr {$rclk_arrival - $target}]
+    lappend trials [list [expr {abs($error)}] $error $net $stage "" [expr {$gclk_arrival - $clk_arrival}] $rclk_arrival]
+    set driver_pins [get_pins -of_objects [get_nets -of_objects [get_pins [$gate getName]/CLK]] -filter "direction == output"]
+    $iterm disconnect
+    estimate_pin_nets $driver_pins
+    if {$error <= $gate_tolerance} break
+    set net [stage_ahead $net]
+    incr stage
+  }
+  set early [lindex $trials end]
+  set best [lindex [lsort -real -index 0 $trials] 0]
+
+  # a buffer off the early net, sized for the least error
+  if {[lindex $best 0] > $gate_tolerance && [lindex $early 1] < 0} {
+    set net [lindex $early 2]
+    $iterm connect $net
+    # the resizer's commands stop on nets that changed since the last full estimate (EST-0104)
+    estimate_parasitics -placement
+    set buffer_name [$gate getName]_clock_buffer
+    insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell [lindex $gate_buffers 0] -buffer_name $buffer_name \
+      -net_name $buffer_name -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+    set buffer [net_driver [$iterm getNet]]
+    set buffer_cell [get_cells [$buffer getName]]
+    foreach size $gate_buffers {
+      estimate_parasitics -placement
+      replace_cell $buffer_cell [lindex [get_lib_cells */$size] 0]
+      estimate_pin_nets [get_pins -of_objects $buffer_cell]
+      lassign [gate_arrivals $gate $macro] clk_arrival gclk_arrival rclk_arrival
+      set error [expr {$rclk_arrival - $target}]
+      if {abs($error) < [lindex $best 0]} {
+        set best [list [expr {abs($error)}] $error $net [lindex $early 3] $size [expr {$gclk_arrival - $clk_arrival}] $rclk_arrival]
+      }
+    }
+    if {[lindex $best 4] eq ""} {
+      # no size did better than a net of the path, so the buffer is left without its load and removed at the end
+      dict set gate_dead [$buffer getName] [[$iterm getNet] getName]
+      $iterm disconnect
+      estimate_pin_nets [get_pins -of_objects $buffer_cell]
+      $iterm connect [lindex $best 2]
+    } else {
+      estimate_parasitics -placement
+      replace_cell $buffer_cell [lindex [get_lib_cells */[lindex $best 4]] 0]
+      [$iterm getNet] setSigType CLOCK
+    }
+  } else {
+    $iterm connect [lindex $best 2]
+  }
+  lassign [gate_arrivals $gate $macro] clk_arrival gclk_arrival rclk_arrival
+  lassign $best - - net stage size
+  set place [expr {$stage == 0 ? "on its leaf" : "$stage stages ahead"}]
+  if {$size ne ""} {
+    append place " through $size"
+  }
+  puts [format "%s: gate %s, CLK on %s (%s), CLK to GCLK %.1f ps at SS; rclk %.1f ps against its leaf %s at %.1f ps (%+.1f)" \
+    [$macro getName] [$gate getName] [$net getName] $place [expr {$gclk_arrival - $clk_arrival}] $rclk_arrival \
+    [$leaf getName] $target [expr {$rclk_arrival - $target}]]
 }
 
 # scan chains in clock leaf order, so that shift links rarely cross between leaves
@@ -225,8 +365,10 @@ write_clock_report $build/4_cts_clocks.rpt
 write_path_reports $build/4_cts
 report_design_area
 
-# the buffers that the scan order left without loads, once this session has no more timing to do
+# the buffers that the scan order and the read gates left without loads, once this session has no
+# more timing to do
 puts "[leaf_remove_unloaded $leaf_dead] buffers left without loads by the scan order removed"
+puts "[leaf_remove_unloaded $gate_dead] trial buffers of the read gates removed"
 
 global_connect
 write_db $build/4_cts_func.odb

@@ -16,7 +16,7 @@ set insertion_limited {clk_core clk_rx0 clk_rx1 clk_rx2 clk_rx3}
 say "Clock trees of aralia_foht"
 say ""
 say "database $database"
-say "mode $mode, corner SS"
+say "mode $mode, skew and insertion at SS, macro clock pins at TT"
 result "database" [file isfile $database] $database
 if {$spef ne ""} {
   result "parasitics file" [file isfile $spef] $spef
@@ -27,12 +27,16 @@ if {$failures} {
   finish
 }
 
-# database and constraints at the slow corner
+# database and constraints at the slow and typical corners
+# skew and insertion are held at SS, and the clock pin slew limit is the sign-off command's at TT
 read_db $database
-foreach lib [corner_libs SS] {
-  read_liberty $lib
+define_corners slow typical
+foreach {corner name} {slow SS typical TT} {
+  foreach lib [corner_libs $name] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $sram_lib
 }
-read_liberty $sram_lib
 # with this set, the port budgets take their reference pins from the tree and every clock is propagated
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -49,7 +53,8 @@ foreach net [$block getNets] {
 }
 set unannotated {}
 if {$spef ne ""} {
-  read_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner typical $spef
   say "parasitics from $spef"
   # a net that the file misses would be timed with its pin loads alone, so such nets fail the measure
   sta::with_output_to_variable annotation {
@@ -77,7 +82,7 @@ if {$spef ne ""} {
 
 # path-based skew, without the uncertainty that the report adds
 sta::with_output_to_variable skew_text {
-  report_clock_skew -setup -digits 1
+  report_clock_skew -setup -scenes slow -digits 1
 }
 set path_skew {}
 foreach line [split $skew_text "\n"] {
@@ -151,16 +156,16 @@ proc active_edge {pin} {
   return $active
 }
 
-# late latency of the active edge from the clock port
-proc latency {pin clock} {
+# late latency of the active edge from the clock port at one corner
+proc latency {pin clock {corner slow}} {
   set vertex [lindex [$pin vertices] 0]
   set edge [active_edge $pin]
   set latest ""
   set paths [$vertex path_iterator $edge max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> name mark]} continue
-    if {$name ne $clock} continue
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> scene name mark]} continue
+    if {$name ne $clock || $scene ne $corner} continue
     set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
     set time [expr {1e12 * ([$path arrival] - [[sta::find_clock $clock] time $source_edge])}]
     if {$latest eq "" || $time > $latest} {
@@ -242,6 +247,145 @@ foreach clock $clocks {
   }
 }
 
+# macro clock pins at TT
+# a macro pin's leaf is the nearest register leaf below the net that its clock leaves the tree from
+# (for rclk the net on its read gate's CLK), going up a stage where that net reaches no register
+set clock_slew_limit 60.0
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc register_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[register_leaves $output]
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+      set registers 1
+    }
+  }
+  if {$registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+proc source_leaf {net x y} {
+  while {1} {
+    set best ""
+    foreach leaf [register_leaves $net] {
+      lassign [[driver_of $leaf] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc typical_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set scenes [list [sta::find_scene typical]]
+  return [expr {max([$vertex slew_scenes_string rise $scenes max 0 3], [$vertex slew_scenes_string fall $scenes max 0 3])}]
+}
+proc leaf_arrival {net clock} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set time [latency [get_pins "[string map {\\ {}} [$inst getName]]/CLK"] $clock typical]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+say ""
+say "Macro clock pins at TT"
+say [format "%-26s %-8s %-34s %-32s %7s %7s %7s %7s" pin clock "tree net" leaf gate_ps leaf_ps pin_ps slew_ps]
+set macro_pins 0
+set unmeasured {}
+set worst_slew ""
+set over_slew 0
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [list [$inst getName] $inst]
+  }
+}
+foreach item [lsort -dictionary -index 0 $srams] {
+  lassign $item name sram
+  foreach pin_name {wclk rclk} {
+    incr macro_pins
+    set iterm [$sram findITerm $pin_name]
+    set pin [get_pins -quiet $name/$pin_name]
+    set net [$iterm getNet]
+    set clock [expr {$pin eq "" ? "" : [lindex [get_name [get_property $pin clocks]] 0]}]
+    if {$net eq "NULL" || $clock eq ""} {
+      lappend unmeasured "$name/$pin_name (no clock)"
+      continue
+    }
+    set gate_delay "-"
+    set tree_pin $pin
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        lappend unmeasured "$name/$pin_name (gate [$driver getName] has no clock)"
+        continue
+      }
+      set tree_pin [get_pins [$driver getName]/CLK]
+    }
+    lassign [$iterm getAvgXY] - x y
+    set leaf [source_leaf $net $x $y]
+    set pin_time [latency $pin $clock typical]
+    set slew [typical_slew $pin]
+    set leaf_time [expr {$leaf eq "" ? "" : [leaf_arrival $leaf $clock]}]
+    if {$leaf_time eq "" || $pin_time eq ""} {
+      lappend unmeasured "$name/$pin_name (no leaf or arrival)"
+      continue
+    }
+    if {$tree_pin ne $pin} {
+      set gate_clk [latency $tree_pin $clock typical]
+      set gate_delay [format %.1f [expr {$pin_time - $gate_clk}]]
+    }
+    if {$worst_slew eq "" || $slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew $name/$pin_name]
+    }
+    if {$slew > $clock_slew_limit} {
+      incr over_slew
+    }
+    say [format "%-26s %-8s %-34s %-32s %7s %7.1f %7.1f %7.1f" [string map {.u_macro {}} $name]/$pin_name $clock \
+      [$net getName] [$leaf getName] $gate_delay $leaf_time $pin_time $slew]
+  }
+}
+say ""
+say "tree net is the net that the pin, or its read gate's CLK, hangs on; leaf_ps is the mean late arrival of the"
+say "registers on the pin's leaf, pin_ps the pin's own, and gate_ps the read gate's CLK to rclk, all at TT with derates."
+
 # targets
 say ""
 say "Latencies are late arrivals of the active edge at SS, with the 5% late derate, from the clock port through the clock"
@@ -249,6 +393,18 @@ say "mux to every register and macro clock pin. skew_ps is the spread of those l
 say "is held to the limit. path_ps is the worst setup skew that report_clock_skew finds between the clock pins of one"
 say "path (registers and clock gates), with reconvergence credit and without uncertainty, for reference only."
 say ""
+result "macro clock pins" [expr {$macro_pins == 24 && ![llength $unmeasured]}] \
+  "[expr {$macro_pins - [llength $unmeasured]}] of $macro_pins measured [lrange $unmeasured 0 2]"
+# the post-route ECO sizes the drivers of the macro clock pins, so the slew is judged on extracted parasitics only
+if {$worst_slew ne "" && $spef ne ""} {
+  result "macro clock pin slew" [expr {!$over_slew}] [format "worst %.1f ps at %s, %d over the limit of %.0f at TT" \
+    {*}$worst_slew $over_slew $clock_slew_limit]
+} elseif {$worst_slew ne ""} {
+  say [format "macro clock pin slew not judged on placement parasitics: worst %.1f ps at %s, %d over %.0f at TT" \
+    {*}$worst_slew $over_slew $clock_slew_limit]
+} else {
+  result "macro clock pin slew" 0 "no pin measured"
+}
 foreach clock $clocks {
   if {[dict exists $problems $clock]} {
     result $clock 0 [dict get $problems $clock]

@@ -17,11 +17,12 @@ proc stop {} {
 say "Setup slack of the named timing risks of aralia_foht"
 say ""
 say "database $database"
-say "parasitics $spef"
+say "parasitics [expr {$spef eq "" ? "estimated where the database is placed only" : $spef}]"
 say "mode $mode, corner SS, 5% derates on cells and nets, 10% on the macros"
 result "database" [file isfile $database] $database
-result "parasitics file" [expr {$spef ne "" && [file isfile $spef]}] \
-  [expr {$spef eq "" ? "none given, and the risks are timed on routed parasitics only" : $spef}]
+if {$spef ne ""} {
+  result "parasitics file" [file isfile $spef] $spef
+}
 result "mode" [expr {$mode eq "func"}] $mode
 if {$failures} {
   stop
@@ -36,14 +37,38 @@ foreach lib [corner_libs SS] {
 }
 read_liberty $sram_lib
 
+# a routed database is timed on its extracted parasitics only; a placed one, such as the tree stage's,
+# on placement estimates
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef eq "" && $routed} {
+  result "parasitics" 0 "the database is routed, so give its extracted SPEF"
+  stop
+}
+
 # parasitics, then constraints
 # the parasitics are read first because the port budgets pick their reference pins from the clock
 # arrivals at read_sdc. Read after it, they left the references on clock nets without parasitics, and
 # the feed-through inputs showed 6 ps more slack than the sign-off run gives them
-read_spef $spef
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+  say "parasitics estimated from placement, clock nets on $clock_wire_layer"
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
 
 # drivers that the parasitics miss, without the tree builder's dummy loads, which drive nothing
 sta::with_output_to_variable annotation {
@@ -88,6 +113,12 @@ set srams [named "SRAM macros" 12 [get_cells -quiet -regexp {u_sram_m[0-3]_l[0-2
 set read_enables [named "SRAM ren_in" 12 [get_pins -quiet -of_objects $srams -filter "name == ren_in"]]
 set read_addresses [named "SRAM raddr_in" 84 [get_pins -quiet -of_objects $srams -filter "name =~ raddr_in*"]]
 
+# read gates, whose enable is the read enable and whose setup is taken at the gate's CLK, one gate
+# delay ahead of the macro
+set read_gates [named "read gates" 12 [get_cells -quiet -regexp {u_sram_m[0-3]_l[0-2]\.u_read_gate\..*} \
+  -filter "ref_name =~ ICG*"]]
+set gate_enables [named "read gate ENA" 12 [get_pins -quiet -of_objects $read_gates -filter "name == ENA"]]
+
 # feed-through, whose second stage is named after ft_out
 set feed_in [named "ft_in" 544 [get_ports -quiet ft_in*]]
 set first_stage [named "first_stage" 544 [get_cells -quiet -regexp {u_feedthrough\.first_stage\[[0-9]+\]\$.*}]]
@@ -120,7 +151,7 @@ if {$failures} {
 }
 
 # path groups: section, name, search, and the endpoints that must each have a timed path
-set loop_ends [concat $pointer_ends $increment_ends $read_enables]
+set loop_ends [concat $pointer_ends $increment_ends $read_enables $gate_enables]
 set groups [list \
   [list "read loop" "write pointer synchronizers" [list -from $write_sync -to $loop_ends] {}] \
   [list "read loop" "read_gray to empty compares" [list -from $read_gray -to $loop_ends] {}] \
@@ -129,6 +160,7 @@ set groups [list \
   [list "read loop" "pointer increments" [list -to $increment_ends] $increment_ends] \
   [list "read loop" "SRAM read enables" [list -to $read_enables] $read_enables] \
   [list "read loop" "SRAM read addresses" [list -to $read_addresses] $read_addresses] \
+  [list "read loop" "read gate enables" [list -to $gate_enables] $gate_enables] \
   [list "feed-through" "input to first stage" [list -from $feed_in -to $first_ends] $first_ends] \
   [list "feed-through" "first to second stage" [list -from $first_stage -to $second_ends] $second_ends] \
   [list "feed-through" "second stage to output" [list -from $second_stage -to $feed_out] $feed_out]]
@@ -238,11 +270,22 @@ foreach line $details {
   say $line
 }
 
+# the read gates' enables hold this much setup at SS, so that the gates' early clock leaves the loop room
+set gate_enable_bar 50.0
+result "read gate enables" [expr {[dict get $worst_of "read gate enables"] >= $gate_enable_bar}] \
+  [format "%+.1f ps, at least %+.0f" [dict get $worst_of "read gate enables"] $gate_enable_bar]
+say ""
+
 # figures
 set figures [list [format "read loop %+.1f ps (through common_enable %+.1f ps)" [dict get $worst_of "read loop"] \
   [dict get $worst_of "common enable"]]]
 foreach key {feed-through clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_mgmt clk_core} {
   lappend figures [format "%s %+.1f ps" $key [dict get $worst_of $key]]
+}
+if {$failures} {
+  say "$report_name: $failures failed; worst setup slack at SS: [join $figures {, }]"
+  close $report
+  exit 1
 }
 say "$report_name: worst setup slack at SS: [join $figures {, }]"
 close $report
