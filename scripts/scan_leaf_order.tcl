@@ -176,6 +176,64 @@ proc leaf_nearest_order {units x y} {
   return $ordered
 }
 
+# spare flops onto the nearest leaf of their own tree
+# The tree builder clusters sinks to balance load, which left spare flops up to 24 um from their leaf's
+# buffer with another leaf of the same clock a few microns away. Each one is moved to the nearest
+# buffered leaf of its clock, so that an ECO that wires it in finds it clocked like its neighbours.
+set leaf_root_of {}
+proc leaf_root {net} {
+  global leaf_root_of
+  set name [$net getName]
+  if {![dict exists $leaf_root_of $name]} {
+    set driver [net_driver $net]
+    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    dict set leaf_root_of $name [expr {$driver eq "" ? "" : [$driver getName]}]
+  }
+  return [dict get $leaf_root_of $name]
+}
+proc leaf_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_buffers {}
+set leaf_spares {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {[string match spare_* [$inst getName]]} {
+    lappend leaf_spares $inst
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  dict set leaf_buffers [leaf_root $net] [$net getName] [list $net {*}[leaf_center $driver]]
+}
+set leaf_spares_moved 0
+foreach inst $leaf_spares {
+  set iterm [$inst findITerm CLK]
+  set root [leaf_root [$iterm getNet]]
+  if {![dict exists $leaf_buffers $root]} {
+    error "[$inst getName]: no buffered leaf below $root"
+  }
+  lassign [leaf_center $inst] x y
+  set leaf_best ""
+  dict for {name leaf} [dict get $leaf_buffers $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_best eq "" || $distance < [lindex $leaf_best 1]} {
+      set leaf_best [list $net $distance]
+    }
+  }
+  set net [lindex $leaf_best 0]
+  if {$net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $net
+    incr leaf_spares_moved
+  }
+}
+puts "spare flops moved to the nearest leaf of their clock: $leaf_spares_moved of [llength $leaf_spares]"
+
 set leaf_stripe [ord::microns_to_dbu 20]
 set leaf_chain 0
 set leaf_report {}

@@ -16,12 +16,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; functional mode holds the scan enable and test mode low"
 
-# spare cells
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates and flops for a metal-only change: their inputs are tied and their outputs unread until an ECO wires them in"
-
 # the project's own port budgets, beyond the specification's
 
 # reset pins are asynchronous and bounded by set_max_delay from the pin; their zero input delay against
