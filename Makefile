@@ -173,11 +173,12 @@ cell-counts:
 clean-flow:
 	rm -rf $(BUILD)
 
-# continuous integration: function checks with coverage (from the RTL freeze), the flow through
-# placement, the early sign-off and the floorplan targets
+# continuous integration: function checks with coverage (from the RTL freeze), the read clock gates,
+# the flow through placement, the early sign-off and the floorplan targets
 ci:
 	$(SIGNOFF) run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
 	$(MAKE) d-unsampled
+	$(MAKE) read-gating
 	$(MAKE) ci-flow
 	$(SIGNOFF) run signoff/aralia_foht.toml --early $(BUILD)/3_place.odb -j $(THREADS)
 	$(OPENROAD) scripts/check_floorplan.tcl

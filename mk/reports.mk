@@ -56,3 +56,34 @@ ir-report:
 	  grep -E "feed points|Percentage" $(REPORTS)/ir/$$rail.log; \
 	done
 	python3 scripts/ir_power_report.py $(REPORTS)/ir $(POWER_TABLE) $(REPORTS)/ir_power.rpt
+
+# spare groups with their places and domains, and on a database with a clock tree each spare flop's leaf
+# against the nearest leaf of its clock; DB=$(BUILD)/4_cts.odb after the tree stage
+.PHONY: spare-map
+spare-map:
+	@mkdir -p $(REPORTS)
+	@DB=$(DB) REPORT=$(REPORTS)/spare_map.rpt $(OPENROAD) scripts/spare_map.tcl > $(REPORTS)/spare_map.log 2>&1; \
+	status=$$?; \
+	cat $(REPORTS)/spare_map.rpt 2>/dev/null; \
+	if [ $$status -ne 0 ]; then \
+	  grep -q "^spare_map: " $(REPORTS)/spare_map.rpt 2>/dev/null || { tail -5 $(REPORTS)/spare_map.log; echo "FAIL spare_map did not finish"; }; \
+	  exit 1; \
+	fi
+
+# power by group from one sign-off run's power check, with the SRAM read and write clock pins as groups of
+# their own; POWER_RUN is that run's folder and POWER_DB the database it measured
+POWER_RUN ?= build/signoff/aralia_foht
+POWER_DB ?= $(BUILD)/6_final.odb
+POWER_REPORT ?= $(REPORTS)/power_groups.rpt
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(REPORTS)/power
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-groups: no power table in $(POWER_RUN)"; exit 1; }
+	@DB=$(POWER_DB) OUT=$(REPORTS)/power $(OPENROAD) scripts/instance_classes.tcl > $(REPORTS)/power/classes.log 2>&1; \
+	  grep -q "^instance_classes: done" $(REPORTS)/power/classes.log || { tail -5 $(REPORTS)/power/classes.log; exit 1; }
+	python3 scripts/ir_power_report.py --groups $(REPORTS)/power $(POWER_RUN) $(POWER_REPORT)
+
+# times of the workload's throughput window, checked against signoff/aralia_foht_window.toml
+.PHONY: power-window
+power-window:
+	scripts/power_window.sh . $(BUILD)/power_window
