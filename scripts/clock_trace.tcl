@@ -1,8 +1,8 @@
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
 set database $::env(DB)
-set spef $::env(SPEF)
-set clock $::env(CLOCK)
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set trace_clock $::env(CLOCK)
 set output $::env(TRACE)
 
 read_db $database
@@ -13,8 +13,14 @@ read_liberty $sram_lib
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 set block [ord::get_db_block]
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -39,12 +45,12 @@ foreach inst [$block getInsts] {
 }
 foreach pin $candidates {
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} continue
-  if {[get_property [get_property $pin lib_pin] name] eq "CLK" && ![get_property $pin is_register_clock]} continue
-  set arrival [expr {1e12 * [get_property $pin arrival_max_rise]}]
-  set slew [expr {1e12 * [get_property $pin slew_max_rise]}]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $trace_clock} continue
+  if {[get_property $pin lib_pin_name] eq "CLK" && ![get_property $pin is_register_clock]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
   set name [get_full_name $pin]
-  set iterm [$block findITerm [string map {\\ {}} $name]]
+  set iterm [sta::sta_to_db_pin $pin]
   set path {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -66,4 +72,4 @@ foreach pin $candidates {
   incr sinks
 }
 close $file
-puts "clock_trace: $clock, $sinks sinks in $output"
+puts "clock_trace: $trace_clock, $sinks sinks in $output"
