@@ -27,7 +27,8 @@ cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl scripts/scan_common.tcl fl
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
 eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
 eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
-recover_inputs = flow/recover.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
+trim_inputs = flow/hold_trim.tcl flow/timing.tcl scripts/route_freeze.tcl $(settings) $(constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
+recover_inputs = flow/recover.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_trim.odb $(BUILD)/5_trim.spef
 finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_recover.odb
 final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb
 gds_inputs = flow/gds.py $(BUILD)/6_final.def
@@ -60,7 +61,8 @@ $(BUILD)/cts_shift.hash: $(BUILD)/4_cts_func.odb
 $(BUILD)/route.hash: $(BUILD)/4_cts.odb
 $(BUILD)/eco_shift.hash: $(BUILD)/5_route.odb
 $(BUILD)/eco_func.hash: $(BUILD)/5_eco_shift.odb
-$(BUILD)/recover.hash: $(BUILD)/5_eco_func.odb
+$(BUILD)/trim.hash: $(BUILD)/5_eco_func.odb
+$(BUILD)/recover.hash: $(BUILD)/5_trim.odb
 $(BUILD)/finish.hash: $(BUILD)/5_recover.odb
 $(BUILD)/gds.hash $(BUILD)/views.hash $(BUILD)/final_timing.hash: $(BUILD)/6_final.odb
 
@@ -105,6 +107,18 @@ $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
 
 $(BUILD)/5_eco_func.spef: $(BUILD)/5_eco_func.odb
+
+# hold cells out of setup-critical paths whose hold in both modes keeps its margin without them; the
+# slacks of each mode come from a session of their own
+$(BUILD)/5_trim.odb: $(BUILD)/trim.hash
+	for mode in func shift; do \
+	  MODE=$$mode TRIM_STEP=measure $(OPENROAD) flow/hold_trim.tcl > $(BUILD)/5_trim_$$mode.log 2>&1 || { tail -20 $(BUILD)/5_trim_$$mode.log; exit 1; }; \
+	done
+	MODE=func TRIM_STEP=apply $(OPENROAD) flow/hold_trim.tcl > $(BUILD)/5_trim.log 2>&1 || { tail -20 $(BUILD)/5_trim.log; exit 1; }
+	grep "^hold trim: [0-9]" $(BUILD)/5_trim.log
+	cat $(BUILD)/5_trim_timing.rpt
+
+$(BUILD)/5_trim.spef: $(BUILD)/5_trim.odb
 
 # threshold recovery by setup slack on the routed parasitics; masters only, so the wires stay
 $(BUILD)/5_recover.odb: $(BUILD)/recover.hash

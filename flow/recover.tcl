@@ -8,9 +8,9 @@ set build $::env(BUILD)
 set_thread_count $::env(THREADS)
 read_corners
 
-read_db $build/5_eco_func.odb
-read_spef -corner slow $build/5_eco_func.spef
-read_spef -corner fast $build/5_eco_func.spef
+read_db $build/5_trim.odb
+read_spef -corner slow $build/5_trim.spef
+read_spef -corner fast $build/5_trim.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
