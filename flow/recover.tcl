@@ -110,6 +110,37 @@ proc undo_on_path {path} {
   return $undone
 }
 
+# a weaker flavor drives its loads with a longer transition, and port buffers at the end of long wires
+# reached 0.330 ns at SS in run 020's first recovery against the limit of 0.32 ns, so a swap whose loads
+# see more than this at SS is undone, with room for the final extraction
+set recover_slew 300.0
+proc load_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc undo_slow_slews {cells} {
+  upvar $cells swaps
+  global recover_slew
+  set undone 0
+  dict for {name master} $swaps {
+    if {[load_slew $name] <= $recover_slew} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    dict unset swaps $name
+    incr undone
+  }
+  return $undone
+}
+
 set setup_before [worst_setup]
 set hold_before [worst_hold_fast]
 set floor [expr {min($recover_floor, $setup_before)}]
@@ -130,6 +161,7 @@ foreach {from to} $next_flavor {
     replace_cell [get_cells $name] [lindex $target 0]
   }
   puts "recover: [dict size $swapped] cells from $from to $to"
+  puts "recover: [undo_slow_slews swapped] swaps undone for the slew at their loads"
 
   # undo on the paths that fell below the setup floor or below the hold they had at FF
   for {set round 1} {$round <= 20} {incr round} {
@@ -192,6 +224,10 @@ for {set round 1} {$round <= 10} {incr round} {
       replace_cell $cell [lindex [get_lib_cells */[lindex $parts 0]$to] 0]
       break
     }
+  }
+  set slow_held [undo_slow_slews held]
+  if {$slow_held} {
+    puts "recover: hold round $round, $slow_held swaps undone for the slew at their loads"
   }
   if {![dict size $held]} {
     puts "recover: [llength $paths] endpoints below $hold_target ps of hold at FF with no cell left to slow"
