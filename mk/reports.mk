@@ -87,3 +87,11 @@ power-groups:
 .PHONY: power-window
 power-window:
 	scripts/power_window.sh . $(BUILD)/power_window
+
+# the routed picture with the spare groups (red) and the SRAM read clock gates (blue) marked
+.PHONY: marked-picture
+marked-picture: $(BUILD)/6_final.def
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(BUILD)/6_final.def | \
+	  awk '$$1 == "-" && $$2 ~ /^spare_/ {print "inst " $$2} $$1 == "-" && $$2 ~ /u_read_gate/ {print "gate " $$2}' > $(BUILD)/marks.txt
+	test $$(grep -c "^inst " $(BUILD)/marks.txt) -eq 640 && test $$(grep -c "^gate " $(BUILD)/marks.txt) -eq 12
+	$(PYTHON_EXE) scripts/routed_picture.py $(BUILD)/6_final.def $(BUILD)/routed_marked.png 700 $(BUILD)/marks.txt

@@ -2,7 +2,7 @@
 
 The SPECIALNETS section (rails and straps) is left out, so that the macros, the cells (registers coloured
 by unit) and the signal and clock wiring show: M4 to M7 on the whole block, M2 to M7 in a close view.
-MARK names a file of 'inst NAME' and 'net NAME' lines, drawn red and black on top, and AREA
+MARK names a file of 'inst NAME', 'gate NAME' and 'net NAME' lines, drawn red, blue and black on top, and AREA
 (x1,y1,x2,y2 in um) gives the close view.
 """
 import os
@@ -44,16 +44,16 @@ if count != 1:
     sys.exit(f"routed_picture: {def_path} has {count} SPECIALNETS sections")
 
 # the marked nets and instances go to a DEF of their own, drawn as one more layer
-marked_nets, marked_insts = set(), set()
+marked_nets, marked_insts, marked_gates = set(), set(), set()
 if mark:
     with open(mark) as file:
         for line in file:
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 2 or fields[0] not in ("inst", "net"):
+            if len(fields) != 2 or fields[0] not in ("inst", "gate", "net"):
                 sys.exit(f"routed_picture: unread line in {mark}: {line.strip()}")
-            (marked_insts if fields[0] == "inst" else marked_nets).add(fields[1].replace("\\", ""))
+            {"inst": marked_insts, "gate": marked_gates, "net": marked_nets}[fields[0]].add(fields[1].replace("\\", ""))
 
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -71,6 +71,7 @@ with tempfile.TemporaryDirectory() as folder:
     # marked wiring on top
     marked = layout.layer(250, 0)
     marked_cells = layout.layer(251, 0)
+    marked_gate_cells = layout.layer(252, 0)
     if marked_nets:
         nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS\n", text, re.S).group(1)
         half = round(0.03 / layout.dbu)
@@ -121,6 +122,8 @@ with tempfile.TemporaryDirectory() as folder:
         top.shapes(layout.layer(layer, 0)).insert(box)
         if name in marked_insts:
             top.shapes(marked_cells).insert(box)
+        if name in marked_gates:
+            top.shapes(marked_gate_cells).insert(box)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -132,7 +135,7 @@ with tempfile.TemporaryDirectory() as folder:
     view.add_missing_layers()
     view.max_hier()
     colors = {(20, 0): 0x909090, (30, 0): 0x2060c0, (40, 0): 0xc03030, (50, 0): 0x30a040, (60, 0): 0xe08000,
-              (70, 0): 0x8040b0, (235, 0): 0x404040, (237, 0): 0x202020, (249, 0): 0xe0e0e0, (250, 0): 0x000000, (251, 0): 0xff0000,
+              (70, 0): 0x8040b0, (235, 0): 0x404040, (237, 0): 0x202020, (249, 0): 0xe0e0e0, (250, 0): 0x000000, (251, 0): 0xff0000, (252, 0): 0x0000ff,
               (240, 0): 0xf4b6b6, (241, 0): 0xb6d7f4, (242, 0): 0xb9e6b3, (243, 0): 0xf4dcae,
               (244, 0): 0xd9c2ef, (245, 0): 0xaee9e6, (246, 0): 0xf7a8d8, (247, 0): 0xd6d6a0, (248, 0): 0xc8c8c8}
     layers = view.begin_layers()
