@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who read only the requirements and the plan. Each finding below comes
 with a failing case that was worked through the plan. A second review of the
-plan followed, and its cases that held are entered as S1 to S3. The bench run
-names refer to the top-level testbench (tb/aralia_foht_tb.sv).
+plan followed, and its cases that held are entered as S1 to S3. The plan of
+release 1.4 (read clock gates, spare cells) was reviewed in the same way, and
+its findings are R11 to R13. The bench run names refer to the top-level
+testbench (tb/aralia_foht_tb.sv).
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +105,46 @@ names refer to the top-level testbench (tb/aralia_foht_tb.sv).
        run 009, after routing: members at most 231.9 ps, core 311.5 ps;
        run 015 (release 1.0), after routing: members at most 242.4 ps,
        core 309.3 ps
+   * - R11
+     - One read gate for a member's three macro clock pins (about 80 fF with
+       wire) through ``ICGx2_ASAP7_75t_SL`` takes 188 ps from clock to gated
+       clock with a 403 ps transition at SS. Moving its clock pin that far
+       ahead leaves the enable about +9 ps, and not moving it makes the macro
+       pins late.
+     - serious
+     - One read gate per macro, ``ICGx4`` through the wrapper's size
+       parameter, beside the macro's ``rclk`` pin, with its clock pin hung
+       ahead of the leaf by its measured delay at its real load.
+     - scripts/clock_report.tcl (macro clock pins at TT), scripts/risk_report.tcl
+       (read gate enables), ``make read-gating``; run 020b: enables +193.8 ps
+       at SS, every rclk pin 36 to 38 ps at TT, read-gating passes and fails
+       on its bad input
+   * - R12
+     - About 116 spare ``SDFH`` flops with their clock pins tied low are
+       unclocked register pins and unconstrained endpoints, so the placement
+       check and the constraint checks fail in both modes, and the stitcher
+       and the floorplan check expect every ``SDFH`` on a chain.
+     - serious
+     - Each spare flop is clocked from the nearest leaf of its own band's
+       clock and stitched into that domain's chain with its data input
+       tied; only the spare gates have tied inputs and unread outputs.
+     - ``make check-floorplan`` spare checks and ``make spare-map``; trial
+       020a: placement, floorplan, early sign-off, structure, equiv, rtl
+       and crossings pass
+   * - R13
+     - On the sign-off workload reads take 35% of the core cycles and writes
+       83% of the member cycles, so gating both ports saves about 26 mW. With
+       all four members aligned at full rate reads take 66% and every member
+       writes in every cycle, so the saving falls to about 12 mW and write
+       gates save nothing.
+     - minor
+     - Read gates only. Power is measured on the sign-off workload (at most
+       112 mW) and on a steady-state window of the sustained run, for release
+       1.2 and 1.4 alike (at least 10 mW lower), and both are stated as
+       estimates on the macro's typical view.
+     - power check on the workload and on the window
+       (signoff/aralia_foht_window.toml); run 020: 110.4 mW, and 123.7 mW
+       on the window against release 1.2's 135.1 mW
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late

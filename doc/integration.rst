@@ -31,6 +31,16 @@ SRAM M5 straps 0.216 um wide every 1.35 um) and the feed points (384 on VDD
 and 343 on VSS, on the same assumed chip M8 plan), and it added the
 threshold recovery stage (see Power and Hold margin).
 
+Release 1.4 is being built and is not handed off. Its RTL gates each SRAM's
+read clock and adds 64 spare groups for metal-only changes, its grid has
+0.416 um M6 straps with bar vias to M7, and its build and open items are in
+*Run 020: release 1.4 build*. The spare map (each group's place, cells and
+clock, and the leaf of each spare flop) is ``runs/020/spare_map.rpt``, the
+macro clock pins at TT are in ``runs/020/clock_report.rpt``, and power by
+group on the workload and on its steady-state window is in
+``runs/020/power_groups_workload.rpt`` and ``power_groups_window.rpt``. The
+rest of these notes describe release 1.3.
+
 Sign-off status
 ---------------
 

@@ -92,6 +92,6 @@ power-window:
 .PHONY: marked-picture
 marked-picture: $(BUILD)/6_final.def
 	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(BUILD)/6_final.def | \
-	  awk '$$1 == "-" && $$2 ~ /^spare_/ {print "inst " $$2} $$1 == "-" && $$2 ~ /u_read_gate/ {print "gate " $$2}' > $(BUILD)/marks.txt
+	  awk '$$1 == "-" && $$2 ~ /^spare_/ {print "inst " $$2} $$1 == "-" && $$2 ~ /u_read_gate[.]drive_[0-9]+[.]u_icg$$/ {print "gate " $$2}' > $(BUILD)/marks.txt
 	test $$(grep -c "^inst " $(BUILD)/marks.txt) -eq 640 && test $$(grep -c "^gate " $(BUILD)/marks.txt) -eq 12
 	$(PYTHON_EXE) scripts/routed_picture.py $(BUILD)/6_final.def $(BUILD)/routed_marked.png 700 $(BUILD)/marks.txt

@@ -21,3 +21,6 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 018,4737a70 (clean clone beside the project; release 1.2),whole run by make signoff (recorded) and release bars on its build,65.6 (func SS),0,12.1 (func FF; shift FF +9.1),0,0,8865.5,SIGNOFF PASS (make signoff: 29 pass); block's own IR drop VDD 0.56% VSS 0.72% (run 017: 1.77% 1.84%); power 132.6 mW; hold cells 4654; SLVT 2.32%; M7 straps every 2.7 um a rail; threshold recovery 5424 SLVT to LVT and 8736 LVT to RVT; release bars: SIGNOFF PASS 30 pass, faults 8 of 8; release 1.2
 019a,4392700 (ECO stage alone on run 019's routed database before the post-route ECO),ECO 1 stage (trial),,,,,0,,ECO 1 sized before the run: 20 cells added; 5 removed; 91 nets routed again; detailed route 0 violations; goals of signoff/aralia_foht_eco1.toml set from it
 019,374234c (clean clone beside the project; release 1.2 rebuilt from 3ec22ab then ECO 1 on it; release 1.3),whole run by make signoff (recorded) for release 1.2 and ECO 1 and release bars on ECO 1's build,66.4 (func SS),0,12.1 (func FF; shift FF +9.1),0,0,8867.0,SIGNOFF PASS (make signoff: aralia_foht 29 pass with figures equal to run 018; aralia_foht_eco1 30 pass); ECO 1: RPF clears at the second of two good checks; 20 cells added; 5 removed; 0 moved; 94 nets rerouted; power 132.6 mW; IR VDD 0.56% VSS 0.72%; hold cells 4654; release 1.3
+020a,0288f20 (clean clone beside the project; placement trial in a clone of its own),spare and read gate trial at placement; whole run stopped at the recovery stage,5.4 (func SS after the post-route ECO),0,10.2 (func FF),0,,,NOT SIGNED: ft_in paths with four hold cells and 100 ps of hold to spare; trial 020a: ci-flow; check-floorplan; early; structure; equiv; rtl; crossings pass
+020b,b6d0460 (same clone; from the hold trim stage),whole run by make signoff (recorded),63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,SIGNOFF FAIL: electrical (two port buffers moved to RVT; 0.330 ns slew); power 110.4 mW; window 123.7 mW; own clock report fails two SRAM wclk slews at TT
+020c,c8e1ea5 (same clone; from the recovery stage),whole run by make signoff (recorded),63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,SIGNOFF FAIL: 28 pass; faults 1 of 2 (sram_flipped lost its fault after a stray make rewrote the stage hashes); own checks stopped at scan-shift; release bars not run; IR VDD 0.45% VSS 0.71%

@@ -24,6 +24,33 @@ port (grey); other cells are light grey (`make eco1-pictures`,
 `scripts/routed_picture.py`). A close view of ECO 1's cells and rerouted
 nets is in [runs/019/eco1_close.png](runs/019/eco1_close.png).
 
+## Release 1.4 (in progress, not signed off)
+
+Release 1.4 is the next full build from RTL and is not yet released, so the
+figures below Release 1.3 still describe the current release. Since commit
+`d03521d` the RTL and `tb/` hold ECO 1, and the lock holds release 1.4's
+testbench: `signoff lock` at an earlier release's commit no longer matches
+`tb/`, while that release's run record stands. The RTL of release 1.4 is
+frozen at commit `90438d1`: one read clock gate per SRAM (`ICGx4`, enabled
+by the read enable, `SE` on `scan_en`) and 64 spare groups of ten cells
+(1.10% of the cells), besides ECO 1. The flow adds the gates' placement and
+tree hook-up, the spare placement, M6 straps of 0.416 um from the kit's
+width table with bar vias from M6 to M7, a hold trim stage and a slew guard
+in the threshold recovery. `make read-gating` checks the gates in both
+modes, and `signoff/aralia_foht_window.toml` measures power on the
+workload's steady-state window.
+
+Run 020 (`runs/020-release-1-4.rst`) built it at commit `c8e1ea5`: func
+setup +63.5 ps at SS, hold +8.2 / +8.1 ps at FF, power 110.4 mW at TT
+(132.6 mW in release 1.2), 123.7 mW on the steady-state window (135.1 mW
+for release 1.2's database, both estimates on the macro's typical view),
+the block's own drop 0.45% / 0.71%, 30,480 unjudged stock-rule markers
+(40,709 in run 018). Open: the sign-off command passed 28 checks and failed
+`faults` after a stray make rewrote the build's stage hashes during the
+run, so the build must be made again in a fresh clone, the release bars
+have not run, and two SRAM write clock pins miss the 60 ps slew bar at TT
+(84.0 and 63.0 ps, own clock report).
+
 ## Release 1.3
 
 Release 1.3 is ECO 1 on release 1.2's routed database, built from commit
