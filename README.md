@@ -53,6 +53,7 @@ have not run, and two SRAM write clock pins miss the 60 ps slew bar at TT
 
 ## Release 1.3
 
+The targets and folders named in this section are those of commit `374234c`.
 Release 1.3 is ECO 1 on release 1.2's routed database, built from commit
 `374234c`. ECO 1 changes when RPF clears: only at the second of two
 consecutive good overhead checks, so that one good frame among bad ones no
@@ -221,11 +222,12 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make hold-report         # hold cells of each stage's database by repair round and endpoint class (build/reports/hold_report.rpt)
     make ir-report           # after make signoff: drop by layer, tile and region, power by group (build/reports/ir_power.rpt)
     make ir-report GRID=grid.tcl FEED_STRIDE=4   # the same with another grid, or fed at fewer M7 straps
-    make eco1-source         # ECO 1: eco/eco1.patch applied to a copy of rtl/, model/ and tb/ under build/eco1/source
-    make eco1 eco1-final     # ECO 1 on the final database, then its fill, parasitics, timing, GDS and views in build/eco1
-    make signoff-eco1        # ECO 1's sign-off configuration and the own checks on its database (make signoff runs it too)
-    signoff run signoff/aralia_foht_eco1.toml --release   # ECO 1's release bars, after make signoff, in the same clone
-    make eco1-paths eco1-pictures   # slack of the paths to the ECO's endpoints; routed picture and close view of the ECO
+    make eco-source eco-synth ECO_NAME=eco2   # a functional ECO: eco/eco2.patch applied to a copy under build/eco2 and synthesized
+    make functional-eco functional-eco-final ECO_NAME=eco2 ECO_REGISTERS='name$$*'   # its stage on the final database, then fill, timing, GDS and views
+    make read-gating         # each SRAM's rclk rises exactly in its read cycles (func) and in every cycle (shift), and fails on a bad gate
+    make spare-map DB=build/flow/6_final.odb   # spare groups, their clocks and each spare flop's leaf
+    make power-window power-groups   # the steady-state window's times; power by group from a sign-off run
+    make marked-picture      # the routed picture with the spare cells and read gates marked
 
 The release bars must run in the clone that holds `build/`, because each
 fault is planted in a copy of the project and its build folder. From another
@@ -244,8 +246,7 @@ detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's of
 platform, for the solver's per-layer drop, and needs no display.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
-then applies the ECO 1 patch and runs `signoff run signoff/aralia_foht_eco1.toml --only design,bench`
-on the patched copy, then `make d-unsampled`, the flow through placement with its constraint, macro and supply checks in
+then `make d-unsampled`, `make read-gating`, the flow through placement with its constraint, macro and supply checks in
 both modes, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl`. Build products go to `build/`, which is not
 committed. `.ci/run` installs what CI needs and calls `make ci`.
@@ -255,8 +256,8 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | Verilog, one module per file, as released in release 1.2 |
-| `eco/` | ECO 1: the patch to the RTL and the testbench, applied by make to a copy |
+| `rtl/` | Verilog, one module per file, with ECO 1, the read clock gates and the spare groups (release 1.4) |
+| `eco/` | ECO 1's patch to release 1.2's RTL and testbench, kept as the record of release 1.3 |
 | `model/` | reference model package used by the bench |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `sim/` | simulation model of the SRAM macro and stand-ins for three kit cells |
@@ -264,7 +265,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | `flow/`, `scripts/` | one script a stage from synthesis to GDS and views, scan stitching, reports and checks |
 | `tests/` | the four-state and scan shift simulations, the proof that no scan flop samples D in shift, and the faults planted in the project's own checks |
 | `mk/` | make targets of the project's own checks and of `make signoff` |
-| `signoff/` | sign-off configurations of release 1.2 and of ECO 1, their shared part, locked limits, open items |
+| `signoff/` | the sign-off configuration, the steady-state power window's configuration, their shared part, locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
