@@ -280,6 +280,72 @@ foreach item $read_gates {
     [$leaf getName] $target [expr {$rclk_arrival - $target}]]
 }
 
+# write clock buffers
+# one stage ahead of its leaf, a write clock pin sits at the far end of a long net of the member tree:
+# run 020 read up to 81 ps of transition at TT there at this stage and 84 ps once routed, against the
+# 60 ps bar for macro clock pins, and the post-route ECO then sized the net's driver up and routed the
+# net again, which moved the other leaves of that net by up to 13 ps (the rise of clk_rx0's skew). So
+# each write clock pin gets a clock buffer of its own beside the macro, on a short net. The buffer's
+# input goes onto the stage-ahead net or the net ahead of it, at the size among the write clock buffers
+# that brings wclk nearest the late arrival at SS that it had on the stage-ahead net, so the write side
+# keeps the hold budget that hanging one stage ahead gave it
+set wclk_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+proc wclk_arrival {pin} {
+  estimate_pin_nets [list $pin]
+  return [expr {[get_property $pin arrival_max_rise] * 1.0}]
+}
+foreach pair $sram_pins {
+  lassign $pair iterm root
+  set sram [$iterm getInst]
+  set pin [get_pins [$sram getName]/wclk]
+  set ahead [$iterm getNet]
+  estimate_parasitics -placement
+  set target [wclk_arrival $pin]
+
+  # beside the macro's edge that holds the pin
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set box [$sram getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}]
+  } else {
+    set x [expr {[$box xMax] + [ord::microns_to_dbu 2.0]}]
+  }
+  set name [string map {. _} [$sram getName]]_wclk
+  insert_buffer -load_pins $pin -buffer_cell [lindex $wclk_buffers 0] -buffer_name ${name}_buffer -net_name $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y]]
+  set buffer [net_driver [$iterm getNet]]
+  set buffer_cell [get_cells [$buffer getName]]
+  [$iterm getNet] setSigType CLOCK
+  set input [$buffer findITerm A]
+
+  set trials {}
+  set stage 1
+  foreach net [list $ahead [stage_ahead $ahead]] {
+    if {$net eq ""} continue
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    foreach size $wclk_buffers {
+      replace_cell $buffer_cell [lindex [get_lib_cells */$size] 0]
+      estimate_pin_nets [get_pins -of_objects $buffer_cell]
+      set arrival [wclk_arrival $pin]
+      lappend trials [list [expr {abs($arrival - $target)}] $net $stage $size $arrival]
+      puts [format "  trial %s on %s through %s: %.1f ps (%+.1f)" [$sram getName] [$net getName] $size $arrival \
+        [expr {$arrival - $target}]]
+    }
+    incr stage
+  }
+  lassign [lindex [lsort -real -index 0 $trials] 0] error net stage size arrival
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  replace_cell $buffer_cell [lindex [get_lib_cells */$size] 0]
+  set arrival [wclk_arrival $pin]
+  puts [format "%s/wclk through %s (%s) on %s, %d stage%s ahead of its leaf: %.1f ps at SS against %.1f ps on %s (%+.1f)" \
+    [$sram getName] [$buffer getName] $size [$net getName] $stage [expr {$stage == 1 ? "" : "s"}] $arrival $target \
+    [$ahead getName] [expr {$arrival - $target}]]
+}
+
 # scan chains in clock leaf order, so that shift links rarely cross between leaves
 source scripts/scan_leaf_order.tcl
 
