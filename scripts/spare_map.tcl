@@ -117,12 +117,13 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 
 set total 0
 foreach inst [$block getInsts] {
-  if {[string match CORE* [[$inst getMaster] getType]] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+  set type [[$inst getMaster] getType]
+  if {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER}} {
     incr total
   }
 }
 puts $file ""
-puts $file [format "%d groups, %d spare cells of %d standard cells (%.2f%%), taps aside" \
+puts $file [format "%d groups, %d spare cells of %d standard cells (%.2f%%), taps, fill and decaps aside" \
   [dict size $groups] $spare_count $total [expr {100.0 * $spare_count / $total}]]
 if {!$tree} {
   puts $file "no clock tree in this database: each flop's leaf is its clock mux"
