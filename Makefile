@@ -27,9 +27,7 @@ cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl scripts/scan_common.tcl fl
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
 eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
 eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
-eco2_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
-eco2_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco2_shift.odb $(BUILD)/5_eco_func.spef
-trim_inputs = flow/hold_trim.tcl flow/timing.tcl scripts/route_freeze.tcl $(settings) $(constraints) $(BUILD)/5_eco2_func.odb $(BUILD)/5_eco2_func.spef
+trim_inputs = flow/hold_trim.tcl flow/timing.tcl scripts/route_freeze.tcl $(settings) $(constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
 recover_inputs = flow/recover.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_trim.odb $(BUILD)/5_trim.spef
 finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_recover.odb
 final_timing_inputs = flow/final_timing.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/6_final.odb
@@ -43,7 +41,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-eco: $(BUILD)/5_eco2_func.odb
+eco: $(BUILD)/5_eco_func.odb
 finish: $(BUILD)/6_final.odb
 final-timing: $(BUILD)/6_final_timing.rpt
 gds: $(BUILD)/6_final.gds
@@ -63,9 +61,7 @@ $(BUILD)/cts_shift.hash: $(BUILD)/4_cts_func.odb
 $(BUILD)/route.hash: $(BUILD)/4_cts.odb
 $(BUILD)/eco_shift.hash: $(BUILD)/5_route.odb
 $(BUILD)/eco_func.hash: $(BUILD)/5_eco_shift.odb
-$(BUILD)/eco2_shift.hash: $(BUILD)/5_eco_func.odb
-$(BUILD)/eco2_func.hash: $(BUILD)/5_eco2_shift.odb
-$(BUILD)/trim.hash: $(BUILD)/5_eco2_func.odb
+$(BUILD)/trim.hash: $(BUILD)/5_eco_func.odb
 $(BUILD)/recover.hash: $(BUILD)/5_trim.odb
 $(BUILD)/finish.hash: $(BUILD)/5_recover.odb
 $(BUILD)/gds.hash $(BUILD)/views.hash $(BUILD)/final_timing.hash: $(BUILD)/6_final.odb
@@ -111,23 +107,6 @@ $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
 
 $(BUILD)/5_eco_func.spef: $(BUILD)/5_eco_func.odb
-
-# a second round of both modes on the first round's output and its own extraction: where the first
-# round's detailed route had to lay the whole block again from its guides (run 021), the hold that the
-# first round repaired on the routed parasitics no longer holds (func hold at FF -16.1 ps on macro write
-# data paths whose routed detours the new route dropped); where it did not, this round finds little or
-# nothing to mend and writes its input again
-$(BUILD)/5_eco2_shift.odb: $(BUILD)/eco2_shift.hash
-	MODE=shift ECO_IN=$(BUILD)/5_eco_func.odb ECO_SPEF=$(BUILD)/5_eco_func.spef ECO_OUT=$@ ECO_REPORT=eco2_shift \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco2_shift.log 2>&1 || { tail -20 $(BUILD)/5_eco2_shift.log; exit 1; }
-	cat $(BUILD)/eco2_shift_before_timing.rpt $(BUILD)/eco2_shift_after_timing.rpt
-
-$(BUILD)/5_eco2_func.odb: $(BUILD)/eco2_func.hash
-	MODE=func ECO_IN=$(BUILD)/5_eco2_shift.odb ECO_SPEF=$(BUILD)/5_eco_func.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco2_func.spef ECO_REPORT=eco2_func \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco2_func.log 2>&1 || { tail -20 $(BUILD)/5_eco2_func.log; exit 1; }
-	cat $(BUILD)/eco2_func_before_timing.rpt $(BUILD)/eco2_func_after_timing.rpt
-
-$(BUILD)/5_eco2_func.spef: $(BUILD)/5_eco2_func.odb
 
 # hold cells out of setup-critical paths whose hold in both modes keeps its margin without them; the
 # slacks of each mode come from a session of their own

@@ -10,9 +10,9 @@ set step $::env(TRIM_STEP)
 set_thread_count $::env(THREADS)
 read_corners
 
-read_db $build/5_eco2_func.odb
-read_spef -corner slow $build/5_eco2_func.spef
-read_spef -corner fast $build/5_eco2_func.spef
+read_db $build/5_eco_func.odb
+read_spef -corner slow $build/5_eco_func.spef
+read_spef -corner fast $build/5_eco_func.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
