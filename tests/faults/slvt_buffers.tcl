@@ -9,6 +9,8 @@ set swapped 0
 foreach inst [$block getInsts] {
   set old [[$inst getMaster] getName]
   if {![regexp {^(BUFx2|INVx1|HB[1-4]xp67)_ASAP7_75t_(R|L)$} $old -> cell]} continue
+  # the spare cells are dont_touch, and the database refuses a new master for them (release 1.4)
+  if {[$inst isDoNotTouch]} continue
   $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
   incr swapped
 }
