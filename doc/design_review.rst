@@ -118,7 +118,8 @@ testbench (tb/aralia_foht_tb.sv).
      - scripts/clock_report.tcl (macro clock pins at TT), scripts/risk_report.tcl
        (read gate enables), ``make read-gating``; run 020b: enables +193.8 ps
        at SS, every rclk pin 36 to 38 ps at TT, read-gating passes and fails
-       on its bad input
+       on its bad input; run 021 (release 1.4): enables +193.8 ps at SS, every rclk pin 36.2 to 37.5 ps at
+       TT, read-gating passes in both modes and fails on its bad input in both
    * - R12
      - About 116 spare ``SDFH`` flops with their clock pins tied low are
        unclocked register pins and unconstrained endpoints, so the placement
@@ -130,7 +131,9 @@ testbench (tb/aralia_foht_tb.sv).
        tied; only the spare gates have tied inputs and unread outputs.
      - ``make check-floorplan`` spare checks and ``make spare-map``; trial
        020a: placement, floorplan, early sign-off, structure, equiv, rtl
-       and crossings pass
+       and crossings pass; run 021 (release 1.4): 64 groups, 640 cells (1.10%), every spare flop on the
+       nearest leaf of its own clock, structure, equiv, rtl, crossings and
+       placement pass in the sign-off run
    * - R13
      - On the sign-off workload reads take 35% of the core cycles and writes
        83% of the member cycles, so gating both ports saves about 26 mW. With
@@ -144,7 +147,9 @@ testbench (tb/aralia_foht_tb.sv).
        estimates on the macro's typical view.
      - power check on the workload and on the window
        (signoff/aralia_foht_window.toml); run 020: 110.4 mW, and 123.7 mW
-       on the window against release 1.2's 135.1 mW
+       on the window against release 1.2's 135.1 mW; run 021 (release 1.4):
+       110.4 mW on the workload, 123.7 mW on the window (release 1.2:
+       135.1 mW), both met
    * - S1
      - The update toggle of a configuration crossing goes 0, 1, 0 while a
        member clock is stopped, or while the member is still in its late

@@ -12,175 +12,99 @@ group. The block contains 57,584 standard cells (taps and fill aside) and 12
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.3 of the block, built from commit 374234c: ECO 1 on the
-routed database of release 1.2 (commit 4737a70). ECO 1 changes when RPF
-clears and nothing else (see ECO 1). Its figures, the views, the Gray bus
-report and the routed picture come from run 019, which rebuilt release 1.2's
-database, made ECO 1 on it and signed off both with ``make signoff`` in a
-clean clone, then ran the release bars on ECO 1's build. The run is recorded
-in *Run 019: ECO 1 and release 1.3*. The other figures in these notes come
-from run 018, release 1.2's release run, recorded in *Run 018: the block's
-share of the IR budget and release 1.2*, called the run record below; ECO 1
-moved their slacks by at most 0.8 ps, the power by 0.002 mW and the drop
-and the SLVT share by at most 0.01 points (run 019's record). The ECO's
-database is ``build/eco1/6_final.odb`` and release 1.2's
-``build/flow/6_final.odb``. Release 1.1 (commit aa2ec12, run 017) and release
-1.0 (commit 0881ec6, run 015) had the same RTL, outline, pins and budgets.
-Release 1.2 changed the power grid (M7 straps every 2.7 um on each rail, and
-SRAM M5 straps 0.216 um wide every 1.35 um) and the feed points (384 on VDD
-and 343 on VSS, on the same assumed chip M8 plan), and it added the
-threshold recovery stage (see Power and Hold margin).
+This is release 1.4 of the block, the next full build from RTL after
+release 1.2, built from commit 4ddbc21 by run 021, recorded in
+*Run 021: release 1.4*, called the run record below. Its outline, ports, pin
+order, clocks, modes, floorplan and budgets are those of release 1.2. It
+differs from release 1.3 in four ways:
 
-Release 1.4 is being built and is not handed off. Its RTL gates each SRAM's
-read clock and adds 64 spare groups for metal-only changes, its grid has
-0.416 um M6 straps with bar vias to M7, and its build and open items are in
-*Run 020: release 1.4 build*. The spare map (each group's place, cells and
-clock, and the leaf of each spare flop) is ``runs/020/spare_map.rpt``, the
-macro clock pins at TT are in ``runs/020/clock_report.rpt``, and power by
-group on the workload and on its steady-state window is in
-``runs/020/power_groups_workload.rpt`` and ``power_groups_window.rpt``. The
-rest of these notes describe release 1.3.
+- ECO 1 is in the RTL: RPF clears only at the second of two consecutive good
+  overhead checks (*Aralia-FOHT specification*, section Overhead unit, RPF
+  from ECO 1), as in release 1.3;
+- each SRAM's read clock passes through a clock gate of its own (see Read
+  clock gates), which cuts the block's power on the sign-off workload from
+  132.6 to 110.4 mW;
+- 64 groups of spare cells stand on a regular grid, so that a later change
+  can be made in the metal layers (see Spare cells);
+- the M6 straps are 0.416 um wide, a width of the kit's M6 width table, with
+  bar vias from M6 to M7 (see Power).
+
+The figures in these notes, the views, the reports and the routed picture
+come from run 021, which built the release in a clean clone with ``make
+signoff`` and then ran the release bars on the same build. The block's
+database is ``build/flow/6_final.odb``. Release 1.3 (commit 374234c, run 019)
+was ECO 1 on release 1.2's routed database (commit 4737a70, run 018); both,
+release 1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run
+015) stay buildable from their commits with their records.
 
 Sign-off status
 ---------------
 
-In run 019 ``make signoff`` gave SIGNOFF PASS for release 1.2 (29 checks) and
-for ECO 1's configuration (30 checks, the frozen check and the ECO's goals
-among them), with every one of the project's own checks passing on both
-databases. The release bars on ECO 1's build gave SIGNOFF PASS with 31
-checks passed, the faults planted in every own check among them (run 019's
-record, section Verdict). Nothing is
-pending at the sign-off command.
+In run 021 ``make signoff`` gave SIGNOFF PASS with 29 checks passed, and the
+project's own checks all passed except the clock report, whose macro clock
+pin slew item fails on two SRAM write clock pins (84.0 and 63.0 ps at TT
+against 60 ps; see Read clock gates and write clocks). The release bars on
+the same build (``signoff run --release``) failed the faults check: the
+fault ``clock_leaf_downsized`` plants a bad clock leaf and expects the clock
+report to fail on it, which it cannot judge while the clock report already
+fails without the fault; the other two faults that failed were a fault
+script that the spare cells broke and a run started before the views it
+needed were written (run record, section Verdict). Release 1.4 is
+therefore not signed off at its release bars, and the macro clock pin slew
+is open.
 
-ECO 1
------
+ECO 1 and the next change
+-------------------------
 
-Release 1.3 is ECO 1 on release 1.2's routed database. ECO 1 changes when RPF
-clears: only at the second of two consecutive good overhead checks
-(*Aralia-FOHT specification*, section Overhead unit, RPF from ECO 1). The
-block is past its freeze, so ``rtl/`` stays release 1.2's, and the change is
-a patch, ``eco/eco1.patch``, to ``rtl/overhead_unit.v`` and the testbench.
-ECO 1 lives there until the next full build takes it into the RTL. ``make
-eco1`` applies the patch to a copy, synthesizes it with the released
-synthesis script and changes the final database of release 1.2 as follows:
+ECO 1 is part of the RTL from release 1.4 on, so ``rtl/overhead_unit.v``
+holds the new register ``u_overhead_unit.good_before`` and the changed RPF
+logic, and the block's function is that of release 1.3. Release 1.3's
+record of the ECO on release 1.2's database stays in *Run 019: ECO 1 and
+release 1.3* and in ``eco/eco1.patch``.
 
-- the fan-in cones of ``txf_rpf`` and of the new register
-  ``u_overhead_unit.good_before`` are copied from the new netlist
-  (``scripts/eco_cone.py``), and the gates of the old cone that nothing else
-  reads are removed;
-- the new register is a scan flop (``SDFHx1_ASAP7_75t_L``) clocked from the
-  nearest ``clk_core`` leaf, and is stitched into the chain of that leaf;
-- the new cells are placed with every other cell locked, and only the nets
-  whose pins changed, and the signal nets whose M1 or M2 wires crossed the
-  new cells, are routed again, with every other routed net frozen;
-- fill, parasitics, timing, the GDS and the views are made by the released
-  scripts (``flow/eco1.tcl``, ``mk/eco1.mk``).
-
-The database has no spare cells, so ECO 1 changes the base layers. Its 20
-new cells stand in the rows beside the overhead unit's registers, where five
-gates were removed, and the fill is placed again around them. Nothing
-changes at the ports: no pin is added, moved or resized, and the outline,
-pin order and the placement of every other cell are those of release 1.2, as
-the sign-off command's frozen check of run 019 confirms. Only the function
-of ``txf_rpf`` and of RPF in ``STATUS`` changes (*Aralia-FOHT interface*,
-section RPF in release 1.2 and from ECO 1 on).
-
-.. list-table:: Cells and nets of ECO 1 (run 019, ``build/eco1/eco1.rpt``)
-   :header-rows: 1
-
-   * - Change
-     - Count
-     - Cells or nets
-   * - Cells added
-     - 20
-     - the new register (``SDFHx1_ASAP7_75t_L``), six ``INVx1``, three
-       ``AND4x1``, two ``NOR2x1``, two ``OR4x1``, two ``OR5x1``, one each of
-       ``OR3x1``, ``AOI21x1``, ``AO21x1`` and ``BUFx2`` (``eco1_*``)
-   * - Cells removed
-     - 5
-     - the old cone's ``OR5x1``, two ``OR4x1``, ``OR3x1`` and ``AO21x1``
-       (``_78732_`` to ``_78736_``)
-   * - Cells resized or moved
-     - 0
-     -
-   * - Nets routed again
-     - 94
-     - by the sign-off command's count; the stage routed 91: 20 new nets, 29
-       whose pins changed (among them the core leaf
-       ``clknet_leaf_65_core_clk_regs``, the chain's scan enable and the
-       status registers' outputs) and 42 across the new cells
-
-The new register joins scan chain 22 (``scan_in[22]``, ``clk_core``) at place
-79, in front of ``cfg_pid[14]``, on the same clock leaf, so that both of its
-chain links stay within one leaf. The chain grows from 484 to 485 flops, and
-the block has 10,900 scan flops. ``build/eco1/4_cts_scan.rpt`` is the ECO's
-chain report, which the shift simulation and the release's chain flush read.
-
-.. list-table:: Paths to the ECO's endpoints, run 019 (``make eco1-paths``), ps
-   :header-rows: 1
-
-   * - Endpoint
-     - ``func`` setup SS
-     - ``func`` hold FF
-     - ``shift`` setup SS
-     - ``shift`` hold FF
-   * - ``u_overhead_unit.good_before`` D
-     - +586.5
-     - +40.2
-     - +9,373.8
-     - not timed (D)
-   * - ``txf_rpf`` D
-     - +592.5
-     - +40.4
-     - +9,379.8
-     - not timed (D)
-   * - ``u_overhead_unit.good_before`` SI
-     - +806.0
-     - not timed (SI)
-     - +9,593.3
-     - +21.8
-   * - ``cfg_pid[14]`` SI, from the new register
-     - +820.8
-     - not timed (SI)
-     - +9,608.1
-     - +16.6
-
-The paths not timed are those whose hold check the constraints drop on scan
-flop pins (see Scan). No hold cell was needed: every endpoint had more than
-the post-route ECO's margin of 9 ps at FF on placement parasitics, and the
-block's worst slacks are those of release 1.2 (see Timing at sign-off).
+The ECO stage that made release 1.3 is general: ``make eco-source eco-synth
+functional-eco functional-eco-final ECO_NAME=NAME`` applies a patch
+``eco/NAME.patch`` to a copy of the RTL, synthesizes it with the released
+script, copies the changed cones into the final database, stitches new scan
+flops into the chain of their nearest leaf, places the new cells with every
+other cell locked and routes only the changed nets with every other routed
+net frozen. It adds new cells and does not yet draw on the spare cells;
+a change mapped onto the spares by hand changes only the metal layers (see
+Spare cells and Known weaknesses).
 
 Hold margin
 -----------
 
-The block meets hold at FF with at least 6 ps to spare in both modes: +12.1 ps
-in ``func`` and +9.1 ps in ``shift`` in the sign-off command's figures (see
+The block meets hold at FF with at least 6 ps to spare in both modes: +8.2 ps
+in ``func`` and +8.1 ps in ``shift`` in the sign-off command's figures (see
 Timing at sign-off). Every hold repair of the flow works to its own margin
 plus this chip margin of 6 ps (``chip_hold_margin`` in ``flow/settings.tcl``).
 The reason is the chip's flat timing: with the kit, a chip that times a
 block flat, with the block's netlist and parasitics among its own, has read
 hold inside the block 4 to 6 ps worse than the block's own timing does. The
 margin lets such a chip meet hold inside the block without an ECO of it. A
-chip whose flat timing reads hold inside the block more than 9.1 ps worse
+chip whose flat timing reads hold inside the block more than 8.1 ps worse
 than the block's own timing must have the block repaired.
 
-The hold cells are the kit's delay cell HB4xp67 (4,654 of them, 475.0 um2),
+The hold cells are the kit's delay cell HB4xp67 (4,812 of them),
 bought where the hold need arises: the scan chains follow the clock tree's
 leaves, and each SRAM's write clock pin is clocked one tree stage ahead of
-its nearest leaf (see Clock trees and Scan). The hold repairs place them as
-SLVT cells (HB4xp67_SL). The threshold recovery stage (``flow/recover.tcl``)
-then moves hold cells and other non-clock cells with at least 100 ps of setup
-slack at SS one flavor up on the routed database, without new wires. In run
-018 the stage left 3,409 hold cells as HB4xp67_R, 898 as HB4xp67_L and 347 as
-HB4xp67_SL (``runs/018/hold_report_run018.rpt``).
+its nearest leaf (see Clock trees and Scan). The hold repairs place
+them as SLVT cells (HB4xp67_SL). A hold trim stage (``flow/hold_trim.tcl``)
+then takes out, one at a time, hold cells of a series run where setup
+through them at SS is under 80 ps and hold in both modes stays at 16 ps
+without them, because the repairs on placement parasitics buy more hold on
+long port wires than the routed paths need (37 hold cells in run 021). The
+threshold recovery stage (``flow/recover.tcl``) then moves hold cells and
+other non-clock cells with at least 100 ps of setup slack at SS one flavor up
+on the routed database, without new wires. In run 021 it left 3,343 hold cells as HB4xp67_R, 920 as HB4xp67_L and
+549 as HB4xp67_SL (``runs/021/power_groups_workload.rpt``).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
-database and its parasitics, and ``make eco1-final`` writes release 1.3's
-views into ``build/eco1/views/`` from the ECO's database in the same way. The
-ECO changes no pin, so the abstract's pins are release 1.2's. Each mode and corner is written in a session of
+database and its parasitics. The pins are those of release 1.2. Each mode and corner is written in a session of
 its own, so no view mixes corners. The slow corner reads the kit's SS
 libraries and the fast corner its FF libraries. Both read the macro's one
 typical Liberty file.
@@ -221,8 +145,7 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 018 it passed all
-40 of its items (``runs/018/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 021 it passed all 40 of its items (``runs/021/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +178,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 018 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/018/check_views_selftest.rpt``).
+read. In run 021 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/021/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -279,7 +202,7 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 58.65% of the core (``runs/018/cell_share.rpt``).
+Cells, taps and macros fill 59.15% of the core (``runs/021/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
@@ -356,8 +279,8 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
-to a member, which ends at x = 80.77 um. Their places are those of run 018
-(``build/flow/6_final.def``).
+to a member, which ends at x = 80.77 um. Their places are those of release
+1.2 (``build/flow/6_final.def`` of run 021).
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +353,8 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/018/clock_report.rpt``). The report covers SS only.
+SPEF (``runs/021/clock_report.rpt``). The macro pins count among the sinks,
+``rclk`` behind its read gate.
 
 .. list-table::
    :header-rows: 1
@@ -441,55 +365,94 @@ SPEF (``runs/018/clock_report.rpt``). The report covers SS only.
      - Insertion (ps)
      - Skew (ps)
    * - ``clk_core``
-     - 3,881 (12)
-     - 247
-     - 250.8 to 310.4, mean 270.0
-     - 59.6
+     - 3,942 (12)
+     - 257
+     - 255.7 to 328.7, mean 280.9
+     - 73.0
    * - ``clk_rx0``
-     - 1,606 (3)
+     - 1,622 (3)
      - 88
-     - 171.8 to 228.4, mean 189.9
-     - 56.6
+     - 170.0 to 217.2, mean 188.4
+     - 47.2
    * - ``clk_rx1``
-     - 1,606 (3)
-     - 85
-     - 168.6 to 211.8, mean 186.2
-     - 43.2
+     - 1,622 (3)
+     - 84
+     - 165.3 to 203.3, mean 185.2
+     - 38.0
    * - ``clk_rx2``
-     - 1,606 (3)
+     - 1,622 (3)
      - 85
-     - 164.6 to 203.0, mean 184.3
-     - 38.4
+     - 163.2 to 207.3, mean 186.5
+     - 44.1
    * - ``clk_rx3``
-     - 1,606 (3)
-     - 104
-     - 192.3 to 232.2, mean 211.6
-     - 39.9
+     - 1,622 (3)
+     - 105
+     - 189.1 to 228.4, mean 206.8
+     - 39.3
    * - ``clk_mgmt``
-     - 618 (0)
+     - 622 (0)
      - 43
-     - 190.2 to 200.4, mean 195.8
-     - 10.2
-
-Each macro's read clock pin hangs on the core tree's leaf nearest to it, and
-its write clock pin one stage ahead of the member tree's leaf nearest to it,
-where the clock comes at about the tree's earliest arrival. The macro wants
-50 ps of hold on every input, and all its inputs but the read address and
-enable are written on the member clock, so the earlier write clock takes a
-stage's delay off their hold need. The member trees' skew includes the write
-clock pins.
+     - 188.5 to 200.8, mean 195.4
+     - 12.3
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
-``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit. Clock
-pin slew at TT is at most 55.4 ps against a limit of 60 ps (the sign-off
-command's clocks check).
+``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit.
+Register clock pin slew at TT is at most 35.1 ps against a limit of 60 ps
+(the sign-off command's clocks check), and macro clock pin slew at TT at most
+84.0 ps, two write clock pins over ps against the same limit (the block's clock report).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
 database the sign-off command found the mean arrival of ``scan_clk`` at its
-port registers at 341.4 ps at FF, 401.8 ps at TT and 516.8 ps at SS. No clock
-report of ``shift`` was made on the final database.
+port registers at 325.7 ps at FF, 385.1 ps at TT and 498.1 ps at SS. No clock report of ``shift`` was made on
+the final database.
+
+Read clock gates and write clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's read clock pin is driven by a clock gate of its own,
+``u_sram_mK_lL.u_read_gate`` (``ICGx4_ASAP7_75t_SL``, through the wrapper's
+size parameter), enabled by the macro's read enable and with its test enable
+on ``scan_en``, so that ``rclk`` rises only in the core cycles that read and,
+in ``shift``, in every cycle. ``ren_in`` stays connected. The write clocks are
+not gated. ``make read-gating`` simulates the block's RTL and shows that each
+``rclk`` rises in exactly the core cycles whose read enable is high in
+``func`` and in every cycle in ``shift``. It fails on a copy whose gate
+enable is tied high.
+
+The gate stands on the free sites nearest the macro's ``rclk`` pin, just
+outside the macro's 1.0 um halo and within 6 um of the pin
+(``scripts/read_gate_place.tcl``). The tree stage hangs its
+clock pin on the core leaf nearest to it or on a net ahead of that leaf, and
+where no net of the path brings ``rclk`` within 5 ps of the leaf's register
+arrival at SS it adds a clock buffer ahead of the gate, so that the macro pin
+keeps the arrival of an ungated pin on that leaf (``flow/cts.tcl``, section
+read gates). The gate enables close the lockstep read loop, and the risk
+report holds them as a group of their own: +193.8 ps at SS
+(``runs/021/risk_report.rpt``).
+
+Each SRAM's write clock pin hangs one stage ahead of the member tree's leaf
+nearest to it, where the clock comes at about the tree's earliest arrival.
+The macro wants 50 ps of hold on every input, and all its inputs but the read
+address and enable are written on the member clock, so the earlier write
+clock takes a stage's delay off their hold need. The pin sits at the far end
+of a long net of the tree, and the post-route ECO sizes that net's driver up
+where the pin's transition is over the bar. Two write clock pins stay over
+the 60 ps bar at TT (see the table and Known weaknesses).
+
+.. list-table:: Macro clock pins at TT (``runs/021/clock_report.rpt``)
+   :header-rows: 1
+
+   * - Pins
+     - Arrival at TT against the leaf's registers
+     - Slew at TT
+   * - 12 ``rclk``, behind their read gates
+     - 1.3 to 16.3 ps earlier than the mean of their leaf's registers; gate delay 33.3 to 38.5 ps
+     - 36.2 to 37.5 ps
+   * - 12 ``wclk``, one stage ahead of their leaves
+     - 16.5 to 28.7 ps earlier than the mean of their leaf's registers
+     - 44.3 to 84.0 ps; ``u_sram_m0_l2`` 84.0 ps and ``u_sram_m3_l0`` 63.0 ps over the 60 ps bar
 
 Port budgets
 ~~~~~~~~~~~~
@@ -538,11 +501,9 @@ clock's registers at every corner of the session. Macros and clock gates are
 left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
-names its own reference register. In run 018's ``func`` files ``clk_core``
-counts from ``capture[44]`` at the slow corner and from ``ft_out[105]`` at the
-fast corner. In its ``shift`` files ``scan_clk`` counts from ``ft_out[323]``
-at the slow corner and from ``g_member[3].u_rx_framer.rot_data[101]`` at the
-fast corner.
+names its own reference register: each clock's ``-reference_pin`` in the files of run 021 is a register
+of that clock chosen so at that corner, and a chip must read the SDC file of
+the corner it times.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -559,25 +520,24 @@ The clock arrival at every register on a port path is held within 5% of the
 clock period of the mean at every corner, which lets the reference register
 stand for all of them.
 
-.. list-table:: Port register spread (sign-off command, clocks check)
+.. list-table:: Port register spread (sign-off command, clocks check, run 021)
    :header-rows: 1
 
    * - Clock
      - Spread
      - Limit
    * - ``clk_core``
-     - 36.5 ps at SS, 37.3 ps at TT, 39.1 ps at FF
+     - 43.7 ps at SS, 44.2 ps at TT, 45.6 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 16.4 ps (``clk_rx1`` at SS)
+     - at most 20.1 ps (``clk_rx3`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.1 ps at SS, 4.1 ps at TT, 4.4 ps at FF
+     - 4.9 ps at SS, 4.7 ps at TT, 4.8 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 44.0 ps at SS, 28.8 ps at TT, 35.4 ps at FF
+     - 53.3 ps at SS, 38.3 ps at TT, 38.7 ps at FF
      - 500 ps
-
 The reset pins have no budget of their own in either mode. The constraints
 give each a zero input delay against its domain's clock (``scan_clk`` in
 ``shift``), bound the path from the pin to the first stage of its
@@ -603,33 +563,28 @@ record, section Verdict).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +65.6 ps
-     - +179.0 ps
-     - +239.2 ps
-     - +41.5 ps
-     - +23.5 ps
-     - +12.1 ps
+     - +63.5 ps
+     - +184.2 ps
+     - +243.2 ps
+     - +43.7 ps
+     - +24.9 ps
+     - +8.2 ps
    * - ``shift``
-     - +388.7 ps
-     - +454.3 ps
-     - +490.5 ps
-     - +30.7 ps
-     - +16.6 ps
-     - +9.1 ps
+     - +379.6 ps
+     - +448.6 ps
+     - +485.5 ps
+     - +30.2 ps
+     - +16.7 ps
+     - +8.1 ps
 
-``func`` setup is worst at every corner on a port path of the feed-through to
-its first-stage register, from ``ft_in[237]`` at SS, through two hold cells,
-and from ``ft_in[366]`` at TT and FF. ``func`` hold is worst at FF inside
-member 2's framer (``g_member[2].u_rx_framer.delay_3[95]`` to
-``delay_4[95]``), at TT inside member 0's framer (``delay_2[77]`` to
-``delay_3[77]``), and at SS from member 2's ``word_marker[23]`` register to
-its ``sram_wdata[183]`` register. ``shift`` hold at FF is worst from
-``g_member[0].u_deskew_write.sram_wdata[115]`` to the SI pin of
-``sram_wdata[181]`` in the same unit, and at TT and SS from the aligner's
-``u_sync_mf_toggle.stage1[0]`` register to the SI pin of its
-``mf_toggle_sync[0]`` register. ``shift`` setup is worst from ``rst_rx3_n`` to
-a first synchronizer stage. The worst slew is 0.306 ns at SS, at the B pin of
-the gate ``_59608_``, against a limit of 0.32 ns.
+``func`` setup is worst on a feed-through input's path to its first-stage
+register, from ``ft_in[336]`` at SS and from ``ft_in[244]`` at TT and FF. ``func`` hold
+at FF is worst inside member 0, from
+``g_member[0].u_rx_framer.rot_data[154]`` to
+``g_member[0].u_deskew_write.word_data[154]``, and ``shift`` hold at FF from
+``g_member[0].u_deskew_write.word_data[88]`` to the SI pin of
+``word_data[98]``. The worst slew is 0.296 ns at SS, at the SI pin of
+``g_member[1].u_rx_framer.rx_word[102]``, against a limit of 0.32 ns.
 
 Resets
 ------
@@ -725,24 +680,23 @@ chain's last flop and toggles with that register's function.
    * - 4K to 4K + 3
      - ``clk_rxK``
      - 4 per member
-     - 400, 401, 401, 401
+     - 404, 405, 405, 405
    * - 16 to 23
      - ``clk_core``
      - 8
-     - 483, 484, 483, 484, 484, 483, 485, 484
+     - 491, 491, 491, 492, 491, 491, 491, 492
    * - 24 to 25
      - ``clk_mgmt``
      - 2
-     - 309, 309
+     - 311, 311
 
-The lengths, 10,900 flops in all, are those of the ECO's chain report
-(``build/eco1/4_cts_scan.rpt``): release 1.2's chain report from the tree
-stage, equal to the placement's, with ECO 1's flop in chain 22 (see ECO 1).
-Every ``SDFH`` has only a QN output, so a chain of odd length returns its
-input inverted. The shift simulation of the ECO's final netlist (``make
-scan-shift``) measured every chain at its reported length with no mismatch
-(``build/eco1/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
-chains``).
+The lengths, 11,028 flops in all with the 128 spare flops, are those of the
+tree stage's chain report of run 021 (``build/flow/4_cts_scan.rpt``). Every
+``SDFH`` has only a QN output, so a chain of odd length returns its input
+inverted. The shift simulation of the final netlist (``make scan-shift``)
+measured every chain at its reported length with no mismatch
+(``build/flow/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
+chains``) in run 021.
 
 The shift constraints drop the hold check from registers to scan flops' D
 pins, because no scan flop samples D while ``scan_en`` is 1. ``make
@@ -760,6 +714,52 @@ port, and put no constant on the ``scan_en`` port. The sign-off command times
 those registers through its own copies of the kit's Liberty, whose gate arcs
 carry no condition.
 
+Spare cells
+-----------
+
+Sixty-four spare groups of ten cells, 640 cells or 1.10% of the standard
+cells, let a later change be made in the metal layers. Each group holds a
+two-input NAND and NOR, two inverters, a buffer, an ``AOI22``, an ``AO22``
+that serves as a two-input mux with one of the inverters on its select (the
+kit has no mux cell), a tie-low cell and two scan flops, all LVT
+(*Aralia-FOHT specification*, section Spare cells). Every gate input and
+both flops' data inputs are on the group's tie cell, and the gate outputs are
+unread. The floorplan places the groups on a regular grid over the
+standard-cell area, away from the pin channels and the macro halos, and fixes
+them before global placement (``flow/floorplan.tcl``,
+``scripts/spare_place.tcl``). Each spare flop is clocked from the nearest
+leaf of its group's clock and stitched into that domain's chain.
+
+.. list-table:: Spare-cell map (``runs/021/spare_map.rpt`` gives each group's place and each flop's leaf)
+   :header-rows: 1
+
+   * - Groups
+     - Clock
+     - Grid, centres (um)
+     - Where
+   * - ``spare_rxK[0]`` to ``spare_rxK[7]``, K = 0 to 3
+     - ``clk_rxK``
+     - x = 9.18, 18.20, 27.22, 36.18; two rows in member K's band (y = 131.2
+       and 150.9 for member 0, 91.3 and 111.2 for member 1, 51.6 and 71.6 for
+       member 2, 11.9 and 31.6 for member 3)
+     - member zones west of the SRAM column
+   * - ``spare_core[0]`` to ``spare_core[29]``
+     - ``clk_core``
+     - x = 88.9, 97.8, 106.9, 115.8, 124.7 (to within 0.7 um); y = 18.4, 43.7,
+       68.9, 94.0, 119.1, 144.5
+     - core zone east of the SRAM column
+   * - ``spare_mgmt[0]``, ``spare_mgmt[1]``
+     - ``clk_mgmt``
+     - x = 93.4 and 102.3, y = 131.8
+     - next to the register port
+
+Every spare
+flop is on the leaf of its own clock nearest to it, at most 18.7 um
+away (``make spare-map`` fails when a flop is on any other leaf). A change
+that uses a spare flop takes it out of its chain by reconnecting the chain
+around it, or keeps it on the chain with its data input moved from the tie
+cell to the new logic.
+
 Power
 -----
 
@@ -768,9 +768,15 @@ core height (y = 2.151 to 161.199 um). They are 0.544 um wide, the widest M7
 width in the kit's width table. Each rail has a strap every 2.7 um, and the
 two rails alternate 1.35 um apart (``flow/grid.tcl``).
 
-Below M7 the block's grid has M6 straps (0.576 um wide, 5.4 um pitch), M5
-straps (0.12 um wide, 2.7 um pitch), M5 straps over each macro (0.216 um wide,
-1.35 um pitch, reaching its M4 supply pins) and M1 rails with M2 followpins.
+Below M7 the block's grid has M6 straps (0.416 um wide, a width of the kit's
+M6 width table, 5.4 um pitch), M5 straps (0.12 um wide, 2.7 um pitch), M5
+straps over each macro (0.216 um wide, 1.35 um pitch, reaching its M4 supply
+pins) and M1 rails with M2 followpins. Where an M6 strap crosses an M7 strap
+of its rail, the via array from M6 to M7 is drawn as bars of the kit's
+0.032 x 0.544 um cut class, which span the M7 strap, because the kit's rule
+V6.M7.AUX.2 wants every V6 cut as wide as its M7 wire; arrays where an M6
+strap ends inside an M7 strap keep square cuts. The sign-off command's DRC of run 021 found no V6.M7.AUX.2 marker
+(8,113 in run 018 and 2,166 in run 017).
 
 The chip's grid must join the M7 straps where the IR analysis fed them.
 ``scripts/power_sources.tcl`` takes the chip's M8 straps to run east to west,
@@ -807,9 +813,12 @@ The limit of 2% of the supply holds from the chip's supply to the block's
 cells, and the drops of the chip's grid and the block's grid add. The
 block's own drop is held to 1.0% on each rail, so that the chip's grid down
 to the feed points keeps at least 1.0%. The block's drop was found by the
-sign-off command's ir check of run 018 with ideal supplies at the feed points
-above, at the power of the bench workload at TT (132.6 mW in its power check,
+sign-off command's ir check of run 021 with ideal supplies at the feed points
+above, at the power of the bench workload at TT (110.4 mW in its power check,
 in which each SRAM is assumed to draw 3 mW on top of its typical-view power).
+
+.. list-table::
+   :header-rows: 1
 
 .. list-table::
    :header-rows: 1
@@ -820,40 +829,99 @@ in which each SRAM is assumed to draw 3 mW on top of its typical-view power).
      - Block's own drop
      - Left for the chip's grid
    * - VDD
-     - 3.9 mV
-     - ``u_sram_m3_l1``
-     - 0.56% (estimate)
-     - 1.44%
+     - 3.15 mV
+     - ``clkbuf_regs_0_clk_core`` (68.3, 81.8 um)
+     - 0.45% (estimate)
+     - 1.55%
    * - VSS
-     - 5.1 mV
-     - ``clkbuf_4_1__f_core_clk_regs``, in the SRAM column
-     - 0.72% (estimate)
-     - 1.28%
+     - 4.94 mV
+     - ``clkbuf_4_8__f_core_clk_regs`` (57.1, 88.6 um), in the SRAM column
+     - 0.71% (estimate)
+     - 1.29%
 
 The figures are estimates, since the SRAMs' power rests on their typical
-view. ``make ir-report`` splits the drop by layer, tile and region
-(``runs/018/ir_power_run018.rpt``): the M7 straps carry about 2 to 3 mV of
-the worst drop over the SRAMs, the SRAMs' M5 straps 0.4 to 1.4 mV and the via
-stacks from M5 to the M2 followpins up to 1.4 mV under the standard cells.
+view. Release 1.2's ir report (``runs/018/ir_power_run018.rpt``, ``make
+ir-report``) split its drop by layer, tile and region: the M7 straps carried
+about 2 to 3 mV of the worst drop over the SRAMs, the SRAMs' M5 straps 0.4 to
+1.4 mV and the via stacks from M5 to the M2 followpins up to 1.4 mV under the
+standard cells. That split was not made again for release 1.4.
+
+Power on the workload and on its steady-state window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's power check measures the block at TT on the sign-off
+workload (the bench's runs). ``signoff/aralia_foht_window.toml`` runs the same
+check on a steady-state window of the sustained run, in which all four
+members are aligned at full rate (``make power-window`` finds the window's
+times). ``make power-groups`` splits each figure by group. Both rest on the
+macro's typical view, with 3 mW added for each SRAM, and are estimates.
+
+.. list-table:: Power at TT by group, mW (``runs/021/power_groups_workload.rpt``, ``runs/021/power_groups_window.rpt``)
+   :header-rows: 1
+
+   * - Group
+     - Workload, release 1.4
+     - Window, release 1.4
+     - Workload, release 1.2 (run 018)
+   * - SRAM read clock pins
+     - 11.9
+     - 22.6
+     - 34.3
+   * - SRAM write clock pins
+     - 22.6
+     - 22.6
+     - 22.6
+   * - SRAM allowance (3 mW each)
+     - 36.0
+     - 36.0
+     - 36.0
+   * - SRAM macros, other pins
+     - 1.9
+     - 2.3
+     -
+   * - registers
+     - 15.3
+     - 16.5
+     -
+   * - clock trees and clock gates
+     - 9.7
+     - 10.3
+     -
+   * - hold cells and other logic
+     - 12.9
+     - 13.4
+     -
+   * - total
+     - 110.4
+     - 123.7
+     - 132.6
+
+On the window, release 1.2's final database (run 018's) measured 135.1 mW
+with the same configuration, so release 1.4 draws 11.4 mW less there and
+22.2 mW less on the workload. On the window the members are aligned at full
+rate and the macros read in about two core cycles of three, so the read gates save
+less than on the workload.
 
 Gray bus report
 ---------------
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/019/gray_report.rpt`` reports every bus on the ECO's final database and SPEF
+``runs/021/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
 spread of the bits' arrivals, counted from the launch clock edge at the port
 with capture latency left out. The limits are 600 ps of delay and 250 ps of
-skew. ``make gray-report DB=build/eco1/6_final.odb
-SPEF=build/eco1/6_final.spef`` writes the report again into
-``build/reports/gray_report.rpt``. On release 1.2's database the figures
-differ only in write pointer 0's skew (29.4 ps).
+skew. ``make gray-report DB=build/flow/6_final.odb
+SPEF=build/flow/6_final.spef`` writes the report again into
+``build/reports/gray_report.rpt``.
 
 Write pointer K is launched on ``clk_rxK`` and captured on ``clk_core``. Read
 pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
+
+.. list-table::
+   :header-rows: 1
 
 .. list-table::
    :header-rows: 1
@@ -862,20 +930,19 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 98.1 ps, 29.3 ps
-     - 110.7 ps, 32.1 ps
+     - 89.7 ps, 21.1 ps
+     - 109.7 ps, 30.9 ps
    * - 1
-     - 86.0 ps, 21.2 ps
-     - 106.8 ps, 24.7 ps
+     - 108.8 ps, 39.5 ps
+     - 107.2 ps, 22.6 ps
    * - 2
-     - 86.2 ps, 18.5 ps
-     - 112.7 ps, 38.0 ps
+     - 87.2 ps, 22.4 ps
+     - 108.3 ps, 27.8 ps
    * - 3
-     - 98.4 ps, 29.5 ps
-     - 107.9 ps, 24.8 ps
+     - 95.2 ps, 40.1 ps
+     - 107.9 ps, 25.6 ps
 
-All eight buses are within both limits. Read pointer 2 has the largest delay
-and the largest skew.
+All eight buses are within both limits.
 
 Estimates
 ---------
@@ -902,65 +969,54 @@ Known weaknesses
   the aligner ever kept alignment through a fault, that rule would have to
   change.
 - A core reset that left ECO 1's count set cannot be seen at the ports,
-  because the status fault during the reset clears the count too. The
-  sign-off command's mutant draw put no mutant in the changed logic, so the
-  faults planted by hand in the run record are its only mutation test.
-- ECO 1 routes every net whose pins change again whole, rather than adding
-  one pin to its wires. The core clock leaf that took the new flop,
-  ``clknet_leaf_65_core_clk_regs``, was routed again so, and its skew figures
-  stayed those of release 1.2.
-- ECO 1 removed the fill and the finish stage placed it again over the whole
-  block (279,903 fillers), so the base layers differ from release 1.2's
-  beyond the ECO's own rows. The frozen check does not count fill.
-- Hold at FF is the smallest slack in both modes (see Timing at sign-off).
-- In run 018 the hold slack at FF is 3.1 ps beyond the chip margin of 6 ps in
-  ``shift`` and 6.1 ps beyond it in ``func`` (see Hold margin).
-- The ECO's detailed route lays the nets of the cells it changed and the
-  signal nets whose M1 or M2 wires cross those cells (399 nets in run 018, 166
-  without wires and 233 across the new cells), with every other routed net
-  frozen.
-- The ECO repairs hold before its own detailed route, whose new wires can take
-  a few ps off. In run 018 it left one member register path at +5.0 ps at FF,
-  which the threshold recovery's hold pass took to +12.1 ps by moving a
-  register one flavor up (``build/flow/5_recover.log``).
-- The tree stage's ``shift`` session added its 1,358 hold cells on parasitics
-  estimated from placement, which undercount long port wires.
-- On the routed parasitics of run 018 ``scan_clk`` hold was still -7.1 ps at
-  FF and -4.2 ps at SS, with 2 endpoints failing.
-- The ECO's shift round changed 76 cells to clear those endpoints
-  (``build/flow/5_eco_shift.log``).
-- The shift hold cells also delay the paths they sit on in ``func``.
-- The worst ``func`` setup path at SS is a feed-through input's path through
-  two hold cells (see Timing at sign-off).
-- The members' scan paths scale from FF to SS unlike the core's.
-- The tree stage balances the scan clock on placement parasitics, with the
-  core tree's mean (330.3 ps at FF, 491.2 ps at SS) as the target.
-- After the balance in run 018 the mean over all registers was 321.9 ps at FF
-  and 500.1 ps at SS (``build/flow/4_cts_shift.log``).
-- After the balance in run 018 every tree was within 10.3 ps of the mean over
-  all registers.
-- The write clocks one stage ahead of their leaves widened the member trees'
-  skew to 38.4 to 56.6 ps in run 018, against 29.1 to 49.0 ps in release 1.0
-  and a limit of 80 ps.
-- The skew of ``clk_rx0`` rose from 37.7 ps at detailed route to 56.6 ps on
-  the final database of run 018, after the ECO sized five SRAM write clock
-  drivers up. The cause was not traced further.
-- The block now holds its own static IR drop to 0.56% on VDD and 0.72% on VSS
-  (target at most 1.0%), which leaves the chip 1.44% and 1.28% of the 2%
-  budget down to the block's feed points (see Power). These drops rest on the
-  SRAMs' typical view with 3 mW added for each SRAM, and are estimates.
-- The M6 straps are 0.576 um wide, which is not a width in the kit's M6 width
-  table (0.032 to 0.544 um). The router's checker and the sign-off command's
-  DRC pass them, but a deck that holds the width table would not.
+  because the status fault during the reset clears the count too (run 019's
+  record, faults planted by hand).
+- ``make read-gating`` simulates the RTL with the kit's clock gate model. It
+  does not simulate the final netlist; ``equiv`` and the gate-level
+  simulation of the sign-off command cover the netlist's function.
+- The functional ECO stage adds new cells and does not draw on the spare
+  cells, so a change made with it still changes the base layers; a
+  metal-only change must map its logic onto the spares by hand.
+- The core chains hold 491 and 492 flops, so a change can add at most 8 or
+  9 flops to each before a chain passes 500 flops.
+- Hold at FF is the smallest slack in both modes: +8.2 ps in
+  ``func`` and +8.1 ps in ``shift`` (see Hold margin).
+- The tree stage repairs hold on parasitics estimated from placement, which
+  undercount long port wires and overcount the hold that the routed
+  feed-through inputs need; the hold trim stage takes the surplus back where
+  setup is short (see Hold margin), and setup at SS is still worst on
+  ``ft_in`` paths (see Timing at sign-off).
+- The post-route ECO repairs hold before its own detailed route, whose new
+  wires can take a few ps off; the threshold recovery's hold pass mends what
+  is left below 8 ps at FF by moving a cell one flavor up.
+- The post-route ECO's detailed route lays only the nets of the cells it
+  changed and the signal nets whose M1 or M2 wires cross those cells, with
+  every other routed net frozen.
+- The members' scan paths scale from FF to SS unlike the core's; the tree
+  stage balances the scan clock on placement parasitics, with the core
+  tree's mean as the target.
+- Two SRAM write clock pins are over the 60 ps bar for macro clock pins at
+  TT (``u_sram_m0_l2`` 84.0 ps and ``u_sram_m3_l0`` 63.0 ps in run 021). Each write clock pin hangs one stage ahead of its leaf at
+  the end of a long tree net, whose transition the wire sets, so the
+  post-route ECO's sizing of the net's driver does not bring it under. A
+  clock buffer of its own beside each macro brought every pin under 40 ps at
+  the tree stage (run 021a), but moved the shift hold repair to the
+  post-route ECO, whose route could not lay the new cells at the west edge
+  (run record, section Write clock buffers).
+- The same sizing routes the driver's net again, which moves the other
+  leaves on it: ``clk_rx0``'s skew rose from 37.7 ps at detailed route to
+  56.6 ps in run 018 that way (run 020's record traced it).
+- The block's own static IR drop (0.45% on VDD and 0.71% on VSS in run 021) rests on the SRAMs' typical
+  view with 3 mW added for each SRAM and is an estimate.
 - The threshold recovery spends the setup slack of the member domains and
-  ``clk_mgmt`` at SS (worst +257.9 ps and +726.4 ps in run 018, against
-  +356.4 ps and +1,099.4 ps in run 017).
+  ``clk_mgmt`` at SS, which no target asks for but a later change may want
+  (see the risk report, ``runs/021/risk_report.rpt``).
 
 The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's 238 windows.
-- The DRC's 40,709 markers in 16 rules that stock blocks also break were not
-  judged.
+- The DRC deck ran on 48 of the die's windows (run 021).
+- The DRC's 30,480 markers in rules that stock blocks also break were not
+  judged (40,709 in release 1.2's run 018).
 - The kit has no LVS deck.
 - The GDS's metal and vias were traced to the cells' pins without extracting
   any device.

@@ -24,3 +24,5 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020a,0288f20 (clean clone beside the project; placement trial in a clone of its own),spare and read gate trial at placement; whole run stopped at the recovery stage,5.4 (func SS after the post-route ECO),0,10.2 (func FF),0,,,NOT SIGNED: ft_in paths with four hold cells and 100 ps of hold to spare; trial 020a: ci-flow; check-floorplan; early; structure; equiv; rtl; crossings pass
 020b,b6d0460 (same clone; from the hold trim stage),whole run by make signoff (recorded),63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,SIGNOFF FAIL: electrical (two port buffers moved to RVT; 0.330 ns slew); power 110.4 mW; window 123.7 mW; own clock report fails two SRAM wclk slews at TT
 020c,c8e1ea5 (same clone; from the recovery stage),whole run by make signoff (recorded),63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,SIGNOFF FAIL: 28 pass; faults 1 of 2 (sram_flipped lost its fault after a stray make rewrote the stage hashes); own checks stopped at scan-shift; release bars not run; IR VDD 0.45% VSS 0.71%
+021a,0bbaed6 then b803816 (clean clone beside the project),whole run by make signoff (recorded) with write clock buffers; stopped at the hold trim stage,44.9 (clk_core SS after detailed route),0,-16.1 (func FF after the post-route ECO),0,1074,,NOT SIGNED: the post-route ECO's route kept 1074 violations at the west edge after a whole route from its guides; write clock buffers and the second ECO round reverted
+021,4ddbc21 (same clone; from the tree stage),whole run by make signoff (recorded) and release bars on the same build,63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,make signoff SIGNOFF PASS (29 pass); release bars FAIL: faults (clock_leaf_downsized not judgeable while the clock report fails; slvt_buffers stopped on the dont_touch spares; lef_clock_use started before the views); own clock report fails 2 SRAM wclk slews (84.0; 63.0 ps); power 110.4 mW; window 123.7 mW; IR VDD 0.45% VSS 0.71%; V6.M7.AUX.2 0

@@ -11,45 +11,54 @@ RPF for the transmit framer, recovers the FCC and OSMC bytes with a time-of-day
 stamp per multiframe, and carries a 544-bit transmit bus through two register
 stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
-![routed block of release 1.3 without its supply nets](runs/routed.png)
+![routed block of release 1.4 without its supply nets](runs/routed.png)
 
-The routed block of release 1.3 (ECO 1, run 019), 136.62 x 163.35 um, drawn
+The routed block of release 1.4 (run 021), 136.62 x 163.35 um, drawn
 from its DEF without the supply nets: the M2 rails and the M5 to M7 straps
 are left out, so that the column of twelve SRAMs (dark), the cells and the
 M4 to M7 signal and clock wiring show. Registers are coloured by unit:
 members 0 to 3 in bands from north to south (red, blue, green, orange), the
 group aligner (violet), the output stage (cyan), the overhead unit (pink),
 the feed-through along the north and south edges (olive) and the register
-port (grey); other cells are light grey (`make eco1-pictures`,
-`scripts/routed_picture.py`). A close view of ECO 1's cells and rerouted
-nets is in [runs/019/eco1_close.png](runs/019/eco1_close.png).
+port (grey); other cells are light grey (`scripts/routed_picture.py`).
+[runs/021/routed_marked.png](runs/021/routed_marked.png) marks the 640 spare
+cells in red and the 12 read gates in blue (`make marked-picture`).
 
-## Release 1.4 (in progress, not signed off)
+## Release 1.4
 
-Release 1.4 is the next full build from RTL and is not yet released, so the
-figures below Release 1.3 still describe the current release. Since commit
-`d03521d` the RTL and `tb/` hold ECO 1, and the lock holds release 1.4's
-testbench: `signoff lock` at an earlier release's commit no longer matches
-`tb/`, while that release's run record stands. The RTL of release 1.4 is
-frozen at commit `90438d1`: one read clock gate per SRAM (`ICGx4`, enabled
-by the read enable, `SE` on `scan_en`) and 64 spare groups of ten cells
-(1.10% of the cells), besides ECO 1. The flow adds the gates' placement and
-tree hook-up, the spare placement, M6 straps of 0.416 um from the kit's
-width table with bar vias from M6 to M7, a hold trim stage and a slew guard
-in the threshold recovery. `make read-gating` checks the gates in both
-modes, and `signoff/aralia_foht_window.toml` measures power on the
-workload's steady-state window.
+Release 1.4 is the block's next full build from RTL, built from commit
+`4ddbc21` by run 021 (`runs/021-release-1-4.rst`) in a clean clone beside the
+project, with an empty HOME and eight threads: `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with 29 checks passed, and every own check passed but the clock report, which fails on two SRAM write clock pins over the 60 ps slew bar at TT. The release bars (`signoff run --release`) on the same build failed `faults` (see Status), so release 1.4 is not signed off at its release bars; release 1.3 stays the released block. Its outline,
+ports, pin order, clocks, modes and floorplan are release 1.2's. The
+figures in this README's Targets and Status come from that build; the
+commits after `4ddbc21` add its record and documents only.
 
-Run 020 (`runs/020-release-1-4.rst`) built it at commit `c8e1ea5`: func
-setup +63.5 ps at SS, hold +8.2 / +8.1 ps at FF, power 110.4 mW at TT
-(132.6 mW in release 1.2), 123.7 mW on the steady-state window (135.1 mW
-for release 1.2's database, both estimates on the macro's typical view),
-the block's own drop 0.45% / 0.71%, 30,480 unjudged stock-rule markers
-(40,709 in run 018). Open: the sign-off command passed 28 checks and failed
-`faults` after a stray make rewrote the build's stage hashes during the
-run, so the build must be made again in a fresh clone, the release bars
-have not run, and two SRAM write clock pins miss the 60 ps slew bar at TT
-(84.0 and 63.0 ps, own clock report).
+- ECO 1 is in the RTL (commit `d03521d`): RPF clears only at the second of
+  two consecutive good overhead checks, as in release 1.3. The ECO 1
+  configuration and stage left `make signoff` and CI; `make eco-source
+  eco-synth functional-eco functional-eco-final ECO_NAME=...` is the
+  general stage for the next change.
+- Each SRAM's read clock passes through a clock gate of its own (`ICGx4`,
+  through the wrapper's size parameter, enabled by the read enable, `SE` on
+  `scan_en`), hung ahead of its leaf by the gate's delay at its real load.
+  `make read-gating` shows that each `rclk` rises in exactly the read
+  cycles in func and in every cycle in shift, and fails on a gate whose
+  enable is tied high. Power at TT on the sign-off workload fell from
+  132.6 mW (run 018) to 110.4 mW, and on the steady-state window of the
+  sustained run from 135.1 to 123.7 mW; both are estimates on the macro's
+  typical view.
+- 64 spare groups of ten cells (640 cells, 1.10% of the standard
+  cells) stand on a regular grid, fixed before global placement, each
+  spare flop clocked from the nearest leaf of its band's clock and stitched
+  into that domain's chain (`make spare-map`; map in the integration notes,
+  section Spare cells).
+- The M6 straps are 0.416 um wide, from the kit's M6 width table, and the
+  M6 to M7 via arrays are drawn as bars that span the M7 strap: no V6.M7.AUX.2 marker in run 021 (8,113 in run 018), and 30,480 stock-rule markers in all (40,709).
+- The RTL of release 1.4 is frozen at commit `90438d1`.
+
+The lock now holds release 1.4's testbench, so `signoff lock` at an
+earlier release's commit no longer matches that commit's `tb/`; the run
+records of releases 1.0 to 1.3 stand as they were made.
 
 ## Release 1.3
 
@@ -142,42 +151,48 @@ record.
 
 ## Targets
 
-The RTL is frozen at commit `9c1e44c` (`rtl/` unchanged since; ECO 1 is a
-patch in `eco/`). The die
-outline is 136.62 x 163.35 um (22,317 um2), fixed at the RTL freeze.
-Figures are from run 019 (release 1.3, ECO 1 on release 1.2, commit
-`374234c`), run 018 (release 1.2, commit `4737a70`) and run 017 (release
-1.1, commit `aa2ec12`).
+The RTL of release 1.4 is frozen at commit `90438d1` (release 1.0 to 1.2's at
+`9c1e44c`; release 1.3's ECO 1 was a patch in `eco/`). The die outline is
+136.62 x 163.35 um (22,317 um2), fixed at the first RTL freeze. Figures are
+from run 021 (release 1.4, commit `4ddbc21`), run 019 (release 1.3, ECO 1 on
+release 1.2, commit `374234c`), run 018 (release 1.2, commit `4737a70`) and
+run 017 (release 1.1, commit `aa2ec12`). A limit marked with a release is
+that release's own target.
 
-| Target | Limit | Release 1.3 (run 019, ECO 1) | Release 1.2 (run 018) | Release 1.1 (run 017) |
-|---|---|---|---|---|
-| Cells at first synthesis | about 50,000 | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) | 49,633 (`MARKER_BITS` 63) | 49,633 |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s (patched bench) | 447.24 Gb/s | 447.24 Gb/s |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | release 1.2's placement | +92.0 ps | +92.0 ps |
-| Member WNS at placement | at least -72 ps | release 1.2's placement | +393.7 ps (worst member) | +393.7 ps |
-| Utilization at floorplan | 54% | release 1.2's floorplan | 53.90% | 53.90% |
-| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.56%, VSS 0.72% | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
-| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 132.6 mW (132.567, run 018 132.565) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
-| Hold cells | at most 5,500 (release 1.1) | met, 4,654 (the ECO added none) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
-| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
-| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
-| Setup, shift | no violation | met, +388.6 ps (SS) | met, +388.7 ps (SS) | +379.0 ps |
-| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
-| Clock skew per domain | at most 80 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 232.2, core 310.4 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 112.7 ps | at most 112.7 ps | at most 113.1 ps |
-| Gray buses, bit skew | at most 250 ps | at most 38.0 ps | at most 38.0 ps | at most 41.7 ps |
-| SLVT share of cells | at most 28% | 2.33% of 57,584 cells | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
-| Clock pin slew at TT | at most 60 ps | at most 55.4 ps | at most 55.4 ps | at most 51.2 ps |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.307 ns at SS, capacitance 16.1 fF | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
-| Ports behind a buffer | every port | met | met | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | the same |
-| Global route | no overflow | release 1.2's; the ECO's incremental global route wrote no congestion report | met, 0 (M7 5.8% used) | 0 |
-| Hand-off views against the layout | consistent | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
-| Cells and cell area (taps, fill and macros aside) | reported | 57,584 cells, 8,867.0 um2 | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
-| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted | | |
-| Wire length | reported | 417,288 um | 417,178 um | 416,239 um |
+| Target | Limit | Release 1.4 (run 021) | Release 1.3 (run 019, ECO 1) | Release 1.2 (run 018) | Release 1.1 (run 017) |
+|---|---|---|---|---|---|
+| Cells at first synthesis | about 50,000 | 50,239 (with the 12 read gates and 640 spare cells) | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) | 49,633 (`MARKER_BITS` 63) | 49,633 |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s (patched bench) | 447.24 Gb/s | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +168.8 ps | release 1.2's placement | +92.0 ps | +92.0 ps |
+| Member WNS at placement | at least -72 ps | +402.0 ps (worst member) | release 1.2's placement | +393.7 ps (worst member) | +393.7 ps |
+| Utilization at floorplan | 54% | 54.32% (the spares and read gates added) | release 1.2's floorplan | 53.90% | 53.90% |
+| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.45%, VSS 0.71% | met, VDD 0.56%, VSS 0.72% | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
+| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 110.4 mW (target of release 1.4: at most 112 mW) | met, 132.6 mW (132.567, run 018 132.565) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
+| Hold cells | at most 5,500 (release 1.1) | met, 4,812 | met, 4,654 (the ECO added none) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +63.5 ps (+184.2 at TT, +243.2 at FF) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +8.2 ps at FF (+24.9 at TT, +43.7 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
+| Setup, shift | no violation | met, +379.6 ps (SS) | met, +388.6 ps (SS) | met, +388.7 ps (SS) | +379.0 ps |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +8.1 ps at FF (+16.7 at TT, +30.2 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
+| Clock skew per domain | at most 80 ps | members 38.0 to 47.2, mgmt 12.3, core 73.0 ps (macro pins included) | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 228.4, core 328.7 ps | members at most 232.2, core 310.4 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 45.6 ps (FF; limit 47.05), members at most 20.1 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 109.7 ps | at most 112.7 ps | at most 112.7 ps | at most 113.1 ps |
+| Gray buses, bit skew | at most 250 ps | at most 40.1 ps | at most 38.0 ps | at most 38.0 ps | at most 41.7 ps |
+| SLVT share of cells | at most 28% | 2.67% of 58,361 cells | 2.33% of 57,584 cells | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
+| Clock pin slew at TT | at most 60 ps | registers at most 35.1 ps; macro pins: not met, 2 of 24 over (84.0 and 63.0 ps, own clock report) | at most 55.4 ps | at most 55.4 ps | at most 51.2 ps |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.296 ns at SS | met, worst slew 0.307 ns at SS, capacitance 16.1 fF | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
+| Ports behind a buffer | every port | met | met | met | met |
+| Routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | the same |
+| Global route | no overflow | met, 0 (M7 5.1% used) | release 1.2's; the ECO's incremental global route wrote no congestion report | met, 0 (M7 5.8% used) | 0 |
+| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
+| Cells and cell area (taps, fill and macros aside) | reported | 58,361 cells, 8,970.9 um2 | 57,584 cells, 8,867.0 um2 | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
+| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | in the RTL; no ECO stage | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted | | |
+| Wire length | reported | 424,110 um | 417,288 um | 417,178 um | 416,239 um |
+| Power on the steady-state window of the sustained run (TT) | at least 10 mW below release 1.2's 135.1 mW (release 1.4) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | | | |
+| SRAM read gate enables, setup at SS | at least +50 ps (release 1.4) | met, +193.8 ps | | | |
+| Stock-rule DRC markers, V6.M7.AUX.2 | at most 2,166 (release 1.4) | met, 0 (30,480 in all stock rules, 40,709 in run 018) | | 8,113 (40,709 in all) | 2,166 (34,194 in all) |
+| M6 strap width | in the kit's M6 width table (release 1.4) | met, 0.416 um | 0.576 um | 0.576 um | |
+| Spare cells | about 1% of the cells (release 1.4) | 640 cells, 1.10% of the standard cells, 64 groups | none | none | none |
 
 The IR figures are the sign-off command's, fed at the points of
 `signoff/power_sources.toml`, and rest on the SRAMs' typical view with 3 mW
@@ -270,6 +285,34 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
+Release 1.4 (run 021, build commit `4ddbc21`; this README's figures come from
+that build, and the commits after it change documents and one fault script):
+
+- closed: ECO 1 in the RTL and `tb/` equal to the lock; the 12 read clock
+  gates with `make read-gating` passing in both modes and failing on its bad
+  input in both; the read gate enables at +193.8 ps at SS; 64 spare groups
+  (1.10%) with the spare map; M6 straps of 0.416 um; V6.M7.AUX.2 markers 0;
+  the block's drop 0.45% and 0.71%; func setup +63.5 ps at SS; hold +8.2 and
+  +8.1 ps at FF; 4,812 hold cells; power 110.4 mW on the workload and 123.7
+  mW on the window (11.4 mW below release 1.2's 135.1); skew and insertion
+  within their limits with the macro pins; Gray buses, port spread and SLVT
+  share within theirs; SIGNOFF PASS of `make signoff` (29 checks)
+- open: two SRAM write clock pins over the 60 ps slew bar at TT (84.0 and
+  63.0 ps), so the own clock report fails; write clock buffers beside the
+  macros (run 021a) cleared them at the tree stage but left cells that the
+  post-route ECO could not route, and were reverted
+- open: the release bars failed `faults`: `clock_leaf_downsized` cannot be
+  judged while the clock report fails without the fault; `slvt_buffers`
+  planted nothing because the spare cells are dont_touch (fault script
+  mended in `cc213cc`, not run again); `lef_clock_use` found no views
+  because the release run was started beside `make signoff` before its view
+  check had written them
+- open: the mutants check passed with 28 of 30 mutants caught; survivor 5
+  (`rtl/clock_mux.v`: member 0's `test_mode` stuck at 1 at the management
+  clock mux's select) has no test yet beside release 1.2's survivor 4
+- open: the post-route ECO writes its database even when its route leaves
+  violations (run 021a)
+
 Closed at release 1.3 (run 019, commit `374234c`):
 
 - ECO 1: RPF clears only at the second of two consecutive good overhead
@@ -322,8 +365,9 @@ RTL change and is listed in run 018's record as a candidate.
 ### The flow
 
 - The tree stage has two sessions. `flow/cts.tcl` builds the trees, hangs
-  each SRAM's write clock pin one stage ahead of its nearest leaf and its
-  read clock pin on that leaf, orders the scan chains by clock leaf
+  each SRAM's read gate on its nearest core leaf or a net ahead of it, by
+  the gate's delay at its real load, hangs each SRAM's write clock pin one
+  stage ahead of its nearest leaf, orders the scan chains by clock leaf
   (`scripts/scan_leaf_order.tcl`), and repairs func timing (hold to 16 ps).
   `flow/eco.tcl` in shift, on placement parasitics, then sizes the scan
   clock's delay chains so that each tree's mean arrival meets the core
@@ -342,19 +386,28 @@ RTL change and is listed in run 018's record as a candidate.
   detailed route every routed net is frozen (its wire marked FIXED), so the
   router lays only the ECO's nets and the signal nets with M1 or M2 wires
   across the new cells and never rips up a routed net. The marks go back to
-  ROUTED afterwards. In run 018 that was 399 nets (166 without wires, 233
-  across the new cells) in 17 minutes, with no violation left.
-- The threshold recovery stage (`flow/recover.tcl`) reads the ECO's
+  ROUTED afterwards. In run 021 that was 416 nets without wires and 418 across the new cells; the first try stopped on a pin without an access point (DRT-1231) and the second left no violation.
+- The hold trim stage (`flow/hold_trim.tcl`) reads the post-route ECO's
+  database and extraction, measures each mode in a session of its own and takes a hold cell out of a
+  series run where setup through it at SS is under 80 ps and hold in both
+  modes stays at 16 ps without it, then routes those nets with every other
+  net frozen.
+- The threshold recovery stage (`flow/recover.tcl`) reads the hold trim's
   database and extraction. Cells that drive no clock net and are not
   registers, clock gates or macros go one flavor up (SLVT to LVT, then LVT
   to RVT) where the worst setup slack through them at SS is at least
   100 ps, and the swaps on any path that falls below 60 ps of setup or below
   its hold are undone. A path still below 8 ps of hold at FF gets its first
-  cell that can go one flavor up, the launch register included. The flavors
+  cell that can go one flavor up, the launch register included. A swap whose
+  loads see more than 300 ps of transition at SS is undone too. The flavors
   share a footprint and pin layout, so no wire changes.
 - The grid (`flow/grid.tcl`, with the floorplan) has M7 straps of each rail
-  every 2.7 um, which are the block's supply pins, M6 straps every 5.4 um,
-  M5 straps every 2.7 um and, over each SRAM, every 1.35 um.
+  every 2.7 um, which are the block's supply pins, M6 straps 0.416 um wide
+  every 5.4 um with bar vias to M7, M5 straps every 2.7 um and, over each
+  SRAM, every 1.35 um.
+- The floorplan places the 64 spare groups on their grid and fixes them
+  before global placement (`scripts/spare_place.tcl`); the scan stitcher
+  puts each spare flop on its domain's chain.
 - Placement buffers every input port, `scan_en` and `test_mode` included,
   with their case analysis lifted while it does so.
 - `make final-timing` reports both modes at FF and SS on the final database
@@ -389,75 +442,81 @@ condition.
 ### Known weaknesses
 
 - ECO 1's testbench sees a status fault only through the loss of alignment
-  that each one causes (16 cycles without a group word), and the sign-off
-  command's mutant draw put no mutant in the changed logic; the faults
-  planted by hand are listed in run 019's record, and one of them (a core
-  reset that leaves the count set) cannot be seen at the ports.
-- ECO 1's stage removes all fill and the finish stage places it again, so
-  the base layers differ from release 1.2's beyond the ECO's rows; the
-  frozen check does not count fill.
-- The sign-off command counts 94 nets rerouted where the ECO stage routed
-  91; the difference was not traced.
+  that each one causes (16 cycles without a group word); the faults planted
+  by hand in ECO 1's logic are listed in run 019's record, and one of them (a
+  core reset that leaves the count set) cannot be seen at the ports.
+- Release 1.3's ECO on release 1.2's database removed all fill and placed
+  it again over the whole block, and the sign-off command counted 94 nets
+  rerouted where its stage routed 91, which was not traced (run 019's
+  record). Both stay with release 1.3.
+- `make read-gating` simulates the RTL with the kit's clock gate model, not
+  the final netlist; `equiv` and the sign-off command's gate-level
+  simulation cover the netlist's function.
+- The functional ECO stage (`make functional-eco`) adds new cells and does
+  not draw on the spare cells, so a metal-only change must map its logic
+  onto the spares by hand.
+- The core scan chains hold 491 and 492 flops, so a change can add at most
+  8 or 9 flops to each before a chain passes 500.
 - `scripts/route_freeze.tcl` repeats the wire-freezing procedures of
   `flow/eco.tcl`, which keeps its own copy because it is an input of
   release 1.2's stages.
-- Hold at FF is met by 12.1 ps in func (`g_member[2].u_rx_framer.delay_3[95]`
-  to `delay_4[95]`) and by 9.1 ps in shift (a member's write data flop to
-  the next one's SI) in run 018: the chip's 6 ps and 3 ps more in shift.
-  The margin rests on the kit's experience that flat timing reads hold
-  inside a block 4 to 6 ps worse; a chip whose flat timing reads more than
-  9.1 ps worse must repair inside the block.
-- The ECO repairs hold to 9 ps before its own detailed route, whose new
-  wires can take a few ps off: run 018's ECO left a member register path at
-  +5.0 ps at FF, which the recovery stage's hold pass took to +12.1 ps by
-  one register's flavor.
-- Shift hold on the data inputs still costs func setup on the same paths:
-  func setup at SS is worst on `ft_in[237]` through shift hold cells
-  (+65.6 ps in run 018, +56.0 ps in run 017). For that reason the hold
-  repair keeps the SLVT delay cells, which cost the least SS delay for each
-  ps of hold; an RVT delay cell ahead of them in func took `clk_core` to
-  +4.9 ps at global route (run 018a).
-- The SRAM write clocks hang one stage ahead of their leaf, which widened
-  the member trees' skew (38.4 to 56.6 ps in run 018, against 29.1 to 49.0
-  in run 015; limit 80). `clk_rx0`'s rose from 37.7 ps at detailed route to
-  56.6 ps at the end, after the ECO sized five SRAM write clock drivers up
-  for slew; the cause was not traced further.
-- The M6 straps are 0.576 um wide, which is not a width of the kit's M6
-  width table (0.032 to 0.544 um). The router's checker and the sign-off
-  command's DRC pass them; a deck that holds the width table would not.
-- The sign-off command's DRC leaves the markers of 16 rules that stock
-  blocks break unjudged: 40,709 in run 018 against 34,194 in run 017. Most
-  of the rise is in V6.M7.AUX.2 (8,113 against 2,166), at the four times as
-  many M6 to M7 via arrays of the new grid.
-- The M7 straps cover 40% of M7. Global routing used 5.8% of M7's capacity
-  in run 018; a change that needs more M7 for signals has less room.
-- The threshold recovery spends the setup slack of the member domains and
-  `clk_mgmt` (worst +257.9 ps and +726.4 ps in run 018, against +356.4 and
-  +1099.4 in run 017), which no target asks for but a later change may want.
-- The chain order by clock leaf runs after the trees are built, so the
-  placement's wire lengths were judged with the chains as first stitched.
-- The tree stage's shift repair works on placement parasitics, which
-  undercount long port wires, so the ECO's shift round still repairs a tail
-  (run 018: 2 endpoints, -7.1 ps at FF, 76 cells changed).
-- The members' scan paths scale from FF to SS unlike the core's. After the
-  balance in run 018 every tree was within 10.3 ps of the mean over all
-  registers (321.9 ps at FF, 500.1 ps at SS), against the core tree's mean
-  of 330.3 ps at FF and 491.2 ps at SS as the target
-  (`build/flow/4_cts_shift.log`).
+- Hold at FF is the smallest slack in both modes: +8.2 ps in func and
+  +8.1 ps in shift in run 021, the chip's 6 ps and a little more. The margin
+  rests on the kit's experience that flat timing reads hold inside a block
+  4 to 6 ps worse; a chip whose flat timing reads more than that margin
+  worse must repair inside the block.
+- The tree stage's hold repairs work on placement parasitics, which
+  overcount the hold that the routed feed-through inputs need: in run 020a
+  the worst `ft_in` path had +5.2 ps of setup with +116.2 ps of hold at FF.
+  The hold trim stage takes the surplus back where setup is short, and
+  func setup at SS is still worst on `ft_in` paths (+63.5 ps at SS, `ft_in[336]`).
+  For that reason the hold repair keeps the SLVT delay cells, which cost the
+  least SS delay for each ps of hold.
+- The post-route ECO repairs hold before its own detailed route, whose new
+  wires can take a few ps off; the recovery stage's hold pass mends what is
+  left below 8 ps at FF by a cell's flavor.
+- The members' scan paths scale from FF to SS unlike the core's, and the
+  tree stage balances the scan clock on placement parasitics.
+- Two SRAM write clock pins miss the 60 ps slew bar for macro clock pins at
+  TT (84.0 and 63.0 ps in run 021, own clock report). They hang one stage ahead of their
+  leaves at the end of long tree nets, and the post-route ECO's driver
+  sizing does not shorten a transition that the wire sets. Write clock
+  buffers beside each macro (run 021a) brought every pin under 40 ps at the
+  tree stage, but the post-route ECO could not route the shift hold cells
+  that they moved to it, so they were taken out again (run 021's record).
+  The sign-off command's clocks check counts register clock pins only.
+- The post-route ECO's driver sizing for clock pin slew routes the driver's
+  net again and moves the other leaves on it; that is the rise of
+  `clk_rx0`'s skew from 37.7 ps at detailed route to 56.6 ps in run 018
+  (traced in run 020's record).
+- The post-route ECO writes its database even when its detailed route
+  leaves violations (run 021a: 1,074), and only the sign-off command's
+  routing and DRC checks catch them later; the hold trim stage stopped that
+  build first.
 - The test of mutant 98 depends on a core clock stop of 170.5 to 175.5 ns,
   so a change in the aligner's latency needs it tuned again. The tests of
   mutants 27 and 108 depend on exact cycle positions too (member 1's clock
   stopped 9 member cycles into multiframe 16, which is the framer's delay
   to the write pointer, and the core stopped 250 ns to 2 us from 10 to 45
   words into member 0's frame).
-- The bench's twelve runs took 18.9 s of simulation together in run 018's
-  sign-off run (24.4 s in run 017's), against the sign-off command's guide
-  of 40 s, so a longer test leaves little room.
+- The bench's twelve runs took 29.7 s of simulation together in run 021's
+  sign-off run, against the sign-off command's guide of 40 s, so a longer
+  test leaves little room.
 - The aligner's skew window counts core cycles, so a core clock stop across
   the members' starts lets their real spread exceed the buffer's depth. The
   slip check then drops alignment. The specification's skew limit does not
   state that case.
+- The sign-off command's DRC leaves the markers of rules that stock blocks
+  break unjudged: 30,480 in run 021 against 40,709 in run 018.
+- The M7 straps cover 40% of M7. Global routing used 5.5% of M7's capacity
+  in run 021; a change that needs more M7 for signals has less room.
+- The threshold recovery spends the setup slack of the member domains and
+  `clk_mgmt`, which no target asks for but a later change may want.
+- The chain order by clock leaf runs after the trees are built, so the
+  placement's wire lengths were judged with the chains as first stitched.
 - The ECO's detailed route reads and rewrites every routed net's wire to
   freeze it, with the patches' offsets taken from the wire's raw operands,
   which the kit's Tcl interface gives but does not decode (checked equal on
   all 66,127 wires of run 013's route).
+- The power figures rest on the macro's typical view, whose energy per
+  clock edge sets the read gates' saving; they are estimates.
