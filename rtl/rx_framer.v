@@ -120,10 +120,12 @@ module rx_framer #(
 
   // reset edge and clock activity
   reg rst_delayed;
+  reg rst_delayed_2;
   reg activity_flag;
 
   always @(posedge clk) begin
     rst_delayed <= rst;
+    rst_delayed_2 <= rst_delayed;
     if (rst_delayed && !rst)
       activity_flag <= 1'b0;
     else
@@ -133,8 +135,10 @@ module rx_framer #(
   assign activity = activity_flag;
 
   // marker compare at 16 offsets
+  // A window is taken only when both of its words were presented after the
+  // early reset ended: its older word is registered two edges after that.
   wire [319:0] window = {rx_word, delay_1};
-  wire         window_taken = !rst && !rst_delayed;
+  wire         window_taken = !rst && !rst_delayed && !rst_delayed_2;
   wire [15:0]  offset_match;
 
   reg          count_taken;

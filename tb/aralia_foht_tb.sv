@@ -1064,7 +1064,7 @@ module aralia_foht_tb #(
       "workload": watchdog_ns = 60000.0;
       "offsets": watchdog_ns = 300000.0;
       "skew": watchdog_ns = 140000.0;
-      "reset_member": watchdog_ns = 90000.0;
+      "reset_member": watchdog_ns = 300000.0;
       "reset_core": watchdog_ns = 170000.0;
       "reset_mgmt": watchdog_ns = 110000.0;
       "clock_loss": watchdog_ns = 80000.0;

@@ -188,6 +188,54 @@
     expect_counters(none, zeros, zeros, 1, 2, 0, 0, "190 ns");
   endtask
 
+  // A member's pin rises so that word 0 of frame f, which holds the marker,
+  // arrives in cycle c after the pin rises, counted from the first rising edge
+  // at which the synchronizer sees the pin high. The member is in reset
+  // through cycle 2, so a marker in the cycle 1 or 2 word is not taken and the
+  // search starts on the next marker; one in the cycle 3 word is found.
+  task automatic release_member_at(int k, int f, int c);
+    wait_position(k, f - 1, FRAME_WORDS - c);
+    @(negedge clk_rx[k]);
+    #(rx_period[k] / 4.0);
+    rst_rx_n[k] = 1'b1;
+  endtask
+
+  // Members reset in mid-traffic for 50 cycles or more and released in the
+  // order of their lags. Member 1 has its marker at symbol offset 12, so that
+  // it starts at bit 120 of word 0 and runs into word 1; member 3 has it at
+  // offset 15. Each round gives each member the cycle of its marker word.
+  task automatic reset_release_rounds(int base);
+    int order [4] = '{0, 3, 1, 2};
+    int cycle [3][4] = '{'{2, 2, 3, 3}, '{3, 3, 2, 2}, '{1, 1, 1, 3}};
+    int f;
+    logic [3:0] early;
+    lag = '{0, 12, 25, 6};
+    offset = '{0, 12, 0, 15};
+    restart_members(base);
+    wait_position(2, base + 2, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "in frame before the releases");
+    for (int round = 0; round < 3; round++) begin
+      f = base + 4 + 3 * round;
+      wait_position(0, f - 1, FRAME_WORDS - 100);
+      for (int k = 0; k < 4; k++)
+        rst_rx_n[k] = 1'b0;
+      foreach (order[i])
+        release_member_at(order[i], f, cycle[round][order[i]]);
+      early = '0;
+      for (int k = 0; k < 4; k++)
+        early[k] = cycle[round][k] == 3;
+      wait_position(2, f + 1, 300);
+      reg_expect_masked(ADDR_STATUS, 32'(early), 32'hF,
+                        $sformatf("round %0d, one marker after the releases, members in frame", round));
+      wait_position(2, f + 2, 300);
+      reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF,
+                        $sformatf("round %0d, two markers after the releases, members in frame", round));
+    end
+    wait_alignment(base + 20, 60000.0);
+    wait_position(0, base + 20, 1000);
+    reg_expect_masked(ADDR_STATUS, STATUS_RUNNING, 32'h1FFF, "aligned after the releases");
+  endtask
+
   task automatic test_reset_member();
     int crc [4];
     int reset_order [3] = '{1, 2, 0};
@@ -205,8 +253,9 @@
 
     // members 0 to 2 alone, each after its odd or even number of CRC errors
     // Member 0 goes last. Its pin rises a quarter period after a falling edge
-    // of its clock, so the third rising edge takes word 0 of frame 11 and the
-    // search must find that frame's marker.
+    // of its clock, so that word 0 of frame 11 arrives in the second cycle,
+    // while the member is still in reset: the search starts on the marker of
+    // frame 12.
     foreach (reset_order[i]) begin
       int k;
       k = reset_order[i];
@@ -229,7 +278,7 @@
       reg_expect_masked(ADDR_STATUS, 32'h0, 32'(1 << k), $sformatf("member %0d in reset", k));
     end
     wait_position(0, 12, 300);
-    reg_expect_masked(ADDR_STATUS, 32'h1, 32'h1, "member 0 in frame on its second marker");
+    reg_expect_masked(ADDR_STATUS, 32'h0, 32'h1, "member 0 out of frame on the marker of frame 12");
 
     // member 3 takes the marker of frame 13 in the third cycle after its pin rises
     wait_position(3, 12, 4300);
@@ -241,11 +290,16 @@
     reg_expect(addr_crc_err(3), 32'(crc[3]), "first cycle after member 3 reset");
     repeat (10) @(negedge clk_mgmt);
     reg_expect(addr_crc_err(3), 32'(crc[3]), "ten cycles after member 3 reset");
+    wait_position(0, 13, 300);
+    reg_expect_masked(ADDR_STATUS, 32'h1, 32'h1, "member 0 in frame on its second marker");
 
     wait_alignment(16, 30000.0);
     wait_position(0, 16, 1000);
     reg_expect(ADDR_STATUS, STATUS_ONE_GOOD_CHECK, "after member resets STATUS");
     expect_counters(crc, zeros, zeros, 1, 0, 0, 0, "after member resets");
+
+    // the third-cycle rule, with the marker in the first, second or third cycle
+    reset_release_rounds(20);
   endtask
 
   task automatic core_reset_pulse();
