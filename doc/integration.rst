@@ -339,7 +339,9 @@ the block's constraints, which meet the locked limits.
      - 10,000 ps
      - 300 ps
 
-``scan_clk`` is used in ``shift`` only, and the other clocks in ``func``. The
+``scan_clk`` is used in ``shift`` only, and the other clocks in ``func``.
+``clk_core`` may stop only while ``rst_core_n`` is low, and the pin stays low
+for at least 32 ``clk_core`` cycles after the clock runs again. The
 member period is that of 698.75 MHz at +20 ppm. Setup uncertainty is 3% of
 each period, and the chip's jitter at each clock port must fit within it. Hold
 uncertainty is 8 ps on every clock. Every clock is defined with a 50% duty

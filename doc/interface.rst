@@ -204,40 +204,41 @@ Register map
      - read
      - see text
      - 3:0 in frame; 7:4 multiframe locked; 11:8 member lost; 12 aligned;
-       13 skew alarm; 14 RPF; 15 last overhead check mismatched
+       13 skew alarm; 14 RPF; 15 last overhead check mismatched, kept at a
+       check that judges no member
    * - 0x0100 + 0x10K
      - ``CRC_ERR_K``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 CRC errors of member K
    * - 0x0104 + 0x10K
      - ``OOF_K``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 loss-of-frame events of member K
    * - 0x0108 + 0x10K
      - ``OVF_K``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 overflow events of member K
    * - 0x0140
      - ``ALIGN_LOSS``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 alignment losses
    * - 0x0144
      - ``SKEW_ALARM``
-     - read, clear
+     - read, write clears
      - 0
-     - 15:0 skew alarms raised
+     - 15:0 rises of the skew alarm
    * - 0x0148
      - ``OH_MISMATCH``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 overhead checks that mismatched
    * - 0x014C
      - ``MEMBER_LOST``
-     - read, clear
+     - read, write clears
      - 0
      - 15:0 member clock losses, all members
 
@@ -263,10 +264,12 @@ holds it, so the column from ECO 1 is the block's behavior.
    * - Clears
      - at a good overhead check
      - at the second of two consecutive good checks, with no status fault
-       between them, in the same cycle relative to that check as in release 1.2
+       between them, in the cycle after the group word that carries
+       ``crc_word``
    * - Sets
      - at a mismatch, and in any cycle with a status fault
-     - unchanged
+     - at a mismatch, in the cycle after the group word that carries
+       ``crc_word``, and in any cycle with a status fault
    * - After a core reset
      - 1
      - 1, and the first good check after it does not clear RPF
@@ -279,10 +282,11 @@ recovers.
 After a management reset every domain is sent the default configuration once,
 so that a domain whose clock was stopped through the reset also returns to the
 defaults. ``CONFIG_STATUS`` therefore reads 0x1F after the reset and clears as
-the domains acknowledge, about 25 ``clk_mgmt`` cycles after the pin rises when
+the domains acknowledge, about 19 ``clk_mgmt`` cycles after the pin rises when
 all clocks run. A domain whose clock is stopped keeps its bit set.
 
-Counters are 16 bits and stop at 0xFFFF. Any write to a counter clears it.
+Counters are 16 bits and stop at 0xFFFF. Any write to a counter clears it. A
+read does not clear a counter.
 
 Requests that meet
 ------------------

@@ -181,7 +181,7 @@ The word that completes the lock is word 0 of the first frame written. When
 the third miss returns the framer to search, the frame whose marker missed is
 not written, and a loss-of-frame event is sent to the management domain.
 While the member's ``rx_enable`` bit is 0 the framer stays in search and takes
-no match.
+no match. Clearing ``rx_enable`` sends no loss-of-frame event.
 
 Rotation and multiframe lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,10 +266,13 @@ States
    * - hold
      - frozen, ``align_hold`` high, 8 cycles
      - to settle, loading each pointer with its member's multiframe-start
-       address
+       address; at once to drain, with no alignment-loss event, when
+       ``align_enable`` is 0, a member is in reset or lost, or a member is
+       not in frame or not multiframe locked
    * - settle
      - frozen at the loaded values, ``align_hold`` high, 8 cycles
-     - to aligned
+     - to aligned; to drain at the end of settle, with no alignment-loss
+       event, on any of the conditions that end hold
    * - aligned
      - lockstep reads
      - any loss condition: to drain
@@ -316,7 +319,9 @@ on any of:
 - 16 core cycles in a row without a common enable (underflow);
 - a read word whose four ``frame_start`` marker bits are not all equal;
 - a failed multiframe-start window;
-- ``align_enable`` cleared, or a member or core reset.
+- ``align_enable`` cleared, or a member reset.
+
+A core reset drops alignment without an alignment-loss event.
 
 Member clock monitor
 ~~~~~~~~~~~~~~~~~~~~
@@ -373,8 +378,9 @@ from release 1.4), RPF clears only at the second of two consecutive good
 checks. A good check is an overhead check at which the group
 is aligned and all four members are judged and match. The second good check
 counts only if no status fault (not aligned, a member lost, not in frame or
-not multiframe locked) occurred in any cycle since the first. RPF then clears
-in the same cycle, relative to that check, as in release 1.2. ``txf_rpf`` and
+not multiframe locked) occurred in any cycle since the first. RPF changes at a
+check, when it clears and when it sets, in the cycle after the group word that
+carries ``crc_word``. ``txf_rpf`` and
 the RPF bit of ``STATUS`` follow the same rule, since the bit is ``txf_rpf``
 taken through a synchronizer.
 
@@ -415,7 +421,8 @@ queued. ``txf_fcc_data`` then carries one byte per cycle with ``txf_fcc_valid``
 high: member 0's bytes 0 to 7, then member 1's, and so on, skipping members
 whose CRC failed, with ``txf_fcc_member`` naming the member. OSMC bytes leave
 the same way on ``txf_osmc_*``, one byte for each CRC-good member. Both queues
-start within four cycles of the word and are empty long before the next frame.
+start in the cycle after the group word that carries ``crc_word`` and are empty
+long before the next frame.
 
 Time of day
 ~~~~~~~~~~~
@@ -468,6 +475,8 @@ Clocks
 
 The five functional clocks are asynchronous to each other. Each passes a clock
 mux wrapper at its port, which selects ``scan_clk`` when ``test_mode`` is 1.
+``clk_core`` may stop only while ``rst_core_n`` is low, and the pin stays low
+for at least 32 ``clk_core`` cycles after the clock runs again.
 Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
 Modes
@@ -541,7 +550,9 @@ from its own acknowledge toggle, and then inverts the acknowledge. Because the
 receiver compares levels, not edges, an update that arrives while its clock is
 stopped or while it is in reset is taken as soon as it runs again. Writes made
 while an update is pending mark the copy stale again, so the newest word
-follows the acknowledge. ``CONFIG_STATUS`` shows the pending updates. After
+follows the acknowledge. A write to ``CONTROL`` makes every domain's copy
+stale, and a write to ``GID``, ``PID``, ``MAP`` or ``AVAIL`` the core's,
+whatever the value. ``CONFIG_STATUS`` shows the pending updates. After
 its own reset the management domain sends the defaults to every domain once,
 so that a domain whose clock was stopped through that reset also returns to
 them.
@@ -549,7 +560,8 @@ them.
 Event counters
 ~~~~~~~~~~~~~~
 
-Each event source inverts its own toggle, at most once a frame. The management
+Each event source inverts its own toggle, at most once a frame, except the
+member clock monitor, which inverts its toggle at each loss. The management
 domain synchronizes the toggle and counts one event for each change.
 
 Resets
@@ -604,7 +616,8 @@ domain's reset.
        group words return after the next complete multiframe-start set
    * - ``rst_mgmt_n``
      - configuration returns to its defaults and counters to zero;
-       ``reg_ack`` stays 0 and requests are ignored
+       ``reg_ack`` stays 0 and requests are ignored; a request accepted in
+       the cycle before the reset is still acknowledged
      - the core and the members hold their configuration at the defaults and
        their acknowledge toggles at zero; events raised meanwhile are not
        counted

@@ -502,10 +502,9 @@ condition.
 - The bench's twelve runs took 29.7 s of simulation together in run 021's
   sign-off run, against the sign-off command's guide of 40 s, so a longer
   test leaves little room.
-- The aligner's skew window counts core cycles, so a core clock stop across
-  the members' starts lets their real spread exceed the buffer's depth. The
-  slip check then drops alignment. The specification's skew limit does not
-  state that case.
+- `clk_core` may stop only while `rst_core_n` is low, and the pin stays low
+  for at least 32 `clk_core` cycles after the clock runs again
+  (*Aralia-FOHT specification*, section Clocks).
 - The sign-off command's DRC leaves the markers of rules that stock blocks
   break unjudged: 30,480 in run 021 against 40,709 in run 018.
 - The M7 straps cover 40% of M7. Global routing used 5.5% of M7's capacity
