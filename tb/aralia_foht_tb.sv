@@ -25,6 +25,8 @@ module aralia_foht_tb #(
   real rx_phase [4] = '{0.213, 0.571, 0.902, 1.318};
   bit rx_clock_run [4] = '{1'b1, 1'b1, 1'b1, 1'b1};
   bit core_clock_run = 1'b1;
+  // a tester's scan clock may run in func, where every clock mux must ignore it
+  logic scan_clk = 1'b0;
 
   // dut ports
   logic [159:0] rx_data [4] = '{160'd0, 160'd0, 160'd0, 160'd0};
@@ -65,7 +67,7 @@ module aralia_foht_tb #(
     .txf_fcc_valid(txf_fcc_valid), .txf_fcc_member(txf_fcc_member), .txf_fcc_data(txf_fcc_data),
     .txf_osmc_valid(txf_osmc_valid), .txf_osmc_member(txf_osmc_member), .txf_osmc_data(txf_osmc_data),
     .txf_tod_valid(txf_tod_valid), .txf_tod_stamp(txf_tod_stamp),
-    .scan_in('0), .scan_out(), .scan_en(1'b0), .test_mode(1'b0), .scan_clk(1'b0)
+    .scan_in('0), .scan_out(), .scan_en(1'b0), .test_mode(1'b0), .scan_clk(scan_clk)
   );
 
   function automatic void fail(string reason);
@@ -92,6 +94,14 @@ module aralia_foht_tb #(
         next_edge = $realtime;
       end
       next_edge = next_edge + core_period / 2.0;
+    end
+  end
+
+  // 100 MHz, on no other clock's grid
+  initial begin : test_clock
+    #1.3;
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
     end
   end
 
