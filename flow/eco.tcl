@@ -170,7 +170,26 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
+# The 12 um along the die's west edge hold the member ports' 640 input paths with their flops and hold
+# chains (77% of that strip's core area in cells on run 022's routed database, 1,511 hold cells among
+# them), which the routing stage lays once, in full. The rounds on the routed database could not route
+# more cells there: run 022's shift round put 256 of its 290 new cells in that strip (run 021a's 245 of
+# 274 within 12 um of the west edge), and the func round's detailed route, with the routed nets frozen,
+# then stopped at 1,048 violations, 699 of them in the strip (run 021a: 1,074 and 664, which stayed
+# through a whole route of the block from its guides). So on the routed database a new cell starts at least 12 um
+# from the die's west edge, and legalization places it from there; its nets run out to the strip and
+# back, which only adds to a hold repair's delay
 if {$routed} {
+  set west_strip [expr {[[$block getDieArea] xMin] + [ord::microns_to_dbu 12.0]}]
+  set shifted 0
+  foreach inst $moved {
+    lassign [$inst getLocation] x y
+    if {![dict exists $before [$inst getName]] && $x < $west_strip} {
+      $inst setLocation $west_strip $y
+      incr shifted
+    }
+  }
+  puts "eco: $shifted new cells moved out of the 12 um strip along the west edge"
   foreach inst $moved {
     dpl::set_padding_inst $inst 1 1
   }
