@@ -110,6 +110,45 @@ if {$mode eq "shift"} {
     $reference_shift [get_full_name $fast_reference]]
   puts "eco: [llength $data_inputs] data inputs against [get_full_name $reference], repaired with $input_hold_extra ps more"
   set_input_delay -clock scan_clk -reference_pin $reference -min [expr {-$input_hold_extra}] $data_inputs
+  # hold by flavor along the west edge
+  # the 12 um along the die's west edge hold the member ports' 640 input paths with their flops and hold
+  # chains (77% of that strip's core area in cells on run 022's routed database, 1,511 hold cells among
+  # them), which the routing stage lays once, in full. Run 022's round put 256 of its 290 new cells in
+  # that strip (run 021a's 245 of 274), and the func round's detailed route, with the routed nets frozen,
+  # stopped at 1,048 violations, 699 of them in the strip (run 021a: 1,074 and 664, which stayed through a
+  # whole route of the block from its guides); new cells moved out of the strip to its edge left 1,190 at
+  # the first try's stop. So on the routed database a path that still misses takes its delay first from
+  # a hold cell in the strip that goes one flavor up (SL to L, L to R), which keeps its footprint and
+  # pins, so its nets keep their wires; those paths start at member ports, whose func setup has over 300
+  # ps to spare. What no such swap mends goes to the repair
+  if {$routed} {
+    set strip [expr {[[$block getDieArea] xMin] + [ord::microns_to_dbu 12.0]}]
+    set swapped 0
+    for {set round 1} {$round <= 8} {incr round} {
+      set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin - 0.01}]]
+      set held {}
+      foreach path $paths {
+        foreach pin [lreverse [[$path path] pins]] {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {![llength $cell]} continue
+          set inst [sta::sta_to_db_inst $cell]
+          set master [[$inst getMaster] getName]
+          if {![regexp {^(HB[0-9a-z]+_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} continue
+          if {[lindex [$inst getLocation] 0] >= $strip || [dict exists $held [$inst getName]]} continue
+          replace_cell $cell [lindex [get_lib_cells */$stem[dict get {SL L L R} $flavor]] 0]
+          dict set held [$inst getName] 1
+          # a swapped cell is not a changed one: its nets keep their wires
+          dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+          break
+        }
+      }
+      if {![dict size $held]} break
+      incr swapped [dict size $held]
+      puts "eco: hold by flavor, round $round: [llength $paths] endpoints below $hold_margin ps at FF, [dict size $held] hold cells in the west strip one flavor up"
+    }
+    puts "eco: $swapped hold cell swaps in the west strip"
+  }
   repair_hold $hold_margin -verbose
   set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
 } else {
@@ -170,26 +209,7 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
-# The 12 um along the die's west edge hold the member ports' 640 input paths with their flops and hold
-# chains (77% of that strip's core area in cells on run 022's routed database, 1,511 hold cells among
-# them), which the routing stage lays once, in full. The rounds on the routed database could not route
-# more cells there: run 022's shift round put 256 of its 290 new cells in that strip (run 021a's 245 of
-# 274 within 12 um of the west edge), and the func round's detailed route, with the routed nets frozen,
-# then stopped at 1,048 violations, 699 of them in the strip (run 021a: 1,074 and 664, which stayed
-# through a whole route of the block from its guides). So on the routed database a new cell starts at least 12 um
-# from the die's west edge, and legalization places it from there; its nets run out to the strip and
-# back, which only adds to a hold repair's delay
 if {$routed} {
-  set west_strip [expr {[[$block getDieArea] xMin] + [ord::microns_to_dbu 12.0]}]
-  set shifted 0
-  foreach inst $moved {
-    lassign [$inst getLocation] x y
-    if {![dict exists $before [$inst getName]] && $x < $west_strip} {
-      $inst setLocation $west_strip $y
-      incr shifted
-    }
-  }
-  puts "eco: $shifted new cells moved out of the 12 um strip along the west edge"
   foreach inst $moved {
     dpl::set_padding_inst $inst 1 1
   }
