@@ -45,8 +45,10 @@ foreach inst [$block getInsts] {
 
 # the incremental global route starts before any edit, so that every net that a sizing, a repair or
 # the legalization touches or creates is routed again globally; started after the repair (run 007), it
-# missed three new hold buffers' nets that legalization did not move, and those nets stayed open
-if {$routed} {
+# missed three new hold buffers' nets that legalization did not move, and those nets stayed open. The
+# shift round's flavor swaps along the west edge (below) come first: run 022c, which swapped under the
+# incremental route, found 6,110 nets without wires after 1,377 swaps and 290 new cells
+if {$routed && $mode ne "shift"} {
   global_route -start_incremental
 }
 
@@ -145,9 +147,14 @@ if {$mode eq "shift"} {
       }
       if {![dict size $held]} break
       incr swapped [dict size $held]
+      # a swap drops the extracted parasitics of the cell's nets from the timer (run 022c: the endpoints
+      # below the margin rose from 290 to 1,225 over eight rounds), so the extraction is read again
+      read_spef -corner slow $in_spef
+      read_spef -corner fast $in_spef
       puts "eco: hold by flavor, round $round: [llength $paths] endpoints below $hold_margin ps at FF, [dict size $held] hold cells in the west strip one flavor up"
     }
     puts "eco: $swapped hold cell swaps in the west strip"
+    global_route -start_incremental
   }
   repair_hold $hold_margin -verbose
   set_input_delay -clock scan_clk -reference_pin $reference -min 0 $data_inputs
