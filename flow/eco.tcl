@@ -136,6 +136,10 @@ if {$mode eq "shift"} {
           if {![llength $cell]} continue
           set inst [sta::sta_to_db_inst $cell]
           set master [[$inst getMaster] getName]
+          # only the repairs' hold cells: a path's pins start at its clock's source, and the scan clock's
+          # delay cells beside the member clock muxes are HB cells in the strip too (run 022d swapped them,
+          # and the endpoints below the margin rose from 290 to 1,182)
+          if {![string match hold* [$inst getName]]} continue
           if {![regexp {^(HB[0-9a-z]+_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} continue
           if {[lindex [$inst getLocation] 0] >= $strip || [dict exists $held [$inst getName]]} continue
           replace_cell $cell [lindex [get_lib_cells */$stem[dict get {SL L L R} $flavor]] 0]
@@ -147,8 +151,7 @@ if {$mode eq "shift"} {
       }
       if {![dict size $held]} break
       incr swapped [dict size $held]
-      # a swap drops the extracted parasitics of the cell's nets from the timer (run 022c: the endpoints
-      # below the margin rose from 290 to 1,225 over eight rounds), so the extraction is read again
+      # the extraction again, so that the swapped cells' nets keep their parasitics
       read_spef -corner slow $in_spef
       read_spef -corner fast $in_spef
       puts "eco: hold by flavor, round $round: [llength $paths] endpoints below $hold_margin ps at FF, [dict size $held] hold cells in the west strip one flavor up"
