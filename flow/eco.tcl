@@ -176,31 +176,23 @@ if {$mode eq "shift"} {
   repair_hold $hold_margin -verbose
 
   # clock pin slew
-  # after the hold repair, since the timer's parasitics go stale once a cell is swapped outside a repair
-  # the sign-off limit on a clock pin's slew is 60 ps at TT; the leaf drivers are sized here on the
-  # slow corner's slew against this project's own bound for it, which keeps every pin under the limit
-  # at TT with margin
+  # the sign-off limit on a clock pin's slew is 60 ps at TT. This round sized up the drivers of clock
+  # pins over 75 ps at SS until run 022; the only such pins are SRAM write clock pins, and their drivers
+  # are member tree buffers one stage ahead of the leaves. A larger buffer is wider, so legalization moves
+  # it and both of its clock nets, the member root net among them, are laid again with every other routed
+  # net frozen: run 022e's func round left 235 violations after its second try, 15 of them on
+  # clknet_0_g_member[0].clk, and run 020 traced clk_rx0's skew rise to the same sizing. So the round
+  # only names those pins; the clock report judges them at TT
   set clock_slew_bound_ss 75
-  set stronger {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-  set resized 0
   foreach clock [all_clocks] {
     foreach pin [clock_sinks [get_name $clock]] {
       set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
       if {$slew <= $clock_slew_bound_ss} continue
       set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      set master [get_property $driver ref_name]
-      set index [lsearch -exact $stronger $master]
-      if {$index < 0 || $index == [llength $stronger] - 1} {
-        puts [format "clock pin %s: slew %.1f ps, driver %s (%s) not sized" [get_full_name $pin] $slew [get_full_name $driver] $master]
-        continue
-      }
-      replace_cell $driver [lindex [get_lib_cells */[lindex $stronger [expr {$index + 1}]]] 0]
-      incr resized
-      puts [format "clock pin %s: slew %.1f ps, driver %s from %s to %s" [get_full_name $pin] $slew [get_full_name $driver] \
-        $master [lindex $stronger [expr {$index + 1}]]]
+      puts [format "clock pin %s: slew %.1f ps at SS, driver %s (%s) not sized" [get_full_name $pin] $slew \
+        [get_full_name $driver] [get_property $driver ref_name]]
     }
   }
-  puts "clock leaf drivers sized: $resized"
 }
 
 # placement of new and resized cells only
