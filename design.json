@@ -25,7 +25,7 @@
     {"port": "clk_rx2", "period_ns": 1.431, "target_ns": 1.431},
     {"port": "clk_rx3", "period_ns": 1.431, "target_ns": 1.431},
     {"port": "clk_mgmt", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
