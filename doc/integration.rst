@@ -30,8 +30,13 @@ differs from release 1.3 in four ways:
   bar vias from M6 to M7 (see Power).
 
 The figures in these notes, the views, the reports and the routed picture
-come from run 021, which built the release in a clean clone with ``make
-signoff`` and then ran the release bars on the same build. The block's
+come from run 021, which built release 1.4 in a clean clone with ``make
+signoff`` and then ran the release bars on the same build. The RTL since
+holds one mend (*Aralia-FOHT specification*, section Resets: a member takes
+``rxK_data`` from the third cycle after its reset pin rises), and the
+post-route ECO's scripts have changed (it mends shift hold along the west
+edge by hold cell flavor and sizes no clock driver); no layout of that RTL
+is finished yet (run 022's record). The block's
 database is ``build/flow/6_final.odb``. Release 1.3 (commit 374234c, run 019)
 was ECO 1 on release 1.2's routed database (commit 4737a70, run 018); both,
 release 1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run

@@ -26,3 +26,9 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 020c,c8e1ea5 (same clone; from the recovery stage),whole run by make signoff (recorded),63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,SIGNOFF FAIL: 28 pass; faults 1 of 2 (sram_flipped lost its fault after a stray make rewrote the stage hashes); own checks stopped at scan-shift; release bars not run; IR VDD 0.45% VSS 0.71%
 021a,0bbaed6 then b803816 (clean clone beside the project),whole run by make signoff (recorded) with write clock buffers; stopped at the hold trim stage,44.9 (clk_core SS after detailed route),0,-16.1 (func FF after the post-route ECO),0,1074,,NOT SIGNED: the post-route ECO's route kept 1074 violations at the west edge after a whole route from its guides; write clock buffers and the second ECO round reverted
 021,4ddbc21 (same clone; from the tree stage),whole run by make signoff (recorded) and release bars on the same build,63.5 (func SS),0,8.2 (func FF; shift FF +8.1),0,0,8970.9,make signoff SIGNOFF PASS (29 pass); release bars FAIL: faults (clock_leaf_downsized not judgeable while the clock report fails; slvt_buffers stopped on the dont_touch spares; lef_clock_use started before the views); own clock report fails 2 SRAM wclk slews (84.0; 63.0 ps); power 110.4 mW; window 123.7 mW; IR VDD 0.45% VSS 0.71%; V6.M7.AUX.2 0
+022a,a26c6d8 (clean clone beside the project),make signoff from synthesis; stopped in the post-route ECO's func round,19.0 (clk_core SS after detailed route),0,-7.8 (shift FF before the post-route shift round),0,1048,,NOT BUILT: the frozen ECO route left 1048 violations (699 within 12 um of the west edge) after 256 of 290 new shift hold cells went into that strip
+022b,2da3795 (same clone; from the tree stage's shift session),new ECO cells moved 12 um from the west edge; stopped,,,,0,3291,,NOT BUILT: 1190 violations at the first try's stop and 3291 after the second try's first iteration
+022c,41c0326 (same clone),shift hold in the west strip by hold cell flavor; stopped,,,,,,,NOT BUILT: swaps also took the scan clock's delay cells; endpoints below 9 ps rose from 290 to 1225
+022d,6e81aac (same clone),swaps before the incremental global route; stopped,,,,,,,NOT BUILT: the same rise (290 to 1182)
+022e,39f34fb (same clone),only the repairs' hold cells swapped; stopped,,,9.0 (shift FF after the shift round),0,235,,NOT BUILT: 510 swaps and 29 new cells; func round 235 violations (none in the strip; 15 on the member 0 root net after its tree buffers were sized)
+022f,726f9bb (same clone),the func round sizes no clock driver; stopped in the ECO's whole route,,,9.0 (shift FF after the shift round),0,213,,NOT BUILT: func round's second try left 213 violations on 132 nets; whole route from the guides unfinished

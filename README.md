@@ -24,6 +24,37 @@ port (grey); other cells are light grey (`scripts/routed_picture.py`).
 [runs/021/routed_marked.png](runs/021/routed_marked.png) marks the 640 spare
 cells in red and the 12 read gates in blue (`make marked-picture`).
 
+## Release 1.5 (not laid out)
+
+Release 1.5 is to be release 1.4 with one mend in `rx_framer`: a member
+takes `rxK_data` from the third `clk_rxK` cycle after its reset pin rises,
+as the specification's Resets table says, and no longer starts its frame
+search on a marker in the word presented in the last cycle of its early
+reset (commit `a26c6d8`). The bench's `reset_member` run tests markers in
+the first, second and third cycle at symbol offsets 0, 12 and 15, and every
+run drives `scan_clk`, which the clock muxes must ignore in func. At commit
+`726f9bb` with `design.json`'s `scan_clk` period of the next commit, the
+sign-off command's lock, design, bench, coverage and mutants checks pass
+(29 of 30 mutants caught).
+
+Its layout is not finished. Run 022 (`runs/022-release-1-5.rst`) rebuilt the
+block from RTL in a clean clone beside the project, with an empty HOME and
+eight threads: synthesis, floorplan, placement, the tree stage and routing
+passed (0 violations), and the post-route ECO could not route its own
+cells with every other routed net frozen. Two changes to the ECO stand
+(`flow/eco.tcl`): its shift round mends hold in the 12 um strip along the
+west edge by hold cell flavor before it adds cells, which emptied the strip
+of violations, and its func round no longer sizes the tree buffers that
+drive SRAM write clock pins. With both, the func round's frozen route still
+left 213 violations (pass 022f). Release 1.5 therefore has no final
+database, no sign-off and no release bars, and the figures in this README's
+Targets and Status are release 1.4's (run 021, build commit `4ddbc21`,
+whose RTL lacks the mend).
+
+The ECO 1 scripts and patch (`eco/eco1.patch`, `flow/functional_eco.tcl`,
+`mk/eco.mk`) stay in the tree outside the build and CI; ECO 1 ran at commit
+`374234c` (release 1.3) and is in the RTL since release 1.4.
+
 ## Release 1.4
 
 Release 1.4 is the block's next full build from RTL, built from commit
@@ -285,6 +316,27 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
+At this commit (after release 1.4):
+
+- closed: the `rx_framer` mend of the third-cycle rule for `rxK_data`
+  (commit `a26c6d8`), with the bench's `reset_member` run testing markers in
+  the first, second and third cycle after a member's reset at offsets 0, 12
+  and 15 (it fails on the previous RTL); every bench run drives `scan_clk`,
+  and the mutants check catches survivor 5 with it (29 of 30); the
+  specification, interface and integration notes state a limit on `clk_core`
+  stops and twelve rules that were missing or false
+- closed: the post-route ECO's shift round mends hold in the west strip by
+  hold cell flavor (run 022: 510 swaps and 29 new cells where 290 new cells
+  had left 1,048 route violations, 699 of them in the strip)
+- open: release 1.5's layout: the post-route ECO's func round leaves 213
+  violations with every other net frozen (run 022, pass 022f), so no final
+  database, sign-off, own checks on a layout or release bars exist for
+  the mended RTL
+- open: SRAM write clock pins over the 60 ps bar at TT (release 1.4: two);
+  the post-route ECO no longer sizes their drivers, and a buffer of their
+  own at the tree stage (commit `6ea25a3`) was tried to the tree stage only
+- open: the release bars have not passed on any build since release 1.3
+
 Release 1.4 (run 021, build commit `4ddbc21`; this README's figures come from
 that build, and the commits after it change documents and one fault script):
 
@@ -307,9 +359,10 @@ that build, and the commits after it change documents and one fault script):
   mended in `cc213cc`, not run again); `lef_clock_use` found no views
   because the release run was started beside `make signoff` before its view
   check had written them
-- open: the mutants check passed with 28 of 30 mutants caught; survivor 5
-  (`rtl/clock_mux.v`: member 0's `test_mode` stuck at 1 at the management
-  clock mux's select) has no test yet beside release 1.2's survivor 4
+- open at release 1.4: the mutants check passed with 28 of 30 mutants
+  caught; survivor 5 (`rtl/clock_mux.v`: member 0's `test_mode` stuck at 1
+  at the management clock mux's select) had no test (caught since, see
+  above)
 - open: the post-route ECO writes its database even when its route leaves
   violations (run 021a)
 
@@ -381,12 +434,19 @@ RTL change and is listed in run 018's record as a candidate.
 - The routing stage routes every cell once and repairs func timing at
   global route (hold to 16 ps).
 - The ECO stage repairs what the routed parasitics still show (shift hold
-  with 9 ps, func slew, hold with 9 ps, and the clock pins' slew) and places
-  the new and resized cells with a site clear on each side. Before its
+  with 9 ps, func slew and hold with 9 ps) and places the new and resized
+  cells with a site clear on each side. In shift it first takes a missing
+  path's delay from a hold cell in the 12 um strip along the die's west
+  edge going one flavor up, since that strip, full of the member ports'
+  paths and hold chains, could not route new cells (run 022's record). It
+  names clock pins over 75 ps at SS and sizes no clock driver. Before its
   detailed route every routed net is frozen (its wire marked FIXED), so the
   router lays only the ECO's nets and the signal nets with M1 or M2 wires
   across the new cells and never rips up a routed net. The marks go back to
-  ROUTED afterwards. In run 021 that was 416 nets without wires and 418 across the new cells; the first try stopped on a pin without an access point (DRT-1231) and the second left no violation.
+  ROUTED afterwards. In run 021 that was 416 nets without wires and 418
+  across the new cells; the first try stopped on a pin without an access
+  point (DRT-1231) and the second left no violation. In run 022's last
+  pass (022f) it was 64 and 64, and the second try left 213 violations.
 - The hold trim stage (`flow/hold_trim.tcl`) reads the post-route ECO's
   database and extraction, measures each mode in a session of its own and takes a hold cell out of a
   series run where setup through it at SS is under 80 ps and hold in both
@@ -477,31 +537,36 @@ condition.
   left below 8 ps at FF by a cell's flavor.
 - The members' scan paths scale from FF to SS unlike the core's, and the
   tree stage balances the scan clock on placement parasitics.
-- Two SRAM write clock pins miss the 60 ps slew bar for macro clock pins at
-  TT (84.0 and 63.0 ps in run 021, own clock report). They hang one stage ahead of their
-  leaves at the end of long tree nets, and the post-route ECO's driver
-  sizing does not shorten a transition that the wire sets. Write clock
-  buffers beside each macro (run 021a) brought every pin under 40 ps at the
-  tree stage, but the post-route ECO could not route the shift hold cells
-  that they moved to it, so they were taken out again (run 021's record).
-  The sign-off command's clocks check counts register clock pins only.
-- The post-route ECO's driver sizing for clock pin slew routes the driver's
-  net again and moves the other leaves on it; that is the rise of
-  `clk_rx0`'s skew from 37.7 ps at detailed route to 56.6 ps in run 018
-  (traced in run 020's record).
+- SRAM write clock pins miss the 60 ps slew bar for macro clock pins at
+  TT (two in run 021, 84.0 and 63.0 ps, own clock report, after the
+  post-route ECO had sized their drivers; three over 75 ps at SS on run
+  022's routed database). They hang one stage ahead of their
+  leaves at the end of long member tree nets. The post-route ECO no longer
+  sizes their drivers, because the wider buffer's nets, a member root net
+  among them, could not be routed again with the other nets frozen (run
+  022e). A clock buffer of its own for each pin at the tree stage, on its
+  tree net's driver, brought every pin to 34 to 45 ps at SS on placement
+  parasitics (commit `6ea25a3`, run 022's record); it was taken out again
+  before routing. The sign-off command's clocks check counts register
+  clock pins only.
 - The post-route ECO writes its database even when its detailed route
-  leaves violations (run 021a: 1,074), and only the sign-off command's
-  routing and DRC checks catch them later; the hold trim stage stopped that
-  build first.
+  leaves violations (runs 021a and 022a: 1,074 and 1,048), and only the
+  sign-off command's routing and DRC checks catch them later; the hold trim
+  stage stopped run 021a first.
+- The 12 um along the die's west edge hold the member ports' paths, their
+  flops and about 1,500 hold cells (77% of that strip's core area in run
+  022): the post-route ECO cannot add cells there, and its shift round
+  leans on hold cell flavors, which run out at RVT.
 - The test of mutant 98 depends on a core clock stop of 170.5 to 175.5 ns,
   so a change in the aligner's latency needs it tuned again. The tests of
   mutants 27 and 108 depend on exact cycle positions too (member 1's clock
   stopped 9 member cycles into multiframe 16, which is the framer's delay
   to the write pointer, and the core stopped 250 ns to 2 us from 10 to 45
   words into member 0's frame).
-- The bench's twelve runs took 29.7 s of simulation together in run 021's
-  sign-off run, against the sign-off command's guide of 40 s, so a longer
-  test leaves little room.
+- The bench's twelve runs took 37.8 s of simulation together at commit
+  `726f9bb` (with a detailed route running beside them; 29.7 s in run 021's
+  sign-off run), against the sign-off command's guide of 40 s, so a longer
+  test has almost no room.
 - `clk_core` may stop only while `rst_core_n` is low, and the pin stays low
   for at least 32 `clk_core` cycles after the clock runs again
   (*Aralia-FOHT specification*, section Clocks).
