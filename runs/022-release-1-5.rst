@@ -1,44 +1,15 @@
 Run 022: release 1.5
 ====================
 
-Release 1.5 is release 1.4 with one RTL mend in ``rx_framer``, built again
-from RTL: a member no longer takes the ``rxK_data`` word presented in the
-last cycle of its early reset. Run 022 built it in one clean clone beside
-the project (its ``build/`` a link to an empty folder, an empty HOME, eight
-threads). With release 1.4's flow scripts its post-route Run 022a's post-route shift round found 174 failing endpoints and 290 below
-its 9 ps margin at FF (worst -7.8 ps); on 261 of the 290 the path held a
-hold cell of the repairs within 12 um of the die's west edge (run 022e's
-count). It put 256 of its 290 new hold cells within 12 um of the
-die's west edge, where the member ports' 640 input paths, their flops and
-their hold chains already held 77% of the core area in cells (1,511 hold
-cells, counted on the routed database). The func round froze every routed
-net and laid the new ones; its second try stayed at 1,048 violations, 699 of
-them in that strip, in three bands at x = 3 to 4, 7 to 9 and 11 to 12 um. Run 021a had stopped the same way (1,074 violations, 664
-there), and run 021 had routed clean on its second try, so the cause is the
-strip's density, not run 021a's write clock buffers, as run 021's record had
-left open.
-
-The shift round on the routed database now first mends a missing path with
-a hold cell of the repairs in the strip that goes one flavor up (SL to L, L
-to R). The flavors share footprint and pins, so the swapped cell keeps its
-wires, and those paths start at member ports, whose func setup has over
-300 ps to spare. The swaps run before the round starts its incremental
-global route and the extraction is read again after each round of swaps
-(run 022c swapped under the incremental route and found 6,110 nets without
-wires). Run 022c and 022d also swapped the scan clock's delay cells beside
-the member clock muxes, which are HB cells in the strip too, and made the
-member trees later in shift; only cells named ``hold*`` are swapped now.
-
-The func round sized member tree buffers from BUFx16f to BUFx24 for the
-SRAM write clock pins on their nets (89.5 and 76.1 ps at SS in run 022e).
-The larger cell is wider, so legalization moved it and both its clock nets,
-the member root net among them, were laid again with every other net
-frozen: 235 violations stayed after the second try, 15 of them on
-``clknet_0_g_member[0].clk``. Run 020's record had traced ``clk_rx0``'s
-skew rise to the same sizing. The round now names such pins and sizes
-nothing; the clock report judges them at TT. could not
-route its own cells (run 022a); four changes to the ECO followed (runs 022b
-to 022e), of which two stand, and run 022 is the build with them.
+Release 1.5 is to be release 1.4 with one RTL mend in ``rx_framer``, built
+again from RTL: a member no longer takes the ``rxK_data`` word presented in
+the last cycle of its early reset. Run 022 rebuilt the block in one clean
+clone beside the project (its ``build/`` a link to an empty folder, an empty
+HOME, eight threads). Synthesis, floorplan, placement, the tree stage and
+routing passed; the post-route ECO could not route its own cells with
+release 1.4's flow scripts (pass 022a), nor after the changes of passes 022b
+to 022f, of which two stand. Release 1.5 has no final database yet and is
+not signed off.
 
 The fault
 ---------
@@ -126,15 +97,15 @@ routing was not run again after run 022a.
      - 39f34fb
      - only the repairs' hold cells are swapped
      - shift round: 510 swaps, 29 new cells, 58 nets without wires; func
-       round: 235 violations after the second try, none in the strip, 15
-       on ``clknet_0_g_member[0].clk``; stopped
+       round: 235 violations after the second try, 13 of them in the
+       strip, 15 on ``clknet_0_g_member[0].clk``; stopped
    * - 022f
      - 726f9bb
      - the func round no longer sizes clock drivers for pin slew
      - func round: 64 nets without wires and 64 across the new cells; the
        first try stopped on DRT-1231, the second left 213 violations on
-       132 nets; the whole route from the guides was still running when
-       the session's time ran out
+       132 nets (18 in the strip); the whole route from the guides was
+       still running when this record was written
 
 Synthesis, floorplan, placement, the tree stage and routing are those of
 pass 022a for every pass (commit a26c6d8's RTL and release 1.4's scripts for
@@ -144,7 +115,40 @@ here were read from them.
 The post-route ECO's west strip
 -------------------------------
 
-ECO
+Pass 022a's post-route shift round found 174 failing endpoints and 290 below
+its 9 ps margin at FF (worst -7.8 ps); on 261 of the 290 the path held a
+hold cell of the repairs within 12 um of the die's west edge (pass 022e's
+count). It put 256 of its 290 new hold cells within 12 um of the
+die's west edge, where the member ports' 640 input paths, their flops and
+their hold chains already held 77% of the core area in cells (1,511 hold
+cells, counted on the routed database). The func round froze every routed
+net and laid the new ones; its second try stayed at 1,048 violations, 699 of
+them in that strip, in three bands at x = 3 to 4, 7 to 9 and 11 to 12 um.
+Run 021a had stopped the same way (1,074 violations, 664 there) and run 021
+had routed clean on its second try, so run 021a's failure, which run 021's
+record had left open, did not come from its write clock buffers. With
+fewer new cells in the strip (pass 022e) 13 of the 235 violations left
+were there.
+
+The shift round on the routed database now first mends a missing path with
+a hold cell of the repairs in the strip that goes one flavor up (SL to L, L
+to R). The flavors share footprint and pins, so the swapped cell keeps its
+wires, and those paths start at member ports, whose func setup has over
+300 ps to spare. The swaps run before the round starts its incremental
+global route and the extraction is read again after each round of swaps
+(pass 022c swapped under the incremental route and found 6,110 nets without
+wires). Passes 022c and 022d also swapped the scan clock's delay cells beside
+the member clock muxes, which are HB cells in the strip too, and made the
+member trees later in shift; only cells named ``hold*`` are swapped now.
+
+The func round sized member tree buffers from BUFx16f to BUFx24 for the
+SRAM write clock pins on their nets (89.5 and 76.1 ps at SS in pass 022e).
+The larger cell is wider, so legalization moved it and both its clock nets,
+the member root net among them, were laid again with every other net
+frozen: 235 violations stayed after the second try, 15 of them on
+``clknet_0_g_member[0].clk``. Run 020's record had traced ``clk_rx0``'s
+skew rise to the same sizing. The round now names such pins and sizes
+nothing; the clock report judges them at TT.
 
 Write clock buffers (trial, not in the release)
 -----------------------------------------------
@@ -199,8 +203,7 @@ run on it, and the release bars were not run. The RTL mend, its tests and
 the function checks stand on their own: at commit 726f9bb the sign-off
 command's lock, design, bench, coverage and mutants checks ran with
 ``--only``; bench failed on ``scan_clk``'s null period in ``design.json``,
-which the bench now toggles, and passed with 10.0 ns (commit after
-726f9bb); mutants caught 29 of 30 (survivor 4, release 1.2's).
+which the bench now toggles, and passed with 10.0 ns (commit 3fbffb3); mutants caught 29 of 30 (survivor 4, release 1.2's).
 
 What failed or went unchecked
 -----------------------------

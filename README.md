@@ -43,8 +43,8 @@ eight threads: synthesis, floorplan, placement, the tree stage and routing
 passed (0 violations), and the post-route ECO could not route its own
 cells with every other routed net frozen. Two changes to the ECO stand
 (`flow/eco.tcl`): its shift round mends hold in the 12 um strip along the
-west edge by hold cell flavor before it adds cells, which emptied the strip
-of violations, and its func round no longer sizes the tree buffers that
+west edge by hold cell flavor before it adds cells (13 route violations
+left there where 699 had been), and its func round no longer sizes the tree buffers that
 drive SRAM write clock pins. With both, the func round's frozen route still
 left 213 violations (pass 022f). Release 1.5 therefore has no final
 database, no sign-off and no release bars, and the figures in this README's
