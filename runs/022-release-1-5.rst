@@ -104,8 +104,9 @@ routing was not run again after run 022a.
      - the func round no longer sizes clock drivers for pin slew
      - func round: 64 nets without wires and 64 across the new cells; the
        first try stopped on DRT-1231, the second left 213 violations on
-       132 nets (18 in the strip); the whole route from the guides was
-       still running when this record was written
+       132 nets (18 in the strip); the whole route from the guides also
+       left 213, the stage wrote its database with them, and the hold trim
+       stage stopped the build (no hold cell qualified)
 
 Synthesis, floorplan, placement, the tree stage and routing are those of
 pass 022a for every pass (commit a26c6d8's RTL and release 1.4's scripts for
@@ -216,7 +217,8 @@ What failed or went unchecked
   nets still frozen), or giving the crossing nets' wires back to the router
   in part.
 - The whole route of the block from its guides, the ECO's last fallback,
-  was not seen to finish in any pass of run 022.
+  also stayed at 213 violations in pass 022f, and the hold trim stage then
+  stopped the build, as in run 021a.
 - The tree-stage write clock buffers (commit 6ea25a3) were not routed.
 - The bench's twelve runs took 37.8 s of simulation together (Verilator
   walltimes, with the ECO's route running beside them), against the

@@ -31,4 +31,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 022c,41c0326 (same clone),shift hold in the west strip by hold cell flavor; stopped,,,,,,,NOT BUILT: swaps also took the scan clock's delay cells; endpoints below 9 ps rose from 290 to 1225
 022d,6e81aac (same clone),swaps before the incremental global route; stopped,,,,,,,NOT BUILT: the same rise (290 to 1182)
 022e,39f34fb (same clone),only the repairs' hold cells swapped; stopped,,,9.0 (shift FF after the shift round),0,235,,NOT BUILT: 510 swaps and 29 new cells; func round 235 violations (none in the strip; 15 on the member 0 root net after its tree buffers were sized)
-022f,726f9bb (same clone),the func round sizes no clock driver; stopped in the ECO's whole route,,,9.0 (shift FF after the shift round),0,213,,NOT BUILT: func round's second try left 213 violations on 132 nets; whole route from the guides unfinished
+022f,726f9bb (same clone),the func round sizes no clock driver; stopped at the hold trim stage,,,9.0 (shift FF after the shift round),0,213,,NOT BUILT: func round's second try left 213 violations on 132 nets and the whole route from the guides 213; hold trim: no hold cell qualified

@@ -46,7 +46,8 @@ cells with every other routed net frozen. Two changes to the ECO stand
 west edge by hold cell flavor before it adds cells (13 route violations
 left there where 699 had been), and its func round no longer sizes the tree buffers that
 drive SRAM write clock pins. With both, the func round's frozen route still
-left 213 violations (pass 022f). Release 1.5 therefore has no final
+left 213 violations, and so did its whole route from the guides, after
+which the hold trim stage stopped the build (pass 022f). Release 1.5 therefore has no final
 database, no sign-off and no release bars, and the figures in this README's
 Targets and Status are release 1.4's (run 021, build commit `4ddbc21`,
 whose RTL lacks the mend).
