@@ -23,10 +23,10 @@ floorplan_inputs = flow/floorplan.tcl flow/grid.tcl scripts/read_gate_place.tcl 
 place_inputs = flow/place.tcl $(settings) scripts/scan_stitch.tcl scripts/scan_common.tcl $(func_constraints) $(BUILD)/2_floorplan.odb
 global_inputs = $(place_inputs) constraints/shift.sdc flow/ci_check.tcl
 cts_inputs = flow/cts.tcl scripts/scan_leaf_order.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/3_place.odb
-cts_shift_inputs = flow/eco.tcl flow/scan_balance.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts_func.odb
+cts_shift_inputs = flow/eco.tcl scripts/route_freeze.tcl flow/scan_balance.tcl scripts/scan_common.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/4_cts_func.odb
 route_inputs = flow/route.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/4_cts.odb
-eco_shift_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
-eco_func_inputs = flow/eco.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
+eco_shift_inputs = flow/eco.tcl scripts/route_freeze.tcl flow/timing.tcl $(settings) $(constraints) $(BUILD)/5_route.odb
+eco_func_inputs = flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh scripts/route_freeze.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_eco_shift.odb
 trim_inputs = flow/hold_trim.tcl flow/timing.tcl scripts/route_freeze.tcl $(settings) $(constraints) $(BUILD)/5_eco_func.odb $(BUILD)/5_eco_func.spef
 recover_inputs = flow/recover.tcl flow/timing.tcl $(settings) $(func_constraints) $(BUILD)/5_trim.odb $(BUILD)/5_trim.spef
 finish_inputs = flow/finish.tcl $(settings) $(BUILD)/5_recover.odb
@@ -95,15 +95,18 @@ $(BUILD)/5_route.odb: $(BUILD)/route.hash
 
 # post-route ECO on the routed database, one round a mode, both on the routed parasitics
 # shift: hold; its cells are placed and globally routed only. func: slew, hold and clock pin slew; then
-# the nets of both rounds' cells are routed in detail
+# the nets of both rounds' cells are routed in detail, one try a session (flow/eco_route.sh)
 $(BUILD)/5_eco_shift.odb: $(BUILD)/eco_shift.hash
 	MODE=shift ECO_IN=$(BUILD)/5_route.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_REPORT=eco_shift \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_shift.log 2>&1 || { tail -20 $(BUILD)/5_eco_shift.log; exit 1; }
 	cat $(BUILD)/eco_shift_before_timing.rpt $(BUILD)/eco_shift_after_timing.rpt
 
 $(BUILD)/5_eco_func.odb: $(BUILD)/eco_func.hash
-	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$@ ECO_SPEF_OUT=$(BUILD)/5_eco_func.spef ECO_REPORT=eco_func \
+	rm -f $(BUILD)/eco_func_after_timing.rpt
+	MODE=func ECO_IN=$(BUILD)/5_eco_shift.odb ECO_SPEF=$(BUILD)/5_route.spef ECO_OUT=$(BUILD)/5_eco_func_open.odb ECO_REPORT=eco_func \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/5_eco_func.log 2>&1 || { tail -20 $(BUILD)/5_eco_func.log; exit 1; }
+	OPENROAD="$(OPENROAD)" sh flow/eco_route.sh $(BUILD)/5_eco_func_open.odb $@.new $(BUILD)/5_eco_func.spef
+	mv $@.new $@
 	cat $(BUILD)/eco_func_before_timing.rpt $(BUILD)/eco_func_after_timing.rpt
 
 $(BUILD)/5_eco_func.spef: $(BUILD)/5_eco_func.odb

@@ -3,10 +3,11 @@
 # ECO_SPEF) the shift round balances the scan clock's delay chains and repairs hold on placement
 # parasitics, so that routing lays every cell once. On the routed database ECO_SPEF names its extracted
 # parasitics, and each round mends what they still show: the shift round places and globally routes its
-# cells, and the func round routes the nets of both rounds' cells in detail; ECO_SPEF_OUT names the
-# parasitics of the func round's output
+# cells, and the func round does the same and writes a database whose nets without wires, both rounds',
+# flow/eco_route.tcl then routes in detail
 source flow/settings.tcl
 source flow/timing.tcl
+source scripts/route_freeze.tcl
 set build $::env(BUILD)
 set mode $::env(MODE)
 set in_db $::env(ECO_IN)
@@ -260,33 +261,11 @@ if {!$routed} {
 }
 
 # the changed cells' nets lose their wires, so that detailed routing lays them again from the new guides
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
 puts "eco: wires of [destroy_wires [dict values $changed_nets]] nets destroyed"
 global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
 global_connect
 
-# nets without wires: this round's and the shift round's, which detailed routing lays in the func round
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted $net
-    }
-  }
-  return $unrouted
-}
+# nets without wires: this round's and the shift round's, which detailed routing lays after the func round
 set unrouted [unrouted_nets $block]
 puts "eco: [llength $unrouted] nets without wires"
 foreach net $unrouted {
@@ -295,241 +274,20 @@ foreach net $unrouted {
   }
 }
 
-if {$mode eq "shift" || [llength $unrouted] == 0} {
+if {$mode eq "shift"} {
   write_db $out_db
-  if {$mode eq "func"} {
-    file copy -force $in_spef $::env(ECO_SPEF_OUT)
-  }
   write_timing_report ${report}_after_timing.rpt
   exit
 }
 
-# detailed route of the nets without wires
-# in a routed database the router finds access points only for the pins of nets without wires, and when
-# its repair rips up a routed net next to them, a pin of that net can have none (DRT-1231: grp_data[482]'s
-# SI pin in runs 006 and 011, a framer flop's SE pin in runs 012 and 013). Run 013's second try also left
-# 79 violations between clock tree wires and the supply rails where the routed database had none, as the
-# router's own check of those areas showed. So every routed net is frozen (its wires marked FIXED, which
-# the router neither rips up nor lays again) while the router lays the nets without wires, and the marks
-# go back to ROUTED afterwards. A pin that the router names, or a net in a violation it leaves, loses its
-# signal nets' wires for one more try, and after that every signal wire but the clock nets' goes and the
-# router lays the block again from its guides
-proc clock_net {net} {
-  if {[$net getSigType] eq "CLOCK"} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {CLK GCLK wclk rclk}} {
-      return 1
-    }
-  }
-  return 0
-}
-proc find_named {block kind name} {
-  set found [$block find$kind $name]
-  if {$found eq "NULL"} {
-    set found [$block find$kind [string map {\\ {}} $name]]
-  }
-  return $found
-}
-proc signal_net {net} {
-  return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![clock_net $net]}]
-}
-proc blocked_nets {block text} {
-  set blocked {}
-  foreach {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $text] {
-    set found [find_named $block Inst $name]
-    if {$found eq "NULL"} continue
-    foreach iterm [$found getITerms] {
-      if {[signal_net [$iterm getNet]]} {
-        lappend blocked [$iterm getNet]
-      }
-    }
-  }
-  return $blocked
-}
-proc violation_nets {block report} {
-  set nets {}
-  set count 0
-  if {![file exists $report]} {
-    return [list 0 {}]
-  }
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "*violation type:*" $line]} {
-      incr count
-    }
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [find_named $block Net $name]
-      if {[signal_net $net]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $file
-  return [list $count [dict values $nets]]
-}
-# nets with a wire on one of the layers across any of the boxes of the cells, widened by the margin; the
-# boxes are sorted into 2 um bins so that each segment is compared with the few boxes near it
-proc nets_over {block insts margin layers} {
-  set bin 2000
-  set boxes {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $margin}]
-    set y1 [expr {[$box yMin] - $margin}]
-    set x2 [expr {[$box xMax] + $margin}]
-    set y2 [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-      for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-        dict lappend boxes $i,$j [list $x1 $y1 $x2 $y2]
-      }
-    }
-  }
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    $decoder begin $wire
-    set on 0
-    set previous ""
-    set hit 0
-    while {!$hit} {
-      set opcode [$decoder next]
-      if {$opcode == 12} break
-      if {$opcode == 0} {
-        set on [expr {[[$decoder getLayer] getName] in $layers}]
-        set previous ""
-        continue
-      }
-      if {!$on || $opcode ni {4 5}} continue
-      lassign [$decoder getPoint] x y
-      if {$previous eq ""} {
-        set previous [list $x $y]
-      }
-      lassign $previous px py
-      set previous [list $x $y]
-      set sx1 [expr {min($x, $px)}]
-      set sy1 [expr {min($y, $py)}]
-      set sx2 [expr {max($x, $px)}]
-      set sy2 [expr {max($y, $py)}]
-      for {set i [expr {$sx1 / $bin}]} {$i <= $sx2 / $bin && !$hit} {incr i} {
-        for {set j [expr {$sy1 / $bin}]} {$j <= $sy2 / $bin && !$hit} {incr j} {
-          if {![dict exists $boxes $i,$j]} continue
-          foreach box [dict get $boxes $i,$j] {
-            lassign $box x1 y1 x2 y2
-            if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
-              set hit 1
-              break
-            }
-          }
-        }
-      }
-    }
-    if {$hit} {
-      lappend found $net
-    }
-  }
-  return $found
-}
-# a wire's paths, points, vias and patches, read back in order; the patches' offsets are taken from the
-# wire's own operands (opcode 14), since the decoder does not return them to Tcl
-proc wire_items {wire} {
-  set rects {}
-  set length [$wire length]
-  for {set i 0} {$i < $length} {incr i} {
-    if {([$wire getOpcode $i] & 0x1f) == 14} {
-      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
-        [$wire getData [expr {$i + 3}]]]
-    }
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set items {}
-  while {1} {
-    set opcode [$decoder next]
-    switch $opcode {
-      0 {
-        set layer [$decoder getLayer]
-        set rule ""
-        if {[$decoder peek] == 11} {
-          $decoder next
-          set rule [$decoder getRule]
-        }
-        lappend items [list path $layer $rule]
-      }
-      4 {lappend items [list point {*}[$decoder getPoint]]}
-      5 {lappend items [list point {*}[$decoder getPoint_ext]]}
-      7 {lappend items [list via [$decoder getTechVia]]}
-      8 {
-        set rects [lassign $rects rect]
-        lappend items [list rect {*}$rect]
-      }
-      12 break
-      default {error "eco: wire of [[$wire getNet] getName] holds opcode $opcode, which is not rewritten"}
-    }
-  }
-  return $items
-}
-proc set_wire_type {wire type} {
-  set length [$wire length]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  foreach item [wire_items $wire] {
-    set args [lassign $item kind]
-    switch $kind {
-      path {
-        lassign $args layer rule
-        if {$rule eq ""} {
-          $encoder newPath $layer $type
-        } else {
-          $encoder newPath $layer $type $rule
-        }
-      }
-      point {$encoder addPoint {*}$args}
-      via {$encoder addTechVia {*}$args}
-      rect {$encoder addRect {*}$args}
-    }
-  }
-  $encoder end
-  if {[$wire length] != $length} {
-    error "eco: wire of [[$wire getNet] getName] changed length from $length to [$wire length] when marked $type"
-  }
-}
-# the wire type sits in the top three bits of a path's opcode, 2 for FIXED
-proc fixed_wire {wire} {
-  return [expr {$wire ne "NULL" && ([$wire getOpcode 0] >> 5) == 2}]
-}
-proc freeze_wires {block} {
-  set frozen 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [fixed_wire $wire]} continue
-    set_wire_type $wire FIXED
-    incr frozen
-  }
-  return $frozen
-}
-proc thaw_wires {block} {
-  set thawed 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![fixed_wire $wire]} continue
-    set_wire_type $wire ROUTED
-    incr thawed
-  }
-  return $thawed
-}
-set drt_log ${report}_drt.log
-set drc_report ${report}_drc.rpt
 # wires across the new cells
-# a routed net's M1 or M2 wire across a new or moved cell, or the clear site beside it, can leave that
-# cell's pins without a way in once every routed net is frozen, so such signal nets are laid again too.
-# The new cells are this round's changed ones and the shift round's, whose signal pins all lie on nets
-# without wires. Clock nets keep their wires, since the trees' wires are not laid again in this round
+# in a routed database the router finds access points only for the pins of nets without wires, so a
+# routed net's M1 or M2 wire across a new or moved cell, or the clear site beside it, can leave that
+# cell's pins without a way in, and a pin of such a net that the router rips up has none (DRT-1231:
+# grp_data[482]'s SI pin in runs 006 and 011, a framer flop's SE pin in runs 012 and 013). So those signal
+# nets lose their wires too. The new cells are this round's changed ones and the shift round's, whose
+# signal pins all lie on nets without wires. Clock nets keep their wires, since the trees' wires are not
+# laid again in this round
 set new_cells $changed_insts
 foreach inst [$block getInsts] {
   if {[$inst isBlock] || [lsearch -exact $changed_insts $inst] >= 0} continue
@@ -561,56 +319,9 @@ puts "eco: [llength $new_cells] new or moved cells, [llength $crossing] signal n
 puts "eco: clock nets across them, which keep their wires: [lsort $kept]"
 puts "eco: wires of [destroy_wires $crossing] nets destroyed"
 
-# a try that still has violations after ten iterations has stalled: run 013's second try stayed at 79
-# from its third iteration to its 64th, and the frozen trial on its database at 6 from its third
-set tries 2
-set end_iteration 10
-for {set try 1} {$try <= $tries} {incr try} {
-  puts "eco: wires of [freeze_wires $block] routed nets frozen"
-  file delete -force $drc_report
-  utl::teeFileBegin $drt_log
-  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1} message]
-  utl::teeFileEnd
-  if {$failed} {
-    puts "eco: detailed route try $try stopped: $message"
-    set file [open $drt_log]
-    set retry [blocked_nets $block [read $file]]
-    close $file
-    if {![llength $retry]} {
-      error "eco: detailed route stopped with no pin without access point named in $drt_log: $message"
-    }
-  } else {
-    lassign [violation_nets $block $drc_report] count retry
-    puts "eco: detailed route try $try left $count violations on [llength $retry] signal nets"
-    if {$count == 0} break
-  }
-  if {$try < $tries} {
-    puts "eco: wires of [destroy_wires $retry] nets destroyed for another try"
-  } else {
-    puts "eco: wires of [thaw_wires $block] nets thawed"
-    set every {}
-    foreach net [$block getNets] {
-      if {[signal_net $net]} {
-        lappend every $net
-      }
-    }
-    puts "eco: wires of [destroy_wires $every] signal nets destroyed, the block is routed again from its guides"
-    detailed_route -output_drc $drc_report -verbose 1
-    lassign [violation_nets $block $drc_report] count retry
-    puts "eco: the whole route left $count violations"
-  }
-}
-puts "eco: wires of [thaw_wires $block] frozen nets marked ROUTED again"
-check_antennas
-# the database is written before extraction, which drops the router's patches
+# the detailed route of the nets without wires runs in sessions of its own (flow/eco_route.tcl): a second
+# detailed_route in one session worked from the first one's state, and its counts were not the block's.
+# In run 022's pass f, the second try and the whole route from the guides, each the second or third call
+# of the session, both reported 213 violations, with iterations of no seconds from the fourth on, while
+# the router's check of the whole route's database in a fresh session found 5
 write_db $out_db
-
-# timing after the round, from a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(ECO_SPEF_OUT)
-read_spef -corner slow $::env(ECO_SPEF_OUT)
-read_spef -corner fast $::env(ECO_SPEF_OUT)
-write_timing_report ${report}_after_timing.rpt
-write_path_reports ${report}_after
-report_design_area

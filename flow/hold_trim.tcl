@@ -154,6 +154,15 @@ dict for {run entry} $runs {
   }
 }
 
+# with no cell chosen the stage passes its database and parasitics on as they are
+if {![dict size $runs]} {
+  puts "hold trim: 0 hold cells out, none qualified; the database and parasitics pass on unchanged"
+  file copy -force $build/5_eco_func.odb $build/5_trim.odb
+  file copy -force $build/5_eco_func.spef $build/5_trim.spef
+  write_timing_report $build/5_trim_timing.rpt
+  exit
+}
+
 # each chosen cell's loads go onto its input net, and that net is routed again
 global_route -start_incremental
 set touched {}
@@ -180,9 +189,6 @@ dict for {run entry} $runs {
   lappend chosen $name
 }
 puts "hold trim: [llength $chosen] hold cells out"
-if {![llength $chosen]} {
-  error "hold trim: no hold cell qualified, so the stage would change nothing"
-}
 puts "hold trim: wires of [destroy_wires [dict values $touched]] nets destroyed"
 global_route -end_incremental
 global_connect

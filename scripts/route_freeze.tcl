@@ -1,4 +1,5 @@
-# wire freezing and rerouting helpers of the routed-database ECOs, as flow/eco.tcl defines them
+# wire freezing and rerouting helpers of the routed-database ECOs: the post-route ECO and its detailed
+# route (flow/eco.tcl, flow/eco_route.tcl), the hold trim and the functional ECO
 proc destroy_wires {nets} {
   set destroyed 0
   foreach net $nets {
@@ -218,4 +219,16 @@ proc thaw_wires {block} {
     incr thawed
   }
   return $thawed
+}
+# signal nets of two or more pins that have no wires
+proc unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted $net
+    }
+  }
+  return $unrouted
 }
