@@ -41,16 +41,24 @@ Its layout is not finished. Run 022 (`runs/022-release-1-5.rst`) rebuilt the
 block from RTL in a clean clone beside the project, with an empty HOME and
 eight threads: synthesis, floorplan, placement, the tree stage and routing
 passed (0 violations), and the post-route ECO could not route its own
-cells with every other routed net frozen. Two changes to the ECO stand
-(`flow/eco.tcl`): its shift round mends hold in the 12 um strip along the
-west edge by hold cell flavor before it adds cells (13 route violations
-left there where 699 had been), and its func round no longer sizes the tree buffers that
-drive SRAM write clock pins. With both, the func round's frozen route still
-left 213 violations, and so did its whole route from the guides, after
-which the hold trim stage stopped the build (pass 022f). Release 1.5 therefore has no final
-database, no sign-off and no release bars, and the figures in this README's
-Targets and Status are release 1.4's (run 021, build commit `4ddbc21`,
-whose RTL lacks the mend).
+cells. Two of its changes to the ECO stand (`flow/eco.tcl`): the shift
+round mends hold in the 12 um strip along the west edge by hold cell flavor
+before it adds cells, and the func round no longer sizes the tree buffers
+that drive SRAM write clock pins.
+
+Run 023 (`runs/023-release-1-5.rst`) built it again from RTL at commit
+`dbe3b7f`, in the same way, on a machine whose build folders were empty.
+The post-route ECO's detailed route now runs one try a session
+(`flow/eco_route.sh`, `flow/eco_route.tcl`), since a second detailed_route
+in one session had reported the first one's state: its first try stopped
+on a pin without an access point, and its second, with that pin's nets
+unrouted too, ended with 0 violations. The hold trim stage took out 50 hold
+cells and routed their nets clean (func setup +78.2 ps at SS, hold +8.9 ps
+at FF). The threshold recovery stage then crashed inside OpenROAD's timer,
+twice at the same point, so release 1.5 still has no final database, no
+sign-off, no own checks on its layout and no release bars, and the figures
+in this README's Targets and Status are release 1.4's (run 021, build
+commit `4ddbc21`, whose RTL lacks the mend).
 
 The ECO 1 scripts and patch (`eco/eco1.patch`, `flow/functional_eco.tcl`,
 `mk/eco.mk`) stay in the tree outside the build and CI; ECO 1 ran at commit
@@ -317,7 +325,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-At this commit (after release 1.4):
+At this commit (after release 1.4; layout figures of release 1.5 from run 023 at commit `dbe3b7f`):
 
 - closed: the `rx_framer` mend of the third-cycle rule for `rxK_data`
   (commit `a26c6d8`), with the bench's `reset_member` run testing markers in
@@ -329,10 +337,18 @@ At this commit (after release 1.4):
 - closed: the post-route ECO's shift round mends hold in the west strip by
   hold cell flavor (run 022: 510 swaps and 29 new cells where 290 new cells
   had left 1,048 route violations, 699 of them in the strip)
-- open: release 1.5's layout: the post-route ECO's func round leaves 213
-  violations with every other net frozen (run 022, pass 022f), so no final
-  database, sign-off, own checks on a layout or release bars exist for
-  the mended RTL
+- closed: the post-route ECO's detailed route, one try a session, ends
+  clean on the mended RTL's block (run 023, commit `dbe3b7f`: try 2, 0
+  violations), and the stage fails when no try does; the hold trim passes
+  its database on when no cell qualifies
+- open: release 1.5's layout: the threshold recovery stage crashes inside
+  OpenROAD's timer on run 023's trimmed database (signal 11, then an
+  assertion of the timer and signal 6, at the same point), so no final
+  database, sign-off, own checks on a layout or release bars exist for the
+  mended RTL
+- open: the ECO route's paths for violations and for the whole route from
+  the guides ran only on the flow's sample design, not on the block; the
+  hold trim's own route still runs its two tries in one session
 - open: SRAM write clock pins over the 60 ps bar at TT (release 1.4: two);
   the post-route ECO no longer sizes their drivers, and a buffer of their
   own at the tree stage (commit `6ea25a3`) was tried to the tree stage only
@@ -364,8 +380,9 @@ that build, and the commits after it change documents and one fault script):
   caught; survivor 5 (`rtl/clock_mux.v`: member 0's `test_mode` stuck at 1
   at the management clock mux's select) had no test (caught since, see
   above)
-- open: the post-route ECO writes its database even when its route leaves
-  violations (run 021a)
+- open at release 1.4: the post-route ECO wrote its database even when its
+  route left violations (run 021a); since commit `dbe3b7f` the stage fails
+  unless a try ends clean
 
 Closed at release 1.3 (run 019, commit `374234c`):
 
@@ -440,19 +457,23 @@ RTL change and is listed in run 018's record as a candidate.
   path's delay from a hold cell in the 12 um strip along the die's west
   edge going one flavor up, since that strip, full of the member ports'
   paths and hold chains, could not route new cells (run 022's record). It
-  names clock pins over 75 ps at SS and sizes no clock driver. Before its
-  detailed route every routed net is frozen (its wire marked FIXED), so the
-  router lays only the ECO's nets and the signal nets with M1 or M2 wires
-  across the new cells and never rips up a routed net. The marks go back to
-  ROUTED afterwards. In run 021 that was 416 nets without wires and 418
-  across the new cells; the first try stopped on a pin without an access
-  point (DRT-1231) and the second left no violation. In run 022's last
-  pass (022f) it was 64 and 64, and the second try left 213 violations.
+  names clock pins over 75 ps at SS and sizes no clock driver. It then
+  unroutes the signal nets whose M1 or M2 wires cross the new cells and
+  writes a database that `flow/eco_route.sh` routes in detail, one try a
+  session (`flow/eco_route.tcl`), with no wire frozen: a try that stops on
+  a pin without an access point (DRT-1231) is followed by one with that
+  pin's nets unrouted too, a try with violations by one with the
+  violations' nets unrouted, the third try routes every signal net again
+  from its guides, and the stage fails unless a try ends clean. A second
+  detailed_route in one session had reported the first one's state (run
+  022f: 213 violations, where a fresh session's check found 5). In run 023
+  it was 64 nets without wires and 64 across the new cells; the first try
+  stopped on DRT-1231 and the second ended clean.
 - The hold trim stage (`flow/hold_trim.tcl`) reads the post-route ECO's
   database and extraction, measures each mode in a session of its own and takes a hold cell out of a
   series run where setup through it at SS is under 80 ps and hold in both
   modes stays at 16 ps without it, then routes those nets with every other
-  net frozen.
+  net frozen; with no cell chosen it passes its database on unchanged.
 - The threshold recovery stage (`flow/recover.tcl`) reads the hold trim's
   database and extraction. Cells that drive no clock net and are not
   registers, clock gates or macros go one flavor up (SLVT to LVT, then LVT
@@ -518,9 +539,6 @@ condition.
   onto the spares by hand.
 - The core scan chains hold 491 and 492 flops, so a change can add at most
   8 or 9 flops to each before a chain passes 500.
-- `scripts/route_freeze.tcl` repeats the wire-freezing procedures of
-  `flow/eco.tcl`, which keeps its own copy because it is an input of
-  release 1.2's stages.
 - Hold at FF is the smallest slack in both modes: +8.2 ps in func and
   +8.1 ps in shift in run 021, the chip's 6 ps and a little more. The margin
   rests on the kit's experience that flat timing reads hold inside a block
@@ -550,10 +568,12 @@ condition.
   parasitics (commit `6ea25a3`, run 022's record); it was taken out again
   before routing. The sign-off command's clocks check counts register
   clock pins only.
-- The post-route ECO writes its database even when its detailed route
-  leaves violations (runs 021a and 022a: 1,074 and 1,048), and only the
-  sign-off command's routing and DRC checks catch them later; the hold trim
-  stage stopped run 021a first.
+- The threshold recovery stage crashes inside OpenROAD's timer on run
+  023's database, after the LVT to RVT step's slew undo, in the first
+  timing path search that follows (signal 11, then an assertion and signal
+  6 when run again).
+- The hold trim's detailed route runs two tries in one session, which is
+  how the post-route ECO's route reported stale counts in run 022.
 - The 12 um along the die's west edge hold the member ports' paths, their
   flops and about 1,500 hold cells (77% of that strip's core area in run
   022): the post-route ECO cannot add cells there, and its shift round
