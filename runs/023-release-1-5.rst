@@ -20,7 +20,9 @@ How the run was made
   session again, and every stage after it), from 10:01 to 13:45 UTC, when
   the threshold recovery stopped the build.
 - ``make build/flow/5_recover.odb THREADS=8`` then ran the threshold
-  recovery alone again in the same clone, on the same inputs.
+  recovery alone again in the same clone, on the same inputs, and
+  ``flow/recover.tcl`` ran a third time at one thread in a scratch folder
+  on copies of them.
 - Nothing else heavy ran beside the build. A trial of ``flow/eco_route.tcl``
   and ``flow/eco_route.sh`` on the flow's sample design (``gcd``, routed by
   the kit's flow scripts in a scratch folder, four threads) ran while the
@@ -107,7 +109,10 @@ second flavor step's slew undo, in the first ``find_timing_paths`` of the
 round that undoes swaps on paths below their floor. The first run ended on
 signal 11; the second on an assertion in OpenROAD's timer
 (``std::vector<sta::TableBlock<sta::Edge>*>::operator[]``: ``__n <
-this->size()``), then signal 6. The stage script is release 1.4's, which
+this->size()``), then signal 6. A third run at one thread, in a scratch
+folder on copies of the same database and parasitics, stopped at the same
+point on signal 11, so the crash does not come from the thread count. The
+stage script is release 1.4's, which
 ran through on run 021's database; what differs here is the database (50
 hold cells taken out by the trim stage, 38 in run 020's trial) and the
 swaps on it. The cause inside the timer was not looked into further, and
