@@ -89,10 +89,12 @@ proc output_slack {inst} {
   return $worst
 }
 
-# undo the swaps on a path and on the cells that load its nets, whose input pins set its drivers' delay
-proc undo_on_path {path} {
-  upvar swapped swapped
-  set undone 0
+# the cells whose swaps a path's miss can come from: those on the path and those that load its nets, whose
+# input pins set its drivers' delay. A path that the timer returns lives only until its next search or
+# netlist change (reading one after a later search crashed the timer in run 023), so paths are read
+# into cell names at once
+proc cells_of_path {path} {
+  set names {}
   foreach pin [[$path path] pins] {
     set cells [get_cells -quiet -of_objects $pin]
     set net [get_nets -quiet -of_objects $pin]
@@ -100,12 +102,21 @@ proc undo_on_path {path} {
       lappend cells {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
     }
     foreach cell $cells {
-      set name [get_full_name $cell]
-      if {![dict exists $swapped $name]} continue
-      replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
-      dict unset swapped $name
-      incr undone
+      lappend names [get_full_name $cell]
     }
+  }
+  return $names
+}
+
+# undo the swaps among the named cells
+proc undo_cells {names} {
+  upvar swapped swapped
+  set undone 0
+  foreach name $names {
+    if {![dict exists $swapped $name]} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+    dict unset swapped $name
+    incr undone
   }
   return $undone
 }
@@ -165,16 +176,22 @@ foreach {from to} $next_flavor {
 
   # undo on the paths that fell below the setup floor or below the hold they had at FF
   for {set round 1} {$round <= 20} {incr round} {
-    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {$floor - 0.01}]]
-    lappend paths {*}[find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max [expr {min($hold_before, $chip_hold_margin) - 0.01}]]
-    if {![llength $paths]} break
-    set undone 0
-    foreach path $paths {
-      incr undone [undo_on_path $path]
+    # each search frees the paths of the one before it, so a search's paths are read before the next
+    set path_cells {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$floor - 0.01}]] {
+      lappend path_cells [cells_of_path $path]
     }
-    puts "recover: round $round, [llength $paths] endpoints below their floor, $undone swaps undone"
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {min($hold_before, $chip_hold_margin) - 0.01}]] {
+      lappend path_cells [cells_of_path $path]
+    }
+    if {![llength $path_cells]} break
+    set undone 0
+    foreach names $path_cells {
+      incr undone [undo_cells $names]
+    }
+    puts "recover: round $round, [llength $path_cells] endpoints below their floor, $undone swaps undone"
     if {!$undone} {
       error "recover: endpoints below their floor with no swapped cell on or beside their paths"
     }
@@ -199,15 +216,27 @@ for {set round 1} {$round <= 10} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max [expr {$hold_target - 0.01}]]
   if {![llength $paths]} break
-  set held {}
+  # each path's cells in the order tried below, read before any cell is replaced
+  set path_cells {}
   foreach path $paths {
     set pins [[$path path] pins]
-    set capture [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+    set names {}
     foreach pin [lreverse $pins] {
       set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} continue
-      set name [get_full_name $cell]
+      if {[llength $cell]} {
+        lappend names [get_full_name $cell]
+      }
+    }
+    lappend path_cells [list [get_full_name [get_cells -of_objects [lindex $pins 0]]] $names]
+  }
+  set npaths [llength $paths]
+  set paths {}
+  set held {}
+  foreach entry $path_cells {
+    lassign $entry capture names
+    foreach name $names {
       if {$name eq $capture || [dict exists $held $name]} continue
+      set cell [get_cells $name]
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
       set parts [flavor_of $master]
@@ -230,7 +259,7 @@ for {set round 1} {$round <= 10} {incr round} {
     puts "recover: hold round $round, $slow_held swaps undone for the slew at their loads"
   }
   if {![dict size $held]} {
-    puts "recover: [llength $paths] endpoints below $hold_target ps of hold at FF with no cell left to slow"
+    puts "recover: $npaths endpoints below $hold_target ps of hold at FF with no cell left to slow"
     break
   }
   if {[worst_setup] < $floor - 0.05} {
@@ -240,7 +269,7 @@ for {set round 1} {$round <= 10} {incr round} {
     puts "recover: hold round $round undone, setup fell below the floor"
     break
   }
-  puts "recover: hold round $round, [llength $paths] endpoints below $hold_target ps at FF, [dict size $held] cells one flavor up"
+  puts "recover: hold round $round, $npaths endpoints below $hold_target ps at FF, [dict size $held] cells one flavor up"
 }
 puts [format "recover: worst setup %.1f ps at SS, worst hold %.1f ps at FF" [worst_setup] [worst_hold_fast]]
 
