@@ -6,64 +6,80 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 57,584 standard cells (taps and fill aside) and 12
+group. The block contains 58,032 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.4 of the block, the next full build from RTL after
-release 1.2, built from commit 4ddbc21 by run 021, recorded in
-*Run 021: release 1.4*, called the run record below. Its outline, ports, pin
-order, clocks, modes, floorplan and budgets are those of release 1.2. It
-differs from release 1.3 in four ways:
+This is release 1.5 of the block, built from RTL by run 024, recorded in
+*Run 024: release 1.5*, called the run record below. It is release 1.4's
+RTL with one mend in ``rx_framer`` (commit a26c6d8): a member takes
+``rxK_data`` from the third ``clk_rxK`` cycle after its reset pin rises
+(*Aralia-FOHT specification*, section Resets), and no longer starts its
+frame search on a marker in a word presented while its early reset was
+still high. Its outline, ports, pin order, clocks, modes, floorplan, grid
+and budgets are those of release 1.4, which differed from release 1.3 in
+four ways that release 1.5 keeps:
 
 - ECO 1 is in the RTL: RPF clears only at the second of two consecutive good
   overhead checks (*Aralia-FOHT specification*, section Overhead unit, RPF
   from ECO 1), as in release 1.3;
 - each SRAM's read clock passes through a clock gate of its own (see Read
-  clock gates), which cuts the block's power on the sign-off workload from
-  132.6 to 110.4 mW;
+  clock gates), which cut the block's power on the sign-off workload from
+  132.6 mW in release 1.2 to 110.4 mW;
 - 64 groups of spare cells stand on a regular grid, so that a later change
   can be made in the metal layers (see Spare cells);
 - the M6 straps are 0.416 um wide, a width of the kit's M6 width table, with
   bar vias from M6 to M7 (see Power).
 
+The post-route ECO differs from release 1.4's: its shift round mends hold
+in the 12 um strip along the west edge by hold cell flavor before it adds
+cells, its func round sizes no clock driver, and its detailed route runs
+one try a session (``flow/eco_route.sh``, ``flow/eco_route.tcl``; see Hold
+margin and Known weaknesses).
+
 The figures in these notes, the views, the reports and the routed picture
-come from run 021, which built release 1.4 in a clean clone with ``make
-signoff`` and then ran the release bars on the same build. The RTL since
-holds one mend (*Aralia-FOHT specification*, section Resets: a member takes
-``rxK_data`` from the third cycle after its reset pin rises), and the
-post-route ECO's scripts have changed (it mends shift hold along the west
-edge by hold cell flavor and sizes no clock driver); no layout of that RTL
-is finished yet (run 022's record). The block's
-database is ``build/flow/6_final.odb``. Release 1.3 (commit 374234c, run 019)
-was ECO 1 on release 1.2's routed database (commit 4737a70, run 018); both,
-release 1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run
-015) stay buildable from their commits with their records.
+come from run 024. A clean clone of commit dbe3b7f built the block with
+eight threads from synthesis to the hold trim stage; the build went on
+from the threshold recovery at commit e8c6b8b, whose recovery script no
+longer reads a timing search's paths after a later search (which crashed
+OpenROAD's timer in run 023), with ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8``, and the release bars ran on the same build after it. The
+block's database is ``build/flow/6_final.odb``. Release 1.4 (commit
+4ddbc21, run 021) and release 1.3 (commit 374234c, run 019), which was
+ECO 1 on release 1.2's routed database (commit 4737a70, run 018), release
+1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run 015)
+stay buildable from their commits with their records.
 
 Sign-off status
 ---------------
 
-In run 021 ``make signoff`` gave SIGNOFF PASS with 29 checks passed, and the
-project's own checks all passed except the clock report, whose macro clock
-pin slew item fails on two SRAM write clock pins (84.0 and 63.0 ps at TT
-against 60 ps; see Read clock gates and write clocks). The release bars on
-the same build (``signoff run --release``) failed the faults check: the
-fault ``clock_leaf_downsized`` plants a bad clock leaf and expects the clock
-report to fail on it, which it cannot judge while the clock report already
-fails without the fault; the other two faults that failed were a fault
-script that the spare cells broke and a run started before the views it
-needed were written (run record, section Verdict). Release 1.4 is
-therefore not signed off at its release bars, and the macro clock pin slew
-is open.
+In run 024 ``make signoff`` gave SIGNOFF PASS with 29 checks passed, and
+the project's own checks all passed except the clock report, whose macro
+clock pin slew item fails on three SRAM write clock pins (``u_sram_m0_l1``
+81.8 ps, ``u_sram_m0_l0`` 80.7 ps and ``u_sram_m1_l2`` 70.7 ps at TT against
+60 ps; see Read clock gates and write clocks). The block's own static drop
+on VSS, 1.03%, passes the sign-off command's limit of 2% but is 0.03 points
+over the block's share of 1.0% (see Power).
+
+The release bars on the same build (``signoff run
+signoff/aralia_foht.toml --release``) gave SIGNOFF FAIL with 29 checks
+passed and ``faults`` failed: seven of its eight planted faults were
+caught, and ``clock_leaf_downsized`` was an error, because its command,
+``make clock-report``, fails without the fault. That fault plants a bad
+clock leaf and expects the clock report to fail on it, which cannot be
+judged while the clock report fails on the write clock pins. The record
+check passed (16 of 16). Release 1.5 is therefore not signed off at its
+release bars, and the macro clock pin slew is open.
 
 ECO 1 and the next change
 -------------------------
 
 ECO 1 is part of the RTL from release 1.4 on, so ``rtl/overhead_unit.v``
 holds the new register ``u_overhead_unit.good_before`` and the changed RPF
-logic, and the block's function is that of release 1.3. Release 1.3's
+logic, and the block's function is that of release 1.3 but for release
+1.5's mend of the member reset in ``rx_framer``. Release 1.3's
 record of the ECO on release 1.2's database stays in *Run 019: ECO 1 and
 release 1.3* and in ``eco/eco1.patch``.
 
@@ -80,30 +96,39 @@ Spare cells and Known weaknesses).
 Hold margin
 -----------
 
-The block meets hold at FF with at least 6 ps to spare in both modes: +8.2 ps
-in ``func`` and +8.1 ps in ``shift`` in the sign-off command's figures (see
+The block meets hold at FF with at least 6 ps to spare in both modes: +8.6 ps
+in ``func`` and +9.3 ps in ``shift`` in the sign-off command's figures (see
 Timing at sign-off). Every hold repair of the flow works to its own margin
 plus this chip margin of 6 ps (``chip_hold_margin`` in ``flow/settings.tcl``).
 The reason is the chip's flat timing: with the kit, a chip that times a
 block flat, with the block's netlist and parasitics among its own, has read
 hold inside the block 4 to 6 ps worse than the block's own timing does. The
 margin lets such a chip meet hold inside the block without an ECO of it. A
-chip whose flat timing reads hold inside the block more than 8.1 ps worse
+chip whose flat timing reads hold inside the block more than 8.6 ps worse
 than the block's own timing must have the block repaired.
 
-The hold cells are the kit's delay cell HB4xp67 (4,812 of them),
+The hold cells are the kit's delay cell HB4xp67 (4,446 of them),
 bought where the hold need arises: the scan chains follow the clock tree's
 leaves, and each SRAM's write clock pin is clocked one tree stage ahead of
 its nearest leaf (see Clock trees and Scan). The hold repairs place
-them as SLVT cells (HB4xp67_SL). A hold trim stage (``flow/hold_trim.tcl``)
-then takes out, one at a time, hold cells of a series run where setup
-through them at SS is under 80 ps and hold in both modes stays at 16 ps
-without them, because the repairs on placement parasitics buy more hold on
-long port wires than the routed paths need (37 hold cells in run 021). The
-threshold recovery stage (``flow/recover.tcl``) then moves hold cells and
-other non-clock cells with at least 100 ps of setup slack at SS one flavor up
-on the routed database, without new wires. In run 021 it left 3,343 hold cells as HB4xp67_R, 920 as HB4xp67_L and
-549 as HB4xp67_SL (``runs/021/power_groups_workload.rpt``).
+them as SLVT cells (HB4xp67_SL). On the routed database the post-route
+ECO mends what is left below 9 ps at FF. Its shift round first moves hold
+cells on those paths within 12 um of the west edge one flavor up (SL to L,
+L to R), which keeps their footprints and their wires, and adds hold cells
+only for what the swaps leave, because that strip holds the member ports'
+input paths with their flops and hold chains, and new cells there left the
+ECO's detailed route with violations (*Run 021: release 1.4*, section Write
+clock buffers). In run 024 the shift round
+made 510 swaps in three rounds and added 29 hold cells. A hold trim stage
+(``flow/hold_trim.tcl``) then takes out, one at a time, hold cells of a
+series run where setup through them at SS is under 80 ps and hold in both
+modes stays at 16 ps without them, because the repairs on placement
+parasitics buy more hold on long port wires than the routed paths need (50
+hold cells in run 024). The threshold recovery stage (``flow/recover.tcl``)
+then moves hold cells and other non-clock cells with at least 100 ps of
+setup slack at SS one flavor up on the routed database, without new wires.
+In run 024 it left 2,963 hold cells as HB4xp67_R, 941 as HB4xp67_L and 542
+as HB4xp67_SL (``runs/024/power_groups_workload.rpt``).
 
 Hand-off views
 --------------
@@ -150,7 +175,8 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 021 it passed all 40 of its items (``runs/021/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 024 it passed all
+40 of its items (``runs/024/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +209,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 021 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/021/check_views_selftest.rpt``).
+read. In run 024 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/024/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -207,14 +233,15 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 59.15% of the core (``runs/021/cell_share.rpt``).
+Cells, taps and macros fill 59.03% of the core (``runs/024/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-018's abstract (``build/flow/views/aralia_foht.lef``).
+024's abstract (``build/flow/views/aralia_foht.lef``), which keeps release
+1.2's pins.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +312,7 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
 to a member, which ends at x = 80.77 um. Their places are those of release
-1.2 (``build/flow/6_final.def`` of run 021).
+1.2 (``build/flow/6_final.def`` of run 024).
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +387,7 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/021/clock_report.rpt``). The macro pins count among the sinks,
+SPEF (``runs/024/clock_report.rpt``). The macro pins count among the sinks,
 ``rclk`` behind its read gate.
 
 .. list-table::
@@ -373,47 +400,48 @@ SPEF (``runs/021/clock_report.rpt``). The macro pins count among the sinks,
      - Skew (ps)
    * - ``clk_core``
      - 3,942 (12)
-     - 257
-     - 255.7 to 328.7, mean 280.9
-     - 73.0
+     - 260
+     - 249.0 to 312.2, mean 272.6
+     - 63.2
    * - ``clk_rx0``
      - 1,622 (3)
-     - 88
-     - 170.0 to 217.2, mean 188.4
-     - 47.2
+     - 86
+     - 166.5 to 209.1, mean 186.8
+     - 42.6
    * - ``clk_rx1``
      - 1,622 (3)
-     - 84
-     - 165.3 to 203.3, mean 185.2
-     - 38.0
+     - 87
+     - 167.3 to 215.3, mean 187.9
+     - 48.0
    * - ``clk_rx2``
      - 1,622 (3)
-     - 85
-     - 163.2 to 207.3, mean 186.5
-     - 44.1
+     - 90
+     - 167.9 to 208.5, mean 188.9
+     - 40.7
    * - ``clk_rx3``
      - 1,622 (3)
-     - 105
-     - 189.1 to 228.4, mean 206.8
-     - 39.3
+     - 99
+     - 190.5 to 236.5, mean 214.8
+     - 46.0
    * - ``clk_mgmt``
      - 622 (0)
-     - 43
-     - 188.5 to 200.8, mean 195.4
-     - 12.3
+     - 44
+     - 188.7 to 199.1, mean 194.2
+     - 10.4
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit.
 Register clock pin slew at TT is at most 35.1 ps against a limit of 60 ps
-(the sign-off command's clocks check), and macro clock pin slew at TT at most
-84.0 ps, two write clock pins over ps against the same limit (the block's clock report).
+(the sign-off command's clocks check). Macro clock pin slew at TT is at most
+81.8 ps, and three write clock pins are over the same limit (the block's
+clock report; see Read clock gates and write clocks).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
 database the sign-off command found the mean arrival of ``scan_clk`` at its
-port registers at 325.7 ps at FF, 385.1 ps at TT and 498.1 ps at SS. No clock report of ``shift`` was made on
-the final database.
+port registers at 304.3 ps at FF, 363.3 ps at TT and 475.4 ps at SS. No
+clock report of ``shift`` was made on the final database.
 
 Read clock gates and write clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,30 +464,34 @@ where no net of the path brings ``rclk`` within 5 ps of the leaf's register
 arrival at SS it adds a clock buffer ahead of the gate, so that the macro pin
 keeps the arrival of an ungated pin on that leaf (``flow/cts.tcl``, section
 read gates). The gate enables close the lockstep read loop, and the risk
-report holds them as a group of their own: +193.8 ps at SS
-(``runs/021/risk_report.rpt``).
+report holds them as a group of their own: +213.0 ps at SS
+(``runs/024/risk_report.rpt``).
 
 Each SRAM's write clock pin hangs one stage ahead of the member tree's leaf
 nearest to it, where the clock comes at about the tree's earliest arrival.
 The macro wants 50 ps of hold on every input, and all its inputs but the read
 address and enable are written on the member clock, so the earlier write
 clock takes a stage's delay off their hold need. The pin sits at the far end
-of a long net of the tree, and the post-route ECO sizes that net's driver up
-where the pin's transition is over the bar. Two write clock pins stay over
-the 60 ps bar at TT (see the table and Known weaknesses).
+of a long net of the tree, whose transition the wire sets, and the
+post-route ECO sizes no clock driver (see Known weaknesses). Three write
+clock pins are over the 60 ps bar at TT: ``u_sram_m0_l1`` at 81.8 ps,
+``u_sram_m0_l0`` at 80.7 ps and ``u_sram_m1_l2`` at 70.7 ps.
 
-.. list-table:: Macro clock pins at TT (``runs/021/clock_report.rpt``)
+.. list-table:: Macro clock pins at TT (``runs/024/clock_report.rpt``)
    :header-rows: 1
 
    * - Pins
      - Arrival at TT against the leaf's registers
      - Slew at TT
    * - 12 ``rclk``, behind their read gates
-     - 1.3 to 16.3 ps earlier than the mean of their leaf's registers; gate delay 33.3 to 38.5 ps
-     - 36.2 to 37.5 ps
+     - from 1.2 ps later (``u_sram_m0_l0``) to 23.7 ps earlier
+       (``u_sram_m1_l0``) than the mean of their leaf's registers; gate
+       delay 33.2 to 37.9 ps
+     - 36.2 to 37.3 ps
    * - 12 ``wclk``, one stage ahead of their leaves
-     - 16.5 to 28.7 ps earlier than the mean of their leaf's registers
-     - 44.3 to 84.0 ps; ``u_sram_m0_l2`` 84.0 ps and ``u_sram_m3_l0`` 63.0 ps over the 60 ps bar
+     - 14.2 to 33.3 ps earlier than the mean of their leaf's registers
+     - 40.4 to 81.8 ps; ``u_sram_m0_l1`` 81.8 ps, ``u_sram_m0_l0`` 80.7 ps
+       and ``u_sram_m1_l2`` 70.7 ps over the 60 ps bar
 
 Port budgets
 ~~~~~~~~~~~~
@@ -508,9 +540,9 @@ clock's registers at every corner of the session. Macros and clock gates are
 left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
-names its own reference register: each clock's ``-reference_pin`` in the files of run 021 is a register
-of that clock chosen so at that corner, and a chip must read the SDC file of
-the corner it times.
+names its own reference register: each clock's ``-reference_pin`` in the
+files of run 024 is a register of that clock chosen so at that corner, and
+a chip must read the SDC file of the corner it times.
 
 An input delay is therefore the time from the clock's arrival at the
 reference register to the data's arrival at the port. An output delay is the
@@ -527,24 +559,25 @@ The clock arrival at every register on a port path is held within 5% of the
 clock period of the mean at every corner, which lets the reference register
 stand for all of them.
 
-.. list-table:: Port register spread (sign-off command, clocks check, run 021)
+.. list-table:: Port register spread (sign-off command, clocks check, run 024)
    :header-rows: 1
 
    * - Clock
      - Spread
      - Limit
    * - ``clk_core``
-     - 43.7 ps at SS, 44.2 ps at TT, 45.6 ps at FF
+     - 35.3 ps at SS, 37.1 ps at TT, 39.6 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 20.1 ps (``clk_rx3`` at SS)
+     - at most 25.2 ps (``clk_rx1`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.9 ps at SS, 4.7 ps at TT, 4.8 ps at FF
+     - 4.4 ps at SS, 4.3 ps at TT, 4.9 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 53.3 ps at SS, 38.3 ps at TT, 38.7 ps at FF
+     - 60.7 ps at SS, 45.6 ps at TT, 38.7 ps at FF
      - 500 ps
+
 The reset pins have no budget of their own in either mode. The constraints
 give each a zero input delay against its domain's clock (``scan_clk`` in
 ``shift``), bound the path from the pin to the first stage of its
@@ -556,8 +589,8 @@ Timing at sign-off
 ~~~~~~~~~~~~~~~~~~
 
 The sign-off command timed both modes on extracted parasitics with 5% on-chip
-variation on cells and nets and 10% on the macros (its slack check, run
-record, section Verdict).
+variation on cells and nets and 10% on the macros (its slack check in run
+024; the run record).
 
 .. list-table::
    :header-rows: 1
@@ -570,28 +603,29 @@ record, section Verdict).
      - Hold TT
      - Hold FF
    * - ``func``
-     - +63.5 ps
-     - +184.2 ps
-     - +243.2 ps
-     - +43.7 ps
-     - +24.9 ps
-     - +8.2 ps
+     - +66.2 ps
+     - +185.0 ps
+     - +242.5 ps
+     - +39.5 ps
+     - +21.5 ps
+     - +8.6 ps
    * - ``shift``
-     - +379.6 ps
-     - +448.6 ps
-     - +485.5 ps
-     - +30.2 ps
-     - +16.7 ps
-     - +8.1 ps
+     - +376.3 ps
+     - +444.6 ps
+     - +482.3 ps
+     - +25.7 ps
+     - +15.1 ps
+     - +9.3 ps
 
 ``func`` setup is worst on a feed-through input's path to its first-stage
-register, from ``ft_in[336]`` at SS and from ``ft_in[244]`` at TT and FF. ``func`` hold
-at FF is worst inside member 0, from
-``g_member[0].u_rx_framer.rot_data[154]`` to
-``g_member[0].u_deskew_write.word_data[154]``, and ``shift`` hold at FF from
-``g_member[0].u_deskew_write.word_data[88]`` to the SI pin of
-``word_data[98]``. The worst slew is 0.296 ns at SS, at the SI pin of
-``g_member[1].u_rx_framer.rx_word[102]``, against a limit of 0.32 ns.
+register, from ``ft_in[352]`` at SS and from ``ft_in[256]`` at TT and FF.
+``func`` hold is worst inside member 3 at every corner, from
+``g_member[3].u_rx_framer.delay_3[11]`` to
+``g_member[3].u_rx_framer.delay_4[11]``, and ``shift`` hold at FF from
+``g_member[1].u_deskew_write.word_marker[16]`` to the SI pin of
+``g_member[1].u_deskew_write.word_marker[23]``. The worst slew is 0.294 ns
+at SS, at the D pin of ``u_feedthrough.first_stage[251]``, against a limit
+of 0.32 ns.
 
 Resets
 ------
@@ -698,12 +732,12 @@ chain's last flop and toggles with that register's function.
      - 311, 311
 
 The lengths, 11,028 flops in all with the 128 spare flops, are those of the
-tree stage's chain report of run 021 (``build/flow/4_cts_scan.rpt``). Every
+tree stage's chain report of run 024 (``build/flow/4_cts_scan.rpt``). Every
 ``SDFH`` has only a QN output, so a chain of odd length returns its input
 inverted. The shift simulation of the final netlist (``make scan-shift``)
 measured every chain at its reported length with no mismatch
 (``build/flow/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
-chains``) in run 021.
+chains``) in run 024.
 
 The shift constraints drop the hold check from registers to scan flops' D
 pins, because no scan flop samples D while ``scan_en`` is 1. ``make
@@ -737,7 +771,7 @@ them before global placement (``flow/floorplan.tcl``,
 ``scripts/spare_place.tcl``). Each spare flop is clocked from the nearest
 leaf of its group's clock and stitched into that domain's chain.
 
-.. list-table:: Spare-cell map (``runs/021/spare_map.rpt`` gives each group's place and each flop's leaf)
+.. list-table:: Spare-cell map (``runs/024/spare_map.rpt`` gives each group's place and each flop's leaf)
    :header-rows: 1
 
    * - Groups
@@ -760,9 +794,10 @@ leaf of its group's clock and stitched into that domain's chain.
      - x = 93.4 and 102.3, y = 131.8
      - next to the register port
 
-Every spare
-flop is on the leaf of its own clock nearest to it, at most 18.7 um
-away (``make spare-map`` fails when a flop is on any other leaf). A change
+Every spare flop is on a leaf of its own clock at most 17.0 um away, the
+nearest leaf but for the two flops of ``spare_rx2[4]``, whose leaf is 1.2
+um farther than the nearest (``make spare-map`` fails when a flop's leaf
+is more than 2 um farther than the nearest leaf of its clock). A change
 that uses a spare flop takes it out of its chain by reconnecting the chain
 around it, or keeps it on the chain with its data input moved from the tie
 cell to the new logic.
@@ -782,8 +817,9 @@ pins) and M1 rails with M2 followpins. Where an M6 strap crosses an M7 strap
 of its rail, the via array from M6 to M7 is drawn as bars of the kit's
 0.032 x 0.544 um cut class, which span the M7 strap, because the kit's rule
 V6.M7.AUX.2 wants every V6 cut as wide as its M7 wire; arrays where an M6
-strap ends inside an M7 strap keep square cuts. The sign-off command's DRC of run 021 found no V6.M7.AUX.2 marker
-(8,113 in run 018 and 2,166 in run 017).
+strap ends inside an M7 strap keep square cuts. The sign-off command's DRC
+of run 024 found no V6.M7.AUX.2 marker in the windows it ran on, as in run
+021 (8,113 in run 018 and 2,166 in run 017).
 
 The chip's grid must join the M7 straps where the IR analysis fed them.
 ``scripts/power_sources.tcl`` takes the chip's M8 straps to run east to west,
@@ -814,18 +850,17 @@ A chip grid that joins the straps less densely, or at other places, changes
 the block's drop, which must then be analyzed again with those points
 (``make ir-report`` with ``FEED_STRIDE`` or ``CHIP_PITCH``). Fed at one M7
 strap in four of each rail, the feed pattern of release 1.1 (96 and 91
-points), the block drops 1.22% on VDD and 1.38% on VSS.
+points), release 1.2's block dropped 1.22% on VDD and 1.38% on VSS (run
+018); that pattern was not analyzed again for release 1.4 or 1.5.
 
 The limit of 2% of the supply holds from the chip's supply to the block's
 cells, and the drops of the chip's grid and the block's grid add. The
-block's own drop is held to 1.0% on each rail, so that the chip's grid down
-to the feed points keeps at least 1.0%. The block's drop was found by the
-sign-off command's ir check of run 021 with ideal supplies at the feed points
-above, at the power of the bench workload at TT (110.4 mW in its power check,
-in which each SRAM is assumed to draw 3 mW on top of its typical-view power).
-
-.. list-table::
-   :header-rows: 1
+block's own drop is held to 1.0% on each rail (*Aralia-FOHT
+specification*, section Power grid), so that the chip's grid down to the
+feed points keeps at least 1.0%. The block's drop was found by the sign-off command's ir check of
+run 024 with ideal supplies at the feed points above, at the power of the
+bench workload at TT (110.4 mW in its power check, in which each SRAM is
+assumed to draw 3 mW on top of its typical-view power).
 
 .. list-table::
    :header-rows: 1
@@ -836,22 +871,35 @@ in which each SRAM is assumed to draw 3 mW on top of its typical-view power).
      - Block's own drop
      - Left for the chip's grid
    * - VDD
-     - 3.15 mV
-     - ``clkbuf_regs_0_clk_core`` (68.3, 81.8 um)
-     - 0.45% (estimate)
-     - 1.55%
+     - 3.33 mV
+     - ``clkload307`` (62.3, 146.1 um)
+     - 0.48% (estimate)
+     - 1.52%
    * - VSS
-     - 4.94 mV
-     - ``clkbuf_4_8__f_core_clk_regs`` (57.1, 88.6 um), in the SRAM column
-     - 0.71% (estimate)
-     - 1.29%
+     - 7.22 mV
+     - ``clkbuf_4_1__f_core_clk_regs`` and ``clkbuf_4_0__f_core_clk_regs``
+       (57.1, 61.0 um), in the SRAM column
+     - 1.03% (estimate)
+     - 0.97%
+
+The block's VSS drop is 0.03 points over its 1.0% share, so the chip's grid
+keeps 0.97% on VSS, not 1.0%. The cause is in the block's grid: the core
+grid has no VSS M5 strap between x = 54.08 um, the last strap of the SRAM
+grid over lane 0, and x = 59.05 um, so the west ends of the rows in the pin
+channel between lanes 0 and 1 are fed by their M2 rails from the east
+only. Two core clock buffers, ``clkbuf_4_0__f_core_clk_regs`` and
+``clkbuf_4_1__f_core_clk_regs``, stand together at that end of member 2's
+band, in the two rows that share the VSS rail at y = 61.02 um. In run 021
+the worst VSS point was one core clock buffer at the same x (4.94 mV,
+0.71%). The grid is not changed in release 1.5. The VDD drop stays within
+its share.
 
 The figures are estimates, since the SRAMs' power rests on their typical
 view. Release 1.2's ir report (``runs/018/ir_power_run018.rpt``, ``make
 ir-report``) split its drop by layer, tile and region: the M7 straps carried
 about 2 to 3 mV of the worst drop over the SRAMs, the SRAMs' M5 straps 0.4 to
 1.4 mV and the via stacks from M5 to the M2 followpins up to 1.4 mV under the
-standard cells. That split was not made again for release 1.4.
+standard cells. That split was not made again for release 1.4 or 1.5.
 
 Power on the workload and on its steady-state window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -863,12 +911,12 @@ members are aligned at full rate (``make power-window`` finds the window's
 times). ``make power-groups`` splits each figure by group. Both rest on the
 macro's typical view, with 3 mW added for each SRAM, and are estimates.
 
-.. list-table:: Power at TT by group, mW (``runs/021/power_groups_workload.rpt``, ``runs/021/power_groups_window.rpt``)
+.. list-table:: Power at TT by group, mW (``runs/024/power_groups_workload.rpt``, ``runs/024/power_groups_window.rpt``)
    :header-rows: 1
 
    * - Group
-     - Workload, release 1.4
-     - Window, release 1.4
+     - Workload, release 1.5
+     - Window, release 1.5
      - Workload, release 1.2 (run 018)
    * - SRAM read clock pins
      - 11.9
@@ -883,7 +931,7 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      - 36.0
      - 36.0
    * - SRAM macros, other pins
-     - 1.9
+     - 2.0
      - 2.3
      -
    * - registers
@@ -891,8 +939,8 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      - 16.5
      -
    * - clock trees and clock gates
-     - 9.7
-     - 10.3
+     - 9.8
+     - 10.4
      -
    * - hold cells and other logic
      - 12.9
@@ -904,7 +952,7 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      - 132.6
 
 On the window, release 1.2's final database (run 018's) measured 135.1 mW
-with the same configuration, so release 1.4 draws 11.4 mW less there and
+with the same configuration, so release 1.5 draws 11.4 mW less there and
 22.2 mW less on the workload. On the window the members are aligned at full
 rate and the macros read in about two core cycles of three, so the read gates save
 less than on the workload.
@@ -914,7 +962,7 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/021/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/024/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
@@ -930,26 +978,26 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
 .. list-table::
    :header-rows: 1
 
-.. list-table::
-   :header-rows: 1
-
    * - Member K
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 89.7 ps, 21.1 ps
-     - 109.7 ps, 30.9 ps
+     - 100.8 ps, 29.2 ps
+     - 112.3 ps, 23.3 ps
    * - 1
-     - 108.8 ps, 39.5 ps
-     - 107.2 ps, 22.6 ps
+     - 101.3 ps, 31.2 ps
+     - 109.9 ps, 26.7 ps
    * - 2
-     - 87.2 ps, 22.4 ps
-     - 108.3 ps, 27.8 ps
+     - 186.1 ps, 115.8 ps
+     - 109.7 ps, 33.1 ps
    * - 3
-     - 95.2 ps, 40.1 ps
-     - 107.9 ps, 25.6 ps
+     - 88.6 ps, 19.1 ps
+     - 162.2 ps, 71.4 ps
 
-All eight buses are within both limits.
+All eight buses are within both limits. One bit each sets the larger
+figures of write pointer 2 (``g_member[2].u_deskew_write.gray[4]``, 186.1
+ps) and read pointer 3 (``g_member[3].u_deskew_write.rptr_gray_async[0]``,
+162.2 ps); no other bit takes more than 112.3 ps.
 
 Estimates
 ---------
@@ -986,8 +1034,8 @@ Known weaknesses
   metal-only change must map its logic onto the spares by hand.
 - The core chains hold 491 and 492 flops, so a change can add at most 8 or
   9 flops to each before a chain passes 500 flops.
-- Hold at FF is the smallest slack in both modes: +8.2 ps in
-  ``func`` and +8.1 ps in ``shift`` (see Hold margin).
+- Hold at FF is the smallest slack in both modes: +8.6 ps in
+  ``func`` and +9.3 ps in ``shift`` (see Hold margin).
 - The tree stage repairs hold on parasitics estimated from placement, which
   undercount long port wires and overcount the hold that the routed
   feed-through inputs need; the hold trim stage takes the surplus back where
@@ -996,34 +1044,47 @@ Known weaknesses
 - The post-route ECO repairs hold before its own detailed route, whose new
   wires can take a few ps off; the threshold recovery's hold pass mends what
   is left below 8 ps at FF by moving a cell one flavor up.
-- The post-route ECO's detailed route lays only the nets of the cells it
-  changed and the signal nets whose M1 or M2 wires cross those cells, with
-  every other routed net frozen.
+- The post-route ECO's detailed route runs one try a session
+  (``flow/eco_route.sh``, ``flow/eco_route.tcl``). Its first tries lay the
+  nets without wires, those of the cells that both rounds added or changed
+  and the signal nets whose M1 or M2 wires crossed those cells; a try that
+  stops on a pin without an access point, or ends with violations, is
+  followed by one with those nets unrouted too, the third try lays every
+  signal net but the clock nets again from its guides, and the stage fails
+  unless a try ends clean. In run 024 the first try stopped on a pin without
+  an access point and the second was clean; the paths for violations and for
+  a whole route have run only on the flow's sample design. The hold trim
+  stage's own route still runs up to two tries in one session (its first was
+  clean in run 024).
 - The members' scan paths scale from FF to SS unlike the core's; the tree
   stage balances the scan clock on placement parasitics, with the core
   tree's mean as the target.
-- Two SRAM write clock pins are over the 60 ps bar for macro clock pins at
-  TT (``u_sram_m0_l2`` 84.0 ps and ``u_sram_m3_l0`` 63.0 ps in run 021). Each write clock pin hangs one stage ahead of its leaf at
-  the end of a long tree net, whose transition the wire sets, so the
-  post-route ECO's sizing of the net's driver does not bring it under. A
-  clock buffer of its own beside each macro brought every pin under 40 ps at
-  the tree stage (run 021a), but moved the shift hold repair to the
-  post-route ECO, whose route could not lay the new cells at the west edge
-  (run record, section Write clock buffers).
-- The same sizing routes the driver's net again, which moves the other
-  leaves on it: ``clk_rx0``'s skew rose from 37.7 ps at detailed route to
-  56.6 ps in run 018 that way (run 020's record traced it).
-- The block's own static IR drop (0.45% on VDD and 0.71% on VSS in run 021) rests on the SRAMs' typical
-  view with 3 mW added for each SRAM and is an estimate.
+- Three SRAM write clock pins are over the 60 ps bar for macro clock pins
+  at TT (``u_sram_m0_l1`` 81.8 ps, ``u_sram_m0_l0`` 80.7 ps and
+  ``u_sram_m1_l2`` 70.7 ps in run 024). Each write clock pin hangs one stage
+  ahead of its leaf at the end of a long tree net, whose transition the
+  wire sets. The post-route ECO sizes no clock driver: a larger driver is
+  moved by legalization and its nets are routed again, which moves the
+  other leaves on them (``clk_rx0``'s skew rose from 37.7 ps at detailed
+  route to 56.6 ps in run 018 that way, as run 020's record traced), so its
+  func round only names the clock pins over 75 ps at SS in its log. A clock
+  buffer of its own beside each macro brought every pin under 40 ps at the
+  tree stage (run 021a), but moved the shift hold repair to the post-route
+  ECO, whose route could not lay the new cells at the west edge (*Run 021:
+  release 1.4*, section Write clock buffers).
+- The block's own static IR drop on VSS, 1.03% in run 024, is over its
+  1.0% share, so the chip's grid keeps 0.97% on VSS (see Power); the grid
+  is not changed in release 1.5. Both rails' drops (0.48% on VDD) rest on
+  the SRAMs' typical view with 3 mW added for each SRAM and are estimates.
 - The threshold recovery spends the setup slack of the member domains and
   ``clk_mgmt`` at SS, which no target asks for but a later change may want
-  (see the risk report, ``runs/021/risk_report.rpt``).
+  (see the risk report, ``runs/024/risk_report.rpt``).
 
 The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's windows (run 021).
-- The DRC's 30,480 markers in rules that stock blocks also break were not
-  judged (40,709 in release 1.2's run 018).
+- The DRC deck ran on 48 of the die's 238 windows (run 024).
+- The DRC's 30,449 markers in 15 rules that stock blocks also break were
+  not judged (30,480 in run 021, 40,709 in release 1.2's run 018).
 - The kit has no LVS deck.
 - The GDS's metal and vias were traced to the cells' pins without extracting
   any device.

@@ -11,9 +11,9 @@ RPF for the transmit framer, recovers the FCC and OSMC bytes with a time-of-day
 stamp per multiframe, and carries a 544-bit transmit bus through two register
 stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
-![routed block of release 1.4 without its supply nets](runs/routed.png)
+![routed block of release 1.5 without its supply nets](runs/routed.png)
 
-The routed block of release 1.4 (run 021), 136.62 x 163.35 um, drawn
+The routed block of release 1.5 (run 024), 136.62 x 163.35 um, drawn
 from its DEF without the supply nets: the M2 rails and the M5 to M7 straps
 are left out, so that the column of twelve SRAMs (dark), the cells and the
 M4 to M7 signal and clock wiring show. Registers are coloured by unit:
@@ -21,44 +21,45 @@ members 0 to 3 in bands from north to south (red, blue, green, orange), the
 group aligner (violet), the output stage (cyan), the overhead unit (pink),
 the feed-through along the north and south edges (olive) and the register
 port (grey); other cells are light grey (`scripts/routed_picture.py`).
-[runs/021/routed_marked.png](runs/021/routed_marked.png) marks the 640 spare
+[runs/024/routed_marked.png](runs/024/routed_marked.png) marks the 640 spare
 cells in red and the 12 read gates in blue (`make marked-picture`).
 
-## Release 1.5 (not laid out)
+## Release 1.5
 
-Release 1.5 is to be release 1.4 with one mend in `rx_framer`: a member
-takes `rxK_data` from the third `clk_rxK` cycle after its reset pin rises,
-as the specification's Resets table says, and no longer starts its frame
-search on a marker in the word presented in the last cycle of its early
-reset (commit `a26c6d8`). The bench's `reset_member` run tests markers in
-the first, second and third cycle at symbol offsets 0, 12 and 15, and every
-run drives `scan_clk`, which the clock muxes must ignore in func. At commit
-`726f9bb` with `design.json`'s `scan_clk` period of the next commit, the
-sign-off command's lock, design, bench, coverage and mutants checks pass
-(29 of 30 mutants caught).
+Release 1.5 is release 1.4 with one mend in `rx_framer`: a member takes
+`rxK_data` from the third `clk_rxK` cycle after its reset pin rises, as the
+specification's Resets table says, and no longer starts its frame search on
+a marker in the word presented in the last cycle of its early reset (commit
+`a26c6d8`). The bench's `reset_member` run tests markers in the first,
+second and third cycle at symbol offsets 0, 12 and 15, and every run drives
+`scan_clk`, which the clock muxes must ignore in func. Its outline, ports,
+pin order, clocks, modes, floorplan and grid are release 1.4's.
 
-Its layout is not finished. Run 022 (`runs/022-release-1-5.rst`) rebuilt the
-block from RTL in a clean clone beside the project, with an empty HOME and
-eight threads: synthesis, floorplan, placement, the tree stage and routing
-passed (0 violations), and the post-route ECO could not route its own
-cells. Two of its changes to the ECO stand (`flow/eco.tcl`): the shift
-round mends hold in the 12 um strip along the west edge by hold cell flavor
-before it adds cells, and the func round no longer sizes the tree buffers
-that drive SRAM write clock pins.
+It was built again from RTL. Run 023 (`runs/023-release-1-5.rst`) built it
+in a clean clone of commit `dbe3b7f`, with an empty HOME and eight threads,
+from synthesis through the hold trim. Run 024 (`runs/024-release-1-5.rst`)
+went on from the threshold recovery in the same build folder at commit
+`e8c6b8b`, and `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with
+29 checks passed. Every own check passed but the clock report, which fails
+on three SRAM write clock pins over the 60 ps slew bar at TT. The block's own
+VSS drop, 1.03%, is over the 1.0% share that the specification gives the
+block, and within the sign-off limit of 2%. The release bars on the same build failed only `faults`, whose fault
+`clock_leaf_downsized` cannot be judged while the clock report fails
+without it (seven of eight faults caught), so release 1.5 is not signed off
+at its release bars. The figures
+in this README's Targets and Status come from runs 023 and 024.
 
-Run 023 (`runs/023-release-1-5.rst`) built it again from RTL at commit
-`dbe3b7f`, in the same way, on a machine whose build folders were empty.
-The post-route ECO's detailed route now runs one try a session
-(`flow/eco_route.sh`, `flow/eco_route.tcl`), since a second detailed_route
-in one session had reported the first one's state: its first try stopped
-on a pin without an access point, and its second, with that pin's nets
-unrouted too, ended with 0 violations. The hold trim stage took out 50 hold
-cells and routed their nets clean (func setup +78.2 ps at SS, hold +8.9 ps
-at FF). The threshold recovery stage then crashed inside OpenROAD's timer,
-twice at the same point, so release 1.5 still has no final database, no
-sign-off, no own checks on its layout and no release bars, and the figures
-in this README's Targets and Status are release 1.4's (run 021, build
-commit `4ddbc21`, whose RTL lacks the mend).
+Changes to the flow since release 1.4 (`flow/eco.tcl`, `flow/eco_route.sh`,
+`flow/eco_route.tcl`, `flow/hold_trim.tcl`, `flow/recover.tcl`):
+
+- the post-route ECO's shift round mends hold in the 12 um strip along the
+  west edge by hold cell flavor before it adds cells;
+- its func round sizes no tree buffer that drives an SRAM write clock pin;
+- its detailed route runs one try a session, and the stage fails unless a
+  try ends clean;
+- the hold trim passes its database on when no cell qualifies;
+- the threshold recovery reads each timing search's paths before the next
+  search or cell swap.
 
 The ECO 1 scripts and patch (`eco/eco1.patch`, `flow/functional_eco.tcl`,
 `mk/eco.mk`) stay in the tree outside the build and CI; ECO 1 ran at commit
@@ -191,70 +192,72 @@ record.
 
 ## Targets
 
-The RTL of release 1.4 is frozen at commit `90438d1` (release 1.0 to 1.2's at
-`9c1e44c`; release 1.3's ECO 1 was a patch in `eco/`). The die outline is
+The RTL of release 1.5 is that of commit `a26c6d8` (release 1.4's at
+`90438d1`, release 1.0 to 1.2's at `9c1e44c`; release 1.3's ECO 1 was a
+patch in `eco/`). The die outline is
 136.62 x 163.35 um (22,317 um2), fixed at the first RTL freeze. Figures are
-from run 021 (release 1.4, commit `4ddbc21`), run 019 (release 1.3, ECO 1 on
-release 1.2, commit `374234c`), run 018 (release 1.2, commit `4737a70`) and
-run 017 (release 1.1, commit `aa2ec12`). A limit marked with a release is
+from runs 023 and 024 (release 1.5; commit `dbe3b7f` to the hold trim,
+`e8c6b8b` from the threshold recovery on), run 021 (release 1.4, commit
+`4ddbc21`), run 019 (release 1.3, ECO 1 on release 1.2, commit `374234c`)
+and run 018 (release 1.2, commit `4737a70`); release 1.1's are in run
+017's record. A limit marked with a release is
 that release's own target.
 
-| Target | Limit | Release 1.4 (run 021) | Release 1.3 (run 019, ECO 1) | Release 1.2 (run 018) | Release 1.1 (run 017) |
+| Target | Limit | Release 1.5 (runs 023 and 024) | Release 1.4 (run 021) | Release 1.3 (run 019, ECO 1) | Release 1.2 (run 018) |
 |---|---|---|---|---|---|
-| Cells at first synthesis | about 50,000 | 50,239 (with the 12 read gates and 640 spare cells) | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) | 49,633 (`MARKER_BITS` 63) | 49,633 |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s (patched bench) | 447.24 Gb/s | 447.24 Gb/s |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +168.8 ps | release 1.2's placement | +92.0 ps | +92.0 ps |
-| Member WNS at placement | at least -72 ps | +402.0 ps (worst member) | release 1.2's placement | +393.7 ps (worst member) | +393.7 ps |
-| Utilization at floorplan | 54% | 54.32% (the spares and read gates added) | release 1.2's floorplan | 53.90% | 53.90% |
-| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met, VDD 0.45%, VSS 0.71% | met, VDD 0.56%, VSS 0.72% | met, VDD 0.56%, VSS 0.72% | VDD 1.77%, VSS 1.84% |
-| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 110.4 mW (target of release 1.4: at most 112 mW) | met, 132.6 mW (132.567, run 018 132.565) | met, 132.6 mW, with 3 mW added for each SRAM | 132.7 mW |
-| Hold cells | at most 5,500 (release 1.1) | met, 4,812 | met, 4,654 (the ECO added none) | met, 4,654, 475.0 um2 | 4,598, 469.3 um2 |
-| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +63.5 ps (+184.2 at TT, +243.2 at FF) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) | +56.0 ps (+170.8 at TT, +232.0 at FF) |
-| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +8.2 ps at FF (+24.9 at TT, +43.7 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | +7.9 ps at FF (+25.4 at TT, +43.0 at SS) |
-| Setup, shift | no violation | met, +379.6 ps (SS) | met, +388.6 ps (SS) | met, +388.7 ps (SS) | +379.0 ps |
-| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +8.1 ps at FF (+16.7 at TT, +30.2 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) | +9.1 ps at FF (+17.1 at TT, +15.1 at SS) |
-| Clock skew per domain | at most 80 ps | members 38.0 to 47.2, mgmt 12.3, core 73.0 ps (macro pins included) | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 39.0 to 50.3, mgmt 10.3, core 61.5 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 228.4, core 328.7 ps | members at most 232.2, core 310.4 ps | members at most 232.2, core 310.4 ps | members at most 231.8, core 310.8 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 45.6 ps (FF; limit 47.05), members at most 20.1 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 40.3 ps, members at most 19.1 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 109.7 ps | at most 112.7 ps | at most 112.7 ps | at most 113.1 ps |
-| Gray buses, bit skew | at most 250 ps | at most 40.1 ps | at most 38.0 ps | at most 38.0 ps | at most 41.7 ps |
-| SLVT share of cells | at most 28% | 2.67% of 58,361 cells | 2.33% of 57,584 cells | 2.32% of 57,569 cells | 11.66% of 57,514 cells |
-| Clock pin slew at TT | at most 60 ps | registers at most 35.1 ps; macro pins: not met, 2 of 24 over (84.0 and 63.0 ps, own clock report) | at most 55.4 ps | at most 55.4 ps | at most 51.2 ps |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.296 ns at SS | met, worst slew 0.307 ns at SS, capacitance 16.1 fF | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) | worst slew 0.282 ns, capacitance 14.9 fF |
+| Cells at first synthesis | about 50,000 | 50,257 (with the 12 read gates and 640 spare cells) | 50,239 (with the 12 read gates and 640 spare cells) | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) | 49,633 (`MARKER_BITS` 63) |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s | 447.24 Gb/s (patched bench) | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +177.7 ps | +168.8 ps | release 1.2's placement | +92.0 ps |
+| Member WNS at placement | at least -72 ps | +401.1 ps (worst member) | +402.0 ps (worst member) | release 1.2's placement | +393.7 ps (worst member) |
+| Utilization at floorplan | 54% | 54.34% | 54.32% (the spares and read gates added) | release 1.2's floorplan | 53.90% |
+| Static IR drop, block's own, per rail | at most 2%; at most 1.0% (release 1.2) | met at 2%, VDD 0.48%, VSS 1.03% (over the block's 1.0% share) | met, VDD 0.45%, VSS 0.71% | met, VDD 0.56%, VSS 0.72% | met, VDD 0.56%, VSS 0.72% |
+| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 110.4 mW | met, 110.4 mW (target of release 1.4: at most 112 mW) | met, 132.6 mW (132.567, run 018 132.565) | met, 132.6 mW, with 3 mW added for each SRAM |
+| Hold cells | at most 5,500 (release 1.1) | met, 4,446 | met, 4,812 | met, 4,654 (the ECO added none) | met, 4,654, 475.0 um2 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +66.2 ps (+185.0 at TT, +242.5 at FF) | met, +63.5 ps (+184.2 at TT, +243.2 at FF) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) | met, +65.6 ps (+179.0 at TT, +239.2 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +8.6 ps at FF (+21.5 at TT, +39.5 at SS) | met, +8.2 ps at FF (+24.9 at TT, +43.7 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) |
+| Setup, shift | no violation | met, +376.3 ps (SS) | met, +379.6 ps (SS) | met, +388.6 ps (SS) | met, +388.7 ps (SS) |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +9.3 ps at FF (+15.1 at TT, +25.7 at SS) | met, +8.1 ps at FF (+16.7 at TT, +30.2 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.7 at SS) |
+| Clock skew per domain | at most 80 ps | members 40.7 to 48.0, mgmt 10.4, core 63.2 ps (macro pins included) | members 38.0 to 47.2, mgmt 12.3, core 73.0 ps (macro pins included) | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps |
+| Insertion delay, core and members | at most 350 ps | members at most 236.5, core 312.2 ps | members at most 228.4, core 328.7 ps | members at most 232.2, core 310.4 ps | members at most 232.2, core 310.4 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 39.6 ps (FF; limit 47.05), members at most 25.2 ps | core at most 45.6 ps (FF; limit 47.05), members at most 20.1 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 186.1 ps | at most 109.7 ps | at most 112.7 ps | at most 112.7 ps |
+| Gray buses, bit skew | at most 250 ps | at most 115.8 ps | at most 40.1 ps | at most 38.0 ps | at most 38.0 ps |
+| SLVT share of cells | at most 28% | 2.70% of 58,032 cells | 2.67% of 58,361 cells | 2.33% of 57,584 cells | 2.32% of 57,569 cells |
+| Clock pin slew at TT | at most 60 ps | registers at most 35.1 ps; macro pins: not met, 3 of 24 over (81.8, 80.7 and 70.7 ps, own clock report) | registers at most 35.1 ps; macro pins: not met, 2 of 24 over (84.0 and 63.0 ps, own clock report) | at most 55.4 ps | at most 55.4 ps |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.294 ns at SS, capacitance 16.5 fF | met, worst slew 0.296 ns at SS | met, worst slew 0.307 ns at SS, capacitance 16.1 fF | met, worst slew 0.306 ns at SS (limit 0.32), capacitance 16.1 fF (limit 23.04) |
 | Ports behind a buffer | every port | met | met | met | met |
-| Routing, DRC, LVS | clean | 0 router violations, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | the same |
-| Global route | no overflow | met, 0 (M7 5.1% used) | release 1.2's; the ECO's incremental global route wrote no congestion report | met, 0 (M7 5.8% used) | 0 |
-| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | the same |
-| Cells and cell area (taps, fill and macros aside) | reported | 58,361 cells, 8,970.9 um2 | 57,584 cells, 8,867.0 um2 | 57,569 cells, 8,865.5 um2 | 57,514 cells, 8,859.8 um2 |
-| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | in the RTL; no ECO stage | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted | | |
-| Wire length | reported | 424,110 um | 417,288 um | 417,178 um | 416,239 um |
-| Power on the steady-state window of the sustained run (TT) | at least 10 mW below release 1.2's 135.1 mW (release 1.4) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | | | |
-| SRAM read gate enables, setup at SS | at least +50 ps (release 1.4) | met, +193.8 ps | | | |
-| Stock-rule DRC markers, V6.M7.AUX.2 | at most 2,166 (release 1.4) | met, 0 (30,480 in all stock rules, 40,709 in run 018) | | 8,113 (40,709 in all) | 2,166 (34,194 in all) |
-| M6 strap width | in the kit's M6 width table (release 1.4) | met, 0.416 um | 0.576 um | 0.576 um | |
-| Spare cells | about 1% of the cells (release 1.4) | 640 cells, 1.10% of the standard cells, 64 groups | none | none | none |
+| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass |
+| Global route | no overflow | met, 0 (M7 6.3% used) | met, 0 (M7 5.1% used) | release 1.2's; the ECO's incremental global route wrote no congestion report | met, 0 (M7 5.8% used) |
+| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects |
+| Cells and cell area (taps, fill and macros aside) | reported | 58,032 cells, 8,945.2 um2 | 58,361 cells, 8,970.9 um2 | 57,584 cells, 8,867.0 um2 | 57,569 cells, 8,865.5 um2 |
+| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | in the RTL; no ECO stage | in the RTL; no ECO stage | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted | |
+| Wire length | reported | 419,463 um | 424,110 um | 417,288 um | 417,178 um |
+| Power on the steady-state window of the sustained run (TT) | at least 10 mW below release 1.2's 135.1 mW (release 1.4) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | | |
+| SRAM read gate enables, setup at SS | at least +50 ps (release 1.4) | met, +213.0 ps | met, +193.8 ps | | |
+| Stock-rule DRC markers, V6.M7.AUX.2 | at most 2,166 (release 1.4) | met, 0 (30,449 in all stock rules) | met, 0 (30,480 in all stock rules, 40,709 in run 018) | | 8,113 (40,709 in all) |
+| M6 strap width | in the kit's M6 width table (release 1.4) | met, 0.416 um | met, 0.416 um | 0.576 um | 0.576 um |
+| Spare cells | about 1% of the cells (release 1.4) | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups | none | none |
 
 The IR figures are the sign-off command's, fed at the points of
 `signoff/power_sources.toml`, and rest on the SRAMs' typical view with 3 mW
 added for each; they are estimates. The setup slack at SS of the named risks
-(`make risk-report`, `runs/018/risk_report.rpt`) is +79.2 ps for the
-lockstep read loop (+107.0 ps through the common enable), +65.6 ps for the
-feed-through, +257.9 to +341.9 ps for the members' worst paths and +726.4
+(`make risk-report`, `runs/024/risk_report.rpt`) is +80.4 ps for the
+lockstep read loop (+147.4 ps through the common enable), +66.2 ps for the
+feed-through, +255.7 to +350.0 ps for the members' worst paths and +731.6
 ps for `clk_mgmt`; the threshold recovery spent member and `clk_mgmt` slack
-that no target asks for. On release 1.3's database
-(`runs/019/risk_report.rpt`) they are +79.3 ps (+107.3 ps), +66.4 ps,
-+257.9 to +341.9 ps and +726.4 ps. The cells that each stage adds, from 49,633 after
-the floorplan to 57,569 at the end, are in `runs/018/cell_counts.rpt`.
+that no target asks for. The cells that each stage adds, from 50,257 after
+the floorplan to 58,032 at the end, are in `runs/024/cell_counts.rpt`.
 
-| Stage | Cells added, run 018 | Run 017 |
+| Stage | Cells added, runs 023 and 024 | Run 018 |
 |---|---|---|
-| placement | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) | the same |
-| tree stage, func session | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers, 2,943 hold cells | the same |
-| tree stage, shift session | 1,358 hold cells | 1,358 |
-| routing (global route repair) | 274 hold cells, 2 repair buffers | 225 hold cells, 2 repair buffers |
-| ECO, shift round | 76 hold cells | 68 |
-| ECO, func round | 3 hold cells | 4 hold cells, 1 repair buffer |
-| threshold recovery | none (5,424 cells from SLVT to LVT and 8,736 from LVT to RVT, and one more for hold) | no such stage |
+| placement | 2,780 port buffers, 1,529 repair buffers (and 2,391 logic cells and 26 ties fewer) | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) |
+| tree stage, func session | 661 tree buffers, 528 dummy loads, 25 scan delay cells, 215 repair buffers, 2,928 hold cells | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers, 2,943 hold cells |
+| tree stage, shift session | 1,426 hold cells | 1,358 hold cells |
+| routing (global route repair) | 113 hold cells | 274 hold cells, 2 repair buffers |
+| ECO, shift round | 29 hold cells (and 510 hold cells one flavor up) | 76 hold cells |
+| ECO, func round | 3 repair buffers | 3 hold cells |
+| hold trim | 50 hold cells fewer | no such stage |
+| threshold recovery | none (4,756 cells from SLVT to LVT and 7,961 from LVT to RVT) | none (5,424 cells from SLVT to LVT and 8,736 from LVT to RVT, and one more for hold) |
 
 ## Build and test
 
@@ -296,7 +299,10 @@ run must then be repeated in a clone placed where the limits are found.
 017 and about two hours in run 018. In run 019, with every stage of both
 databases already built, its two sign-offs and own checks took 54 minutes;
 the ECO stage alone takes about 21 minutes and the ECO's finish, timing,
-GDS and views 4 more. A whole build needs about 25 GB of memory during
+GDS and views 4 more. Release 1.5 at eight threads (runs 023 and 024) took
+about two hours from synthesis to routing, 81 minutes for the post-route
+ECO, 46 for the hold trim, 7 for the recovery and fill, and 72 for the
+final timing, GDS, sign-off command and own checks. A whole build needs about 25 GB of memory during
 detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
 platform, for the solver's per-layer drop, and needs no display.
 
@@ -311,7 +317,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
-| `rtl/` | Verilog, one module per file, with ECO 1, the read clock gates and the spare groups (release 1.4) |
+| `rtl/` | Verilog, one module per file, with ECO 1, the read clock gates and the spare groups (release 1.4) and the `rx_framer` mend (release 1.5) |
 | `eco/` | ECO 1's patch to release 1.2's RTL and testbench, kept as the record of release 1.3 |
 | `model/` | reference model package used by the bench |
 | `tb/` | self-checking top-level testbench, twelve runs |
@@ -325,37 +331,42 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-At this commit (after release 1.4; layout figures of release 1.5 from run 023 at commit `dbe3b7f`):
+At this commit (release 1.5; layout figures from runs 023 and 024, build
+commits `dbe3b7f` and `e8c6b8b`; the commits after `e8c6b8b` add records and
+documents only):
 
 - closed: the `rx_framer` mend of the third-cycle rule for `rxK_data`
   (commit `a26c6d8`), with the bench's `reset_member` run testing markers in
   the first, second and third cycle after a member's reset at offsets 0, 12
   and 15 (it fails on the previous RTL); every bench run drives `scan_clk`,
-  and the mutants check catches survivor 5 with it (29 of 30); the
-  specification, interface and integration notes state a limit on `clk_core`
-  stops and twelve rules that were missing or false
+  and the mutants check catches 29 of 30 mutants; the specification,
+  interface and integration notes state a limit on `clk_core` stops and
+  twelve rules that were missing or false
+- closed: release 1.5's layout from RTL, with SIGNOFF PASS of `make signoff`
+  (29 checks) in run 024: func setup +66.2 ps at SS, hold +8.6 ps (func) and
+  +9.3 ps (shift) at FF, 4,446 hold cells, power 110.4 mW on the workload
+  and 123.7 mW on the window, skew and insertion within their limits with
+  the macro pins, every own check passing but the clock report
 - closed: the post-route ECO's shift round mends hold in the west strip by
-  hold cell flavor (run 022: 510 swaps and 29 new cells where 290 new cells
-  had left 1,048 route violations, 699 of them in the strip)
-- closed: the post-route ECO's detailed route, one try a session, ends
-  clean on the mended RTL's block (run 023, commit `dbe3b7f`: try 2, 0
-  violations), and the stage fails when no try does; the hold trim passes
-  its database on when no cell qualifies
-- open: release 1.5's layout: the threshold recovery stage crashes inside
-  OpenROAD's timer on run 023's trimmed database (signal 11, then an
-  assertion of the timer and signal 6, at the same point), so no final
-  database, sign-off, own checks on a layout or release bars exist for the
-  mended RTL
+  hold cell flavor; its detailed route runs one try a session and ends clean
+  (run 023: second try, 0 violations); the hold trim passes its database on
+  when no cell qualifies; the threshold recovery no longer crashes the timer
+- open: three SRAM write clock pins over the 60 ps slew bar at TT (81.8,
+  80.7 and 70.7 ps), so the own clock report fails; the post-route ECO no
+  longer sizes their drivers, and a buffer of their own at the tree stage
+  (commit `6ea25a3`) was tried to the tree stage only
+- open: the block's own VSS drop is 1.03%, over the 1.0% share that the
+  specification gives the block (the 2% limit is met); the core grid has no
+  VSS M5 strap at the west ends of the rows in the pin channel between the
+  `l0` and `l1` SRAMs, where two core clock buffers stand together
+- open: the release bars (run 024) failed `faults`: seven of eight faults
+  were caught, and `clock_leaf_downsized` is an error while the clock report
+  fails without the fault; no release bars have passed since release 1.3
 - open: the ECO route's paths for violations and for the whole route from
   the guides ran only on the flow's sample design, not on the block; the
   hold trim's own route still runs its two tries in one session
-- open: SRAM write clock pins over the 60 ps bar at TT (release 1.4: two);
-  the post-route ECO no longer sizes their drivers, and a buffer of their
-  own at the tree stage (commit `6ea25a3`) was tried to the tree stage only
-- open: the release bars have not passed on any build since release 1.3
 
-Release 1.4 (run 021, build commit `4ddbc21`; this README's figures come from
-that build, and the commits after it change documents and one fault script):
+Release 1.4 (run 021, build commit `4ddbc21`):
 
 - closed: ECO 1 in the RTL and `tb/` equal to the lock; the 12 read clock
   gates with `make read-gating` passing in both modes and failing on its bad
@@ -539,8 +550,8 @@ condition.
   onto the spares by hand.
 - The core scan chains hold 491 and 492 flops, so a change can add at most
   8 or 9 flops to each before a chain passes 500.
-- Hold at FF is the smallest slack in both modes: +8.2 ps in func and
-  +8.1 ps in shift in run 021, the chip's 6 ps and a little more. The margin
+- Hold at FF is the smallest slack in both modes: +8.6 ps in func and
+  +9.3 ps in shift in run 024, the chip's 6 ps and a little more. The margin
   rests on the kit's experience that flat timing reads hold inside a block
   4 to 6 ps worse; a chip whose flat timing reads more than that margin
   worse must repair inside the block.
@@ -548,7 +559,7 @@ condition.
   overcount the hold that the routed feed-through inputs need: in run 020a
   the worst `ft_in` path had +5.2 ps of setup with +116.2 ps of hold at FF.
   The hold trim stage takes the surplus back where setup is short, and
-  func setup at SS is still worst on `ft_in` paths (+63.5 ps at SS, `ft_in[336]`).
+  func setup at SS is still worst on `ft_in` paths (+66.2 ps at SS, `ft_in[352]`, run 024).
   For that reason the hold repair keeps the SLVT delay cells, which cost the
   least SS delay for each ps of hold.
 - The post-route ECO repairs hold before its own detailed route, whose new
@@ -557,9 +568,8 @@ condition.
 - The members' scan paths scale from FF to SS unlike the core's, and the
   tree stage balances the scan clock on placement parasitics.
 - SRAM write clock pins miss the 60 ps slew bar for macro clock pins at
-  TT (two in run 021, 84.0 and 63.0 ps, own clock report, after the
-  post-route ECO had sized their drivers; three over 75 ps at SS on run
-  022's routed database). They hang one stage ahead of their
+  TT (three in run 024, 81.8, 80.7 and 70.7 ps, own clock report; two in
+  run 021, after the post-route ECO had sized their drivers). They hang one stage ahead of their
   leaves at the end of long member tree nets. The post-route ECO no longer
   sizes their drivers, because the wider buffer's nets, a member root net
   among them, could not be routed again with the other nets frozen (run
@@ -568,10 +578,11 @@ condition.
   parasitics (commit `6ea25a3`, run 022's record); it was taken out again
   before routing. The sign-off command's clocks check counts register
   clock pins only.
-- The threshold recovery stage crashes inside OpenROAD's timer on run
-  023's database, after the LVT to RVT step's slew undo, in the first
-  timing path search that follows (signal 11, then an assertion and signal
-  6 when run again).
+- In the pin channels between the `l0` and `l1` SRAMs the first VSS strap
+  on M5 stands 2.6 um east of the rows' west ends, so those ends are fed by
+  their M2 rails from the east only.
+  Two core clock buffers placed together at such an end took the block's
+  VSS drop to 1.03% in run 024. A grid change needs a new layout.
 - The hold trim's detailed route runs two tries in one session, which is
   how the post-route ECO's route reported stale counts in run 022.
 - The 12 um along the die's west edge hold the member ports' paths, their
@@ -586,15 +597,16 @@ condition.
   words into member 0's frame).
 - The bench's twelve runs took 37.8 s of simulation together at commit
   `726f9bb` (with a detailed route running beside them; 29.7 s in run 021's
-  sign-off run), against the sign-off command's guide of 40 s, so a longer
-  test has almost no room.
+  sign-off run, 50 s in run 024's, where eight checks ran side by side),
+  against the sign-off command's guide of 40 s, so a longer test has
+  almost no room.
 - `clk_core` may stop only while `rst_core_n` is low, and the pin stays low
   for at least 32 `clk_core` cycles after the clock runs again
   (*Aralia-FOHT specification*, section Clocks).
 - The sign-off command's DRC leaves the markers of rules that stock blocks
-  break unjudged: 30,480 in run 021 against 40,709 in run 018.
-- The M7 straps cover 40% of M7. Global routing used 5.5% of M7's capacity
-  in run 021; a change that needs more M7 for signals has less room.
+  break unjudged: 30,449 in run 024 against 40,709 in run 018.
+- The M7 straps cover 40% of M7. Global routing used 6.3% of M7's capacity
+  in run 023; a change that needs more M7 for signals has less room.
 - The threshold recovery spends the setup slack of the member domains and
   `clk_mgmt`, which no target asks for but a later change may want.
 - The chain order by clock leaf runs after the trees are built, so the
