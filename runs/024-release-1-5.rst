@@ -168,5 +168,8 @@ What failed or went unchecked
 - The ECO route's paths for violations, for the whole route and for the
   fourth try still ran only on the flow's sample design. The hold trim's
   route still runs its two tries in one session (its first was clean).
-- Other scripts that hold a timing search's paths across a later search or
-  netlist change were not looked for.
+- The post-route ECO's shift round reads hold paths' pins after it has
+  swapped cells of earlier paths of the same search, a hazard of the same
+  kind; it ran through in runs 022 and 023 and was not changed, since a
+  change rebuilds every stage from the tree stage. The other users of
+  ``find_timing_paths`` read each search before the next.

@@ -583,6 +583,12 @@ condition.
   their M2 rails from the east only.
   Two core clock buffers placed together at such an end took the block's
   VSS drop to 1.03% in run 024. A grid change needs a new layout.
+- The post-route ECO's shift round (`flow/eco.tcl`) reads each hold path's
+  pins after it has swapped cells of earlier paths of the same search. A
+  timing search's paths need not outlive a netlist change, and reading them
+  after a later search crashed the threshold recovery in run 023. The round
+  ran through in runs 022 and 023. The script is an input of the tree
+  stage's shift session, so a change to it rebuilds every stage from there.
 - The hold trim's detailed route runs two tries in one session, which is
   how the post-route ECO's route reported stale counts in run 022.
 - The 12 um along the die's west edge hold the member ports' paths, their
