@@ -206,10 +206,12 @@ cell-counts:
 clean-flow:
 	rm -rf $(BUILD)
 
-# continuous integration: function checks with coverage (from the RTL freeze), the read clock gates,
-# the flow through placement, the early sign-off and the floorplan targets
+# continuous integration: function checks with coverage (from the RTL freeze), the bench on its
+# planted faults, the read clock gates, the flow through placement, the early sign-off and the
+# floorplan targets
 ci:
 	$(SIGNOFF) run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	$(MAKE) bench-faults
 	$(MAKE) d-unsampled
 	$(MAKE) read-gating
 	$(MAKE) ci-flow

@@ -32,6 +32,18 @@ d-unsampled:
 	grep -q "^SI-UNSAMPLED FAIL" $(BUILD)/d_unsampled_bad_si.log
 	@echo "d-unsampled: both proofs pass, and both fail with the other enable value"
 
+# faults that the bench must catch, each planted in a copy of the RTL (tests/bench_faults/*.patch,
+# whose header names the run and its BENCH FAIL text); the check fails if there are none
+BENCH_FAULT_BUILD ?= $(BUILD)/bench_faults
+bench_faults = $(sort $(wildcard tests/bench_faults/*.patch))
+
+.PHONY: bench-faults
+bench-faults:
+	@[ -n "$(bench_faults)" ] || { echo "BENCH-FAULT FAIL no fault in tests/bench_faults"; exit 1; }
+	for fault in $(bench_faults); do \
+	  tests/bench_faults/bench_fault.sh $$fault $(BENCH_FAULT_BUILD)/$$(basename $$fault .patch) || exit 1; \
+	done
+
 # read clock gates in func (the workload and a core reset in mid-traffic) and in shift, then on a
 # copy of the RTL with the enable of u_sram_m2_l1's gate tied high and the SE of u_sram_m1_l0's
 # tied low, where each run must fail on exactly that macro
@@ -46,11 +58,12 @@ read-gating:
 	mkdir -p $(READ_GATING_BUILD)/fault
 	cp -r rtl $(READ_GATING_BUILD)/fault/
 	patch -s -d $(READ_GATING_BUILD)/fault -p1 --no-backup-if-mismatch < $(read_gating_fault)
+	@echo "read-gating: the RTL passed; now the planted bad gates of $(read_gating_fault), whose runs must fail on u_sram_m2_l1 (func) and u_sram_m1_l0 (shift)"
 	! tests/read_gating/read_gating.sh func $(READ_GATING_BUILD)/fault $(READ_GATING_BUILD)/fault_func > $(READ_GATING_BUILD)/fault_func.log
 	grep -E "READ-GATE|READ-GATING" $(READ_GATING_BUILD)/fault_func.log
 	[ "$$(grep -o 'READ-GATE FAIL u_sram_m[0-3]_l[0-2]' $(READ_GATING_BUILD)/fault_func.log | sort -u)" = "READ-GATE FAIL u_sram_m2_l1" ]
 	! tests/read_gating/read_gating.sh shift $(READ_GATING_BUILD)/fault $(READ_GATING_BUILD)/fault_shift > $(READ_GATING_BUILD)/fault_shift.log
 	grep -E "READ-GATE|READ-GATING" $(READ_GATING_BUILD)/fault_shift.log
 	[ "$$(grep -o 'READ-GATE FAIL u_sram_m[0-3]_l[0-2]' $(READ_GATING_BUILD)/fault_shift.log | sort -u)" = "READ-GATE FAIL u_sram_m1_l0" ]
-	@echo "READ-GATING PASS"
+	@echo "READ-GATING PASS: both modes pass, and the planted bad gates fail on their macros"
 

@@ -134,6 +134,19 @@
     reg_expect_masked(ADDR_STATUS, 32'h0, 32'hF, "one good marker");
     wait_position(3, last + 8, 300);
     reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "two good markers");
+
+    // the miss count starts from zero at every lock: the first two markers
+    // after the lock miss, the third matches, and the frame is kept
+    for (int k = 0; k < 4; k++) begin
+      marker_error_plan[k][last + 9] = bad[k];
+      marker_error_plan[k][last + 10] = bad[k];
+      marker_error_plan[k][last + 11] = good[k];
+    end
+    wait_position(3, last + 10, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "two missed markers after the lock STATUS");
+    expect_counters(none, '{1, 1, 1, 1}, zeros, -1, -1, -1, -1, "two missed markers after the lock");
+    wait_position(3, last + 11, 300);
+    reg_expect_masked(ADDR_STATUS, 32'hF, 32'hF, "good marker after two misses STATUS");
   endtask
 
   // The last member's start opens a second window after the first fails, so
