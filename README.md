@@ -30,6 +30,42 @@ each rail, before and after the grid ECO, is drawn in
 twins (`scripts/ir_map.py`: worst drop in each 0.5 um tile, blue none, red
 7 mV).
 
+## Since release 1.6
+
+The layout is release 1.6's (run 025); no stage input has changed since.
+The commits after it change the bench and two make targets:
+
+- The bench's `offsets` run now checks the miss count at a fresh lock: after
+  the members lock again, the first two markers miss (one error too many)
+  and the third matches, and every member must stay in frame with no new
+  loss-of-frame event (*Aralia-FOHT specification*, section Frame lock:
+  three misses in a row return to search). A framer whose miss count rests
+  at 1 instead of 0 while out of frame (`rtl/rx_framer.v`, the value that
+  `miss_count` takes at reset and out of frame) leaves frame at the second
+  miss after a lock. It passed every earlier run, since every earlier run
+  of missed markers came after a matched marker had cleared the count; it
+  now fails the `offsets` run (`BENCH FAIL two missed markers after the
+  lock STATUS`). `make bench-faults`, part of `make ci`, plants that fault
+  in a copy of the RTL (`tests/bench_faults/framer_miss_count_at_lock.patch`)
+  and fails unless the run fails with that text. On the bench before the
+  new test, `make bench-faults` failed, since the run passed. The function
+  checks (`signoff run --only lock,design,bench,coverage,mutants`) pass with
+  the new test: 99.6% of lines and 98.9% of branches, 29 of 30 mutants,
+  28.5 s of bench simulation with a layout run beside them.
+- `make signoff` ends with a list of its steps, each with PASS or FAIL
+  (`build/reports/signoff_steps.txt`), and the FAIL lines of the clock,
+  Gray, risk and cell share reports; it exits non-zero if any step failed.
+  At this commit `make signoff` fails (make exits with status 2): the
+  sign-off command gives SIGNOFF PASS and every other own check passes, but
+  the final clock report fails on three SRAM write clock pins over the 60
+  ps slew bar at TT, 81.7, 80.7 and 71.2 ps (run 025; see Status). The bar
+  stays and so does the check; the miss is open.
+- `make read-gating` says, before the runs on its planted bad gates
+  (`tests/faults/read_gate_enable_and_se.patch`), that they must fail on
+  `u_sram_m2_l1` and `u_sram_m1_l0`; their `READ-GATE FAIL` lines in the
+  output of `make signoff` are expected, and the check's last line says
+  whether both modes passed and both bad gates failed.
+
 ## Release 1.6
 
 Release 1.6 is release 1.5's routed database with a mended power grid,
@@ -347,6 +383,7 @@ Verilator, Icarus Verilog, KLayout's Python module, the ASAP7 platform under
     make ir-report GRID=grid.tcl FEED_STRIDE=4   # the same with another grid, or fed at fewer M7 straps
     make eco-source eco-synth ECO_NAME=eco2   # a functional ECO: eco/eco2.patch applied to a copy under build/eco2 and synthesized
     make functional-eco functional-eco-final ECO_NAME=eco2 ECO_REGISTERS='name$$*'   # its stage on the final database, then fill, timing, GDS and views
+    make bench-faults        # each fault of tests/bench_faults planted in a copy of the RTL, and the bench run it names must fail
     make read-gating         # each SRAM's rclk rises exactly in its read cycles (func) and in every cycle (shift), and fails on a bad gate
     make spare-map DB=build/flow/6_final.odb   # spare groups, their clocks and each spare flop's leaf
     make power-window power-groups   # the steady-state window's times; power by group from a sign-off run
@@ -374,7 +411,7 @@ detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's of
 platform, for the solver's per-layer drop, and needs no display.
 
 `make ci` runs `signoff run signoff/aralia_foht.toml --only lock,design,bench,coverage,mutants`,
-then `make d-unsampled`, `make read-gating`, the flow through placement with its constraint, macro and supply checks in
+then `make bench-faults`, `make d-unsampled`, `make read-gating`, the flow through placement with its constraint, macro and supply checks in
 both modes, `signoff run --early` on the placed database, and
 `scripts/check_floorplan.tcl`. Build products go to `build/`, which is not
 committed. `.ci/run` installs what CI needs and calls `make ci`.
@@ -391,7 +428,7 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 | `sim/` | simulation model of the SRAM macro and stand-ins for three kit cells |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | one script a stage from synthesis to GDS and views, scan stitching, reports and checks |
-| `tests/` | the four-state and scan shift simulations, the proof that no scan flop samples D in shift, and the faults planted in the project's own checks |
+| `tests/` | the four-state and scan shift simulations, the proof that no scan flop samples D in shift, the faults planted in the project's own checks, and the faults that the bench must catch (`tests/bench_faults/`) |
 | `mk/` | make targets of the project's own checks and of `make signoff` |
 | `signoff/` | the sign-off configuration, the steady-state power window's configuration, their shared part, locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -401,7 +438,16 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 At this commit (release 1.6; layout figures from run 025 at build commit
 `bda06fc`, on runs 023 and 024's stages up to the threshold recovery, build
 commits `dbe3b7f` and `e8c6b8b`; the commits after `bda06fc` add records,
-documents and `scripts/ir_map.py`, which draws the record's drop maps):
+documents, `scripts/ir_map.py`, which draws the record's drop maps, the
+bench's new test, `make bench-faults` and `make signoff`'s list of steps,
+none of which is a stage input):
+
+- closed: the bench catches a framer whose miss count rests at 1 out of
+  frame (the `offsets` run, see Since release 1.6); `make bench-faults` in
+  CI holds it
+- open: `make signoff` exits non-zero at this commit, because the final
+  clock report fails on the three write clock pins below; its last lines
+  name the failing step and the report's FAIL line
 
 - closed: the block's own static drop within its 1.0% share on both rails,
   which the limits file now holds: VDD 0.49%, VSS 0.63% (1.03% in release
@@ -713,7 +759,9 @@ condition.
   words into member 0's frame).
 - The bench's twelve runs took 37.8 s of simulation together at commit
   `726f9bb` (with a detailed route running beside them; 29.7 s in run 021's
-  sign-off run, 50 s in run 024's, where eight checks ran side by side),
+  sign-off run, 50 s in run 024's, where eight checks ran side by side;
+  28.5 s at commit `5022933`, with the `offsets` run's new test, 238 us of
+  simulated time against 219 us, and a layout run beside them),
   against the sign-off command's guide of 40 s, so a longer test has
   almost no room.
 - `clk_core` may stop only while `rst_core_n` is low, and the pin stays low
