@@ -280,6 +280,84 @@ foreach item $read_gates {
     [$leaf getName] $target [expr {$rclk_arrival - $target}]]
 }
 
+# write clock buffers
+# hung one stage ahead of its leaf, a write clock pin sits on a member tree net with the leaf buffers of
+# its area, and that net's wire to the macro is long: run 021 read 84.0 and 63.0 ps of transition at TT on
+# two such pins once routed, against the 60 ps bar for macro clock pins, after the post-route ECO had
+# sized the nets' drivers up (which also moves the other leaves on them). So each write clock pin moves
+# to a clock buffer of its own, placed on the tree net's driver and fed from the driver's own input net:
+# the pin keeps the driver's tap on the tree, on a net that carries it alone. Run 021a placed a buffer
+# beside each macro, fed from the member root nets; its post-route shift round then put 245 of 274 new
+# hold cells within 12 um of the west edge, where they could not be routed.
+# On this stage's placement parasitics a buffer that drove two write clock pins left 45 to 56 ps of
+# transition at SS even as BUFx16f, and run 021 read the routed pins up to 7 ps worse at TT than this
+# stage's estimate at SS, so each buffer drives one pin and is held to 45 ps here. The size is the one
+# within that bound that brings the pin nearest the late arrival at SS that it had on the tree net, so
+# the write side keeps its hold; where no size is within it, the one with the least transition
+set wclk_transition 45.0
+proc wclk_timing {pin} {
+  set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
+  set transition [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  return [list $arrival $transition]
+}
+set wclk_items {}
+foreach pair [lsort -index 0 [lmap pair $sram_pins {list [[[lindex $pair 0] getInst] getName] [lindex $pair 0]}]] {
+  lassign $pair sram_name iterm
+  lappend wclk_items [list $sram_name $iterm [get_pins $sram_name/wclk] {*}[wclk_timing [get_pins $sram_name/wclk]]]
+}
+# the buffers are made in the database, since a resizer command between two edits stops on the nets that
+# changed since the last full estimate (EST-0104)
+set wclk_buffers {}
+set wclk_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+foreach item $wclk_items {
+  lassign $item sram_name iterm pin
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  set feed [[$driver findITerm A] getNet]
+  set name [string map {. _} $sram_name]_wclk
+  set buffer [odb::dbInst_create $block $wclk_master ${name}_buffer]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect $feed
+  lappend wclk_buffers [list $buffer [$net getName] [$feed getName]]
+}
+# the trials estimate only the buffer's two nets, between full estimates before and after
+estimate_parasitics -placement
+foreach item $wclk_items buffer_item $wclk_buffers {
+  lassign $item sram_name iterm pin target transition_before
+  lassign $buffer_item buffer net_name feed_name
+  set buffer_cell [get_cells [$buffer getName]]
+  set within {}
+  set beyond {}
+  foreach size $clock_buffers {
+    replace_cell $buffer_cell [lindex [get_lib_cells */$size] 0]
+    estimate_pin_nets [get_pins -of_objects $buffer_cell]
+    lassign [wclk_timing $pin] arrival transition
+    if {$transition <= $wclk_transition} {
+      lappend within [list [expr {abs($arrival - $target)}] $size $arrival $transition]
+    } else {
+      lappend beyond [list $transition $size $arrival $transition]
+    }
+    puts [format "  trial %s through %s: %.1f ps (%+.1f), transition %.1f ps at SS" $sram_name $size $arrival \
+      [expr {$arrival - $target}] $transition]
+  }
+  if {[llength $within]} {
+    lassign [lindex [lsort -real -index 0 $within] 0] - size arrival transition
+  } else {
+    lassign [lindex [lsort -real -index 0 $beyond] 0] - size arrival transition
+  }
+  replace_cell $buffer_cell [lindex [get_lib_cells */$size] 0]
+  estimate_pin_nets [get_pins -of_objects $buffer_cell]
+  puts [format "%s/wclk from %s to %s (%s) on %s: %.1f ps against %.1f, transition %.1f ps against %.1f at SS" \
+    $sram_name $net_name [$buffer getName] $size $feed_name $arrival $target $transition $transition_before]
+}
+estimate_parasitics -placement
+
 # scan chains in clock leaf order, so that shift links rarely cross between leaves
 source scripts/scan_leaf_order.tcl
 
