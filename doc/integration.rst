@@ -6,29 +6,36 @@ as one flat ASAP7 hard block, ``aralia_foht``. It takes the four members of
 one FlexO-4 interface on their own recovered clocks, gives one aligned 640-bit
 group word per core cycle, and carries the transmit framer's 544-bit bus from
 its north edge to its south edge. The chip places two instances, one per 400G
-group. The block contains 58,032 standard cells (taps and fill aside) and 12
+group. The block contains 57,953 standard cells (taps and fill aside) and 12
 ``fakeregfile_128x64`` SRAM macros. It is timed in two modes, ``func`` and
 ``shift``, at SS (0.63 V, 100 C) and FF. The ports are listed in the
 *Aralia-FOHT interface*, section Ports, and their behaviour is given in the
 *Aralia-FOHT specification*.
 
-This is release 1.6 of the block: release 1.5's routed database with a
-mended power grid, made by the grid ECO of run 025 and recorded in *Run 025:
-release 1.6, the grid ECO*, called the run record below. The grid gives every
-row end an M5 strap of each rail within half the M5 pitch and reaches the rows
-above and below each SRAM from M6 straps of both rails, which brought the
-block's own drop on VSS from 1.03%, over its 1.0% share, to 0.63% (see Power).
-Its cells, placement, clock trees, ports and pins are release 1.5's; 3,053
-nets were laid again around the new grid shapes.
+This is release 1.7 of the block, built again from RTL in run 026 and
+recorded in *Run 026: release 1.7, write clock buffers at the tree stage*,
+called the run record below. Its RTL, floorplan, ports, pins and power grid
+are those of release 1.6. The tree stage now gives each SRAM write clock
+pin a clock buffer of its own, which brings every write clock pin below the
+60 ps bar for macro clock pins at TT (see Read clock gates and write
+clocks).
 
-Release 1.5 was built from RTL by runs 023 and 024 (*Run 024: release 1.5*).
-It is release 1.4's RTL with one mend in ``rx_framer`` (commit a26c6d8): a
-member takes ``rxK_data`` from the third ``clk_rxK`` cycle after its reset pin
-rises (*Aralia-FOHT specification*, section Resets), and no longer starts its
-frame search on a marker in a word presented while its early reset was still
-high. Its outline, ports, pin order, clocks, modes, floorplan and budgets are
-those of release 1.4, which differed from release 1.3 in four ways that
-releases 1.5 and 1.6 keep:
+Release 1.6 was release 1.5's routed database with a mended power grid, made
+by the grid ECO of run 025 (*Run 025: release 1.6, the grid ECO*). The grid
+gives every row end an M5 strap of each rail within half the M5 pitch and
+reaches the rows above and below each SRAM from M6 straps of both rails,
+which brought the block's own drop on VSS from 1.03%, over its 1.0% share,
+to 0.63% in run 025. Release 1.7 draws the same grid with the same grid ECO
+stage after routing, and its own drop on VSS is 0.62% (see Power).
+
+Release 1.5 was built from RTL by runs 023 and 024 (*Run 024: release 1.5*),
+and releases 1.6 and 1.7 keep its RTL. It is release 1.4's RTL with one mend
+in ``rx_framer`` (commit a26c6d8): a member takes ``rxK_data`` from the third
+``clk_rxK`` cycle after its reset pin rises (*Aralia-FOHT specification*,
+section Resets), and no longer starts its frame search on a marker in a word
+presented while its early reset was still high. Its outline, ports, pin
+order, clocks, modes, floorplan and budgets are those of release 1.4, which
+differed from release 1.3 in four ways that releases 1.5 to 1.7 keep:
 
 - ECO 1 is in the RTL: RPF clears only at the second of two consecutive good
   overhead checks (*Aralia-FOHT specification*, section Overhead unit, RPF
@@ -48,39 +55,35 @@ one try a session (``flow/eco_route.sh``, ``flow/eco_route.tcl``; see Hold
 margin and Known weaknesses).
 
 The figures in these notes, the views, the reports and the routed picture
-come from run 025, except where a run is named. A clean clone of commit
-dbe3b7f built the block with eight threads from synthesis to the hold trim
-stage (run 023); the build went on from the threshold recovery at commit
-e8c6b8b (run 024), and from the grid ECO at commit bda06fc with ``make
-signoff SIGNOFF_FLAGS=--record THREADS=8`` (run 025), whose stages up to the
-threshold recovery were found up to date by the contents of their inputs.
-The release bars ran on the same build after it. The block's database is
-``build/flow/6_final.odb``. Release 1.5 (runs 023 and 024), release 1.4
-(commit 4ddbc21, run 021) and release 1.3 (commit 374234c, run 019), which
-was ECO 1 on release 1.2's routed database (commit 4737a70, run 018),
-release 1.1 (commit aa2ec12, run 017) and release 1.0 (commit 0881ec6, run
-015) stay buildable from their commits with their records.
+come from run 026, except where a run is named. A clean clone of release 1.6
+(commit 70c87ef) with the tree stage script of commit ee86eff built the block
+with ten threads from synthesis to the GDS. The project's checkout at commit
+ee86eff, whose stage inputs are the same, then ran ``make signoff
+SIGNOFF_FLAGS=--record THREADS=10`` on that build. It found every stage up
+to date by the contents of its inputs, wrote the views and ran the sign-off
+command and the project's own checks. The detailed routes repeat exactly
+only at the same thread count, so release 1.7 must be rebuilt with
+``THREADS=10`` and not the project's default of eight. The block's database
+is ``build/flow/6_final.odb``. Release 1.6 (commit 70c87ef, runs 023 to 025),
+release 1.5 (runs 023 and 024), release 1.4 (commit 4ddbc21, run 021) and
+release 1.3 (commit 374234c, run 019), which was ECO 1 on release 1.2's
+routed database (commit 4737a70, run 018), release 1.1 (commit aa2ec12, run
+017) and release 1.0 (commit 0881ec6, run 015) stay buildable from their
+commits with their records.
 
 Sign-off status
 ---------------
 
-In run 025 ``make signoff`` gave SIGNOFF PASS with 29 checks passed, with
-the block's 1.0% share as the ir check's limit, and the project's own checks
-all passed except the clock report, whose macro clock pin slew item fails on
-three SRAM write clock pins (``u_sram_m0_l1`` 81.7 ps, ``u_sram_m0_l0`` 80.7
-ps and ``u_sram_m1_l2`` 71.2 ps at TT against 60 ps; see Read clock gates and
-write clocks). The block's own static drop is 0.49% on VDD and 0.63% on VSS
-(see Power).
+In run 026 ``make signoff`` passed every step. The sign-off command gave
+SIGNOFF PASS with 29 checks passed, with the block's 1.0% share as the ir
+check's limit, and the project's own checks all passed, the clock report
+among them. Every SRAM write clock pin is at most 42.4 ps at TT
+(``u_sram_m1_l2``), below the bar of 60 ps for macro clock pins (see Read
+clock gates and write clocks). The block's own static drop is 0.48% on VDD
+and 0.62% on VSS (see Power).
 
-The release bars of run 025 on the same build (``signoff run
-signoff/aralia_foht.toml --release``) gave SIGNOFF FAIL with 29 checks
-passed and ``faults`` failed: seven of its eight planted faults were
-caught, and ``clock_leaf_downsized`` was an error, because its command,
-``make clock-report``, fails without the fault. That fault plants a bad
-clock leaf and expects the clock report to fail on it, which cannot be
-judged while the clock report fails on the write clock pins. The record
-check passed (16 of 16). Release 1.6 is therefore not signed off at its
-release bars, and the macro clock pin slew is open.
+The release bars (``signoff run signoff/aralia_foht.toml --release``) were
+run on the same build after ``make signoff``.
 
 ECO 1 and the next change
 -------------------------
@@ -105,21 +108,22 @@ Spare cells and Known weaknesses).
 Hold margin
 -----------
 
-The block meets hold at FF with at least 6 ps to spare in both modes: +11.5 ps
-in ``func`` and +8.7 ps in ``shift`` in the sign-off command's figures (see
+The block meets hold at FF with at least 6 ps to spare in both modes: +9.6 ps
+in ``func`` and +7.9 ps in ``shift`` in the sign-off command's figures (see
 Timing at sign-off). Every hold repair of the flow works to its own margin
 plus this chip margin of 6 ps (``chip_hold_margin`` in ``flow/settings.tcl``).
 The reason is the chip's flat timing: with the kit, a chip that times a
 block flat, with the block's netlist and parasitics among its own, has read
 hold inside the block 4 to 6 ps worse than the block's own timing does. The
 margin lets such a chip meet hold inside the block without an ECO of it. A
-chip whose flat timing reads hold inside the block more than 8.7 ps worse
+chip whose flat timing reads hold inside the block more than 7.9 ps worse
 than the block's own timing must have the block repaired.
 
-The hold cells are the kit's delay cell HB4xp67 (4,446 of them),
+The hold cells are the kit's delay cell HB4xp67 (4,354 of them),
 bought where the hold need arises: the scan chains follow the clock tree's
-leaves, and each SRAM's write clock pin is clocked one tree stage ahead of
-its nearest leaf (see Clock trees and Scan). The hold repairs place
+leaves, and each SRAM's write clock pin is clocked ahead of its nearest leaf
+by a clock buffer of its own (see Read clock gates and write clocks, and
+Scan). The hold repairs place
 them as SLVT cells (HB4xp67_SL). On the routed database the post-route
 ECO mends what is left below 9 ps at FF. Its shift round first moves hold
 cells on those paths within 12 um of the west edge one flavor up (SL to L,
@@ -127,17 +131,17 @@ L to R), which keeps their footprints and their wires, and adds hold cells
 only for what the swaps leave, because that strip holds the member ports'
 input paths with their flops and hold chains, and new cells there left the
 ECO's detailed route with violations (*Run 021: release 1.4*, section Write
-clock buffers). In run 024 (release 1.5) the shift round
-made 510 swaps in three rounds and added 29 hold cells. A hold trim stage
+clock buffers). In run 026 the shift round made 426 swaps in three rounds
+and added 23 hold cells. A hold trim stage
 (``flow/hold_trim.tcl``) then takes out, one at a time, hold cells of a
 series run where setup through them at SS is under 80 ps and hold in both
 modes stays at 16 ps without them, because the repairs on placement
-parasitics buy more hold on long port wires than the routed paths need (50
-hold cells in run 024). The threshold recovery stage (``flow/recover.tcl``)
+parasitics buy more hold on long port wires than the routed paths need (53
+hold cells in run 026). The threshold recovery stage (``flow/recover.tcl``)
 then moves hold cells and other non-clock cells with at least 100 ps of
 setup slack at SS one flavor up on the routed database, without new wires.
-In run 024 it left 2,963 hold cells as HB4xp67_R, 941 as HB4xp67_L and 542
-as HB4xp67_SL (``runs/024/power_groups_workload.rpt``).
+In run 026 it left 2,795 hold cells as HB4xp67_R, 911 as HB4xp67_L and 648
+as HB4xp67_SL (``runs/026/power_groups_workload.rpt``).
 
 Hand-off views
 --------------
@@ -184,8 +188,8 @@ View check
 ~~~~~~~~~~
 
 ``make check-views`` holds the views against the final database, and
-``make signoff`` runs it after the sign-off command. In run 025 it passed all
-40 of its items (``runs/025/check_views.rpt``).
+``make signoff`` runs it after the sign-off command. In run 026 it passed all
+40 of its items (``runs/026/check_views.rpt``).
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +222,8 @@ fails unless each one is caught. The defects are a pin moved in the abstract,
 a pin dropped from the abstract, a fast model with the slow delays, a missing
 netlist port, VDD and VSS as plain input pins, a data input without its hold
 arc, ``scan_clk`` not a clock in ``shift``, and a line that the parser cannot
-read. In run 025 the self-test found no failing item in the views as written
-and caught all eight defects (``runs/025/check_views_selftest.rpt``).
+read. In run 026 the self-test found no failing item in the views as written
+and caught all eight defects (``runs/026/check_views_selftest.rpt``).
 
 Outline and pins
 ----------------
@@ -242,14 +246,14 @@ The outline was fixed at the RTL freeze and is set in ``flow/settings.tcl``.
      - 2.16 to 161.19
      - 132.516 x 159.03 um, 21,074 um2
 
-Cells, taps and macros fill 59.03% of the core (``runs/025/cell_share.rpt``).
+Cells, taps and macros fill 59.00% of the core (``runs/026/cell_share.rpt``).
 
 Every signal pin is a rectangle on the die edge, 0.192 um deep and 0.024 um
 wide, on M4 at the west and east edges and on M5 at the north and south edges.
 ``flow/floorplan.tcl`` spreads each group evenly over its span and puts each
 pin on a routing track of its layer (0.048 um pitch, 0.012 um offset). The
 abstract has 2,799 signal pins. Positions and pitches below are those of run
-024's abstract (``build/flow/views/aralia_foht.lef``), which keeps release
+026's abstract (``build/flow/views/aralia_foht.lef``), which keeps release
 1.2's pins.
 
 .. list-table::
@@ -321,7 +325,7 @@ over the whole outline, so the chip can cross the block on M8 and above only.
 Each macro blocks M1 to M4 and has a keep-out of 1.0 um on every side, in
 which no standard cell or tap is placed. The macros stand in one column, three
 to a member, which ends at x = 80.77 um. Their places are those of release
-1.2 (``build/flow/6_final.def`` of run 025).
+1.2 (``build/flow/6_final.def`` of run 026).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +400,7 @@ Clock trees
 
 The table gives the late arrivals at SS, with the 5% late derate, from each
 clock port to every register and macro clock pin, on the final database and
-SPEF (``runs/025/clock_report.rpt``). The macro pins count among the sinks,
+SPEF (``runs/026/clock_report.rpt``). The macro pins count among the sinks,
 ``rclk`` behind its read gate.
 
 .. list-table::
@@ -410,46 +414,46 @@ SPEF (``runs/025/clock_report.rpt``). The macro pins count among the sinks,
    * - ``clk_core``
      - 3,942 (12)
      - 260
-     - 250.0 to 313.7, mean 274.1
-     - 63.7
+     - 237.3 to 305.6, mean 263.5
+     - 68.3
    * - ``clk_rx0``
      - 1,622 (3)
-     - 86
-     - 166.1 to 208.7, mean 186.6
-     - 42.5
+     - 89
+     - 161.9 to 198.2, mean 185.3
+     - 36.3
    * - ``clk_rx1``
      - 1,622 (3)
-     - 87
-     - 168.0 to 215.4, mean 187.9
-     - 47.4
+     - 90
+     - 160.7 to 194.6, mean 183.0
+     - 33.9
    * - ``clk_rx2``
      - 1,622 (3)
-     - 90
-     - 167.8 to 207.3, mean 188.8
-     - 39.5
+     - 93
+     - 163.7 to 199.1, mean 187.4
+     - 35.4
    * - ``clk_rx3``
      - 1,622 (3)
-     - 99
-     - 191.7 to 237.3, mean 214.9
-     - 45.6
+     - 102
+     - 188.8 to 238.3, mean 214.3
+     - 49.4
    * - ``clk_mgmt``
      - 622 (0)
      - 44
-     - 191.0 to 201.2, mean 196.4
-     - 10.2
+     - 191.2 to 202.1, mean 196.4
+     - 10.9
 
 The limits are 80 ps of skew in every tree and 350 ps of insertion for
 ``clk_core`` and each member clock. ``clk_mgmt`` has no insertion limit.
-Register clock pin slew at TT is at most 34.9 ps against a limit of 60 ps
+Register clock pin slew at TT is at most 34.8 ps against a limit of 60 ps
 (the sign-off command's clocks check). Macro clock pin slew at TT is at most
-81.7 ps, and three write clock pins are over the same limit (the block's
-clock report; see Read clock gates and write clocks).
+42.4 ps against the same limit, at the write clock pin of ``u_sram_m1_l2``
+(the block's clock report; see Read clock gates and write clocks).
 
 In ``shift`` the scan clock reaches every register through the six clock
 muxes. The tree stage sizes the scan clock's delay chains so that each tree's
 mean arrival meets the core tree's (see Known weaknesses). On the final
 database the sign-off command found the mean arrival of ``scan_clk`` at its
-port registers at 305.1 ps at FF, 364.2 ps at TT and 476.4 ps at SS. No
+port registers at 315.8 ps at FF, 376.4 ps at TT and 492.6 ps at SS. No
 clock report of ``shift`` was made on the final database.
 
 Read clock gates and write clocks
@@ -473,34 +477,53 @@ where no net of the path brings ``rclk`` within 5 ps of the leaf's register
 arrival at SS it adds a clock buffer ahead of the gate, so that the macro pin
 keeps the arrival of an ungated pin on that leaf (``flow/cts.tcl``, section
 read gates). The gate enables close the lockstep read loop, and the risk
-report holds them as a group of their own: +205.3 ps at SS
-(``runs/025/risk_report.rpt``).
+report holds them as a group of their own: +208.1 ps at SS
+(``runs/026/risk_report.rpt``).
 
-Each SRAM's write clock pin hangs one stage ahead of the member tree's leaf
-nearest to it, where the clock comes at about the tree's earliest arrival.
-The macro wants 50 ps of hold on every input, and all its inputs but the read
-address and enable are written on the member clock, so the earlier write
-clock takes a stage's delay off their hold need. The pin sits at the far end
-of a long net of the tree, whose transition the wire sets, and the
-post-route ECO sizes no clock driver (see Known weaknesses). Three write
-clock pins are over the 60 ps bar at TT: ``u_sram_m0_l1`` at 81.7 ps,
-``u_sram_m0_l0`` at 80.7 ps and ``u_sram_m1_l2`` at 71.2 ps.
+Each SRAM's write clock pin is driven by a clock buffer of its own,
+``u_sram_mK_lL_u_macro_wclk_buffer``, on a net that carries that pin alone
+(``u_sram_mK_lL_u_macro_wclk``). The pin is clocked ahead of the registers
+on the member tree's leaf nearest to it. The macro wants 50 ps of hold on
+every input, and all its inputs but the read address and enable are written
+on the member clock, so the earlier write clock takes about a stage's delay
+off their hold need.
 
-.. list-table:: Macro clock pins at TT (``runs/025/clock_report.rpt``)
+The tree stage first hangs each write clock pin on the tree net that drives
+the buffer of its nearest leaf. That net also drives the other leaf buffers
+of its area, and its long wire to the macro would set the pin's transition.
+The stage therefore moves the pin to a new buffer, placed on the tree net's
+driver and fed from that driver's input net, so that the pin keeps the
+driver's tap on the tree (``flow/cts.tcl``, section write clock buffers).
+Of BUFx4, BUFx8, BUFx12 and BUFx16f it takes the size that brings the pin
+nearest the arrival it had on the tree net, among those within 45 ps of
+transition at SS on placement parasitics. The post-route ECO does not resize
+the buffers: its func round names a write clock pin over its bar and sizes
+nothing for it (see Known weaknesses).
+
+In run 026 eleven write clock buffers are BUFx8 and one, that of
+``u_sram_m0_l2``, is BUFx12. At the tree stage they brought the pins' arrival
+at SS 1.7 to 12.2 ps earlier than on the tree nets, with 32.6 to 44.9 ps of
+transition on placement parasitics, where the tree nets gave 52.3 to 77.2
+ps. On the final database every write clock pin is at most 42.4 ps at TT
+(``u_sram_m1_l2``), below the 60 ps bar, and arrives 9.5 to 22.4 ps earlier
+than the mean of the registers on its leaf at TT.
+
+.. list-table:: Macro clock pins at TT (``runs/026/clock_report.rpt``)
    :header-rows: 1
 
    * - Pins
      - Arrival at TT against the leaf's registers
      - Slew at TT
    * - 12 ``rclk``, behind their read gates
-     - from 1.3 ps later (``u_sram_m0_l0``) to 21.9 ps earlier
+     - from 1.3 ps earlier (``u_sram_m0_l0``) to 22.3 ps earlier
        (``u_sram_m1_l0``) than the mean of their leaf's registers; gate
-       delay 33.2 to 37.9 ps
-     - 36.2 to 37.3 ps
-   * - 12 ``wclk``, one stage ahead of their leaves
-     - 15.1 to 32.7 ps earlier than the mean of their leaf's registers
-     - 41.3 to 81.7 ps; ``u_sram_m0_l1`` 81.7 ps, ``u_sram_m0_l0`` 80.7 ps
-       and ``u_sram_m1_l2`` 71.2 ps over the 60 ps bar
+       delay 33.2 to 38.0 ps
+     - 36.2 to 37.2 ps
+   * - 12 ``wclk``, each on a clock buffer of its own
+     - from 9.5 ps earlier (``u_sram_m3_l0`` and ``u_sram_m3_l1``) to
+       22.4 ps earlier (``u_sram_m0_l2``) than the mean of their leaf's
+       registers
+     - 24.2 to 42.4 ps
 
 Port budgets
 ~~~~~~~~~~~~
@@ -550,7 +573,7 @@ left out of the mean. Before the tree it returns ``-clock CLOCK`` alone.
 
 Because the SDC files of the views are written one corner a session, each
 names its own reference register: each clock's ``-reference_pin`` in the
-files of run 025 is a register of that clock chosen so at that corner, and
+files of run 026 is a register of that clock chosen so at that corner, and
 a chip must read the SDC file of the corner it times.
 
 An input delay is therefore the time from the clock's arrival at the
@@ -568,23 +591,23 @@ The clock arrival at every register on a port path is held within 5% of the
 clock period of the mean at every corner, which lets the reference register
 stand for all of them.
 
-.. list-table:: Port register spread (sign-off command, clocks check, run 025)
+.. list-table:: Port register spread (sign-off command, clocks check, run 026)
    :header-rows: 1
 
    * - Clock
      - Spread
      - Limit
    * - ``clk_core``
-     - 35.4 ps at SS, 37.0 ps at TT, 39.5 ps at FF
+     - 37.9 ps at SS, 39.2 ps at TT, 41.3 ps at FF
      - 47.05 ps
    * - ``clk_rx0`` to ``clk_rx3``
-     - at most 25.3 ps (``clk_rx1`` at SS)
+     - at most 22.6 ps (``clk_rx3`` at SS)
      - 71.55 ps
    * - ``clk_mgmt``
-     - 4.4 ps at SS, 4.3 ps at TT, 5.0 ps at FF
+     - 5.1 ps at SS, 4.9 ps at TT, 5.0 ps at FF
      - 200 ps
    * - ``scan_clk``
-     - 59.9 ps at SS, 45.5 ps at TT, 38.6 ps at FF
+     - 60.1 ps at SS, 45.0 ps at TT, 36.9 ps at FF
      - 500 ps
 
 The reset pins have no budget of their own in either mode. The constraints
@@ -599,7 +622,7 @@ Timing at sign-off
 
 The sign-off command timed both modes on extracted parasitics with 5% on-chip
 variation on cells and nets and 10% on the macros (its slack check in run
-025; the run record).
+026; the run record).
 
 .. list-table::
    :header-rows: 1
@@ -612,30 +635,32 @@ variation on cells and nets and 10% on the macros (its slack check in run
      - Hold TT
      - Hold FF
    * - ``func``
-     - +57.7 ps
-     - +175.4 ps
-     - +238.9 ps
-     - +42.9 ps
-     - +24.6 ps
-     - +11.5 ps
+     - +58.9 ps
+     - +175.5 ps
+     - +238.7 ps
+     - +43.6 ps
+     - +24.3 ps
+     - +9.6 ps
    * - ``shift``
-     - +376.8 ps
-     - +445.0 ps
-     - +482.7 ps
-     - +25.4 ps
-     - +14.7 ps
-     - +8.7 ps
+     - +362.9 ps
+     - +433.8 ps
+     - +473.7 ps
+     - +31.4 ps
+     - +17.0 ps
+     - +7.9 ps
 
 ``func`` setup is worst on a feed-through input's path to its first-stage
-register, from ``ft_in[286]`` at every corner; its input buffer's net was laid
-again by the grid ECO's route. ``func`` hold is worst inside member 3 at SS
-(``g_member[3].u_rx_framer.delay_3[11]`` to ``delay_4[11]``), inside member 1's
-deskew writer at TT and from ``capture[439]`` to
-``u_overhead_unit.fcc_bytes[183]`` at FF. ``shift`` hold is worst from
-``ft_out[485]`` to the SI pin of ``capture[577]`` at SS and TT, and from
-``capture[162]`` to the SI pin of ``u_overhead_unit.g_member[0].gid[17]`` at
-FF. The worst slew is 0.294 ns at SS, at the D pin of
-``u_feedthrough.first_stage[251]``, against a limit of 0.32 ns.
+register, from ``ft_in[286]`` at every corner. ``func`` hold is worst inside
+member 0's deskew writer at SS and TT, from the read pointer synchronizer's
+``u_rptr_sync.stage1[2]`` to ``rptr_gray[2]``, and on the write address of
+``u_sram_m3_l2`` at FF (``g_member[3].u_deskew_write.sram_waddr[6]`` to
+``waddr_in[6]``). ``shift`` hold is worst from
+``u_feedthrough.first_stage[278]`` to the SI pin of ``first_stage[313]`` at
+SS, from ``u_reg_port.u_status_sync.stage1[0]`` to the SI pin of
+``u_reg_port.status_raw[0]`` at TT, and from ``capture[162]`` to the SI pin
+of ``u_overhead_unit.g_member[0].gid[17]`` at FF. The worst slew is 0.296 ns
+at SS, at the A2 pin of the logic cell ``_75432_``, against a limit of 0.32
+ns.
 
 Resets
 ------
@@ -742,12 +767,12 @@ chain's last flop and toggles with that register's function.
      - 311, 311
 
 The lengths, 11,028 flops in all with the 128 spare flops, are those of the
-tree stage's chain report of run 024 (``build/flow/4_cts_scan.rpt``). Every
+tree stage's chain report of run 026 (``build/flow/4_cts_scan.rpt``). Every
 ``SDFH`` has only a QN output, so a chain of odd length returns its input
 inverted. The shift simulation of the final netlist (``make scan-shift``)
 measured every chain at its reported length with no mismatch
 (``build/flow/sim/scan_shift/scan_shift.log``: ``SCAN SHIFT PASS: 26
-chains``) in run 024.
+chains``) in run 026.
 
 The shift constraints drop the hold check from registers to scan flops' D
 pins, because no scan flop samples D while ``scan_en`` is 1. ``make
@@ -781,7 +806,7 @@ them before global placement (``flow/floorplan.tcl``,
 ``scripts/spare_place.tcl``). Each spare flop is clocked from the nearest
 leaf of its group's clock and stitched into that domain's chain.
 
-.. list-table:: Spare-cell map (``runs/025/spare_map.rpt`` gives each group's place and each flop's leaf)
+.. list-table:: Spare-cell map (``runs/026/spare_map.rpt`` gives each group's place and each flop's leaf)
    :header-rows: 1
 
    * - Groups
@@ -828,8 +853,8 @@ of its rail, the via array from M6 to M7 is drawn as bars of the kit's
 0.032 x 0.544 um cut class, which span the M7 strap, because the kit's rule
 V6.M7.AUX.2 wants every V6 cut as wide as its M7 wire; arrays where an M6
 strap ends inside an M7 strap keep square cuts. The sign-off command's DRC
-of run 025 found no V6.M7.AUX.2 marker in the windows it ran on, as in runs
-024 and 021 (8,113 in run 018 and 2,166 in run 017).
+of run 026 found no V6.M7.AUX.2 marker in the windows it ran on, as in runs
+025, 024 and 021 (8,113 in run 018 and 2,166 in run 017).
 
 The chip's grid must join the M7 straps where the IR analysis fed them.
 ``scripts/power_sources.tcl`` takes the chip's M8 straps to run east to west,
@@ -861,14 +886,14 @@ the block's drop, which must then be analyzed again with those points
 (``make ir-report`` with ``FEED_STRIDE`` or ``CHIP_PITCH``). Fed at one M7
 strap in four of each rail, the feed pattern of release 1.1 (96 and 91
 points), release 1.2's block dropped 1.22% on VDD and 1.38% on VSS (run
-018); that pattern was not analyzed again for release 1.4 or 1.5.
+018); that pattern was not analyzed again for releases 1.4 to 1.7.
 
 The limit of 2% of the supply holds from the chip's supply to the block's
 cells, and the drops of the chip's grid and the block's grid add. The
 block's own drop is held to 1.0% on each rail (*Aralia-FOHT
 specification*, section Power grid), so that the chip's grid down to the
 feed points keeps at least 1.0%. The block's drop was found by the sign-off
-command's ir check of run 025 with ideal supplies at the feed points above,
+command's ir check of run 026 with ideal supplies at the feed points above,
 at the power of the bench workload at TT (110.4 mW in its power check, in
 which each SRAM is assumed to draw 3 mW on top of its typical-view power).
 
@@ -881,17 +906,17 @@ which each SRAM is assumed to draw 3 mW on top of its typical-view power).
      - Block's own drop
      - Left for the chip's grid
    * - VDD
-     - 3.43 mV
-     - ``clkbuf_regs_0_clk_core`` (68.3, 81.8 um), in the rows between the
-       SRAM bands of members 1 and 2
-     - 0.49% (estimate)
-     - 1.51%
+     - 3.36 mV
+     - ``clkload307`` (62.3, 146.1 um), in the pin channel between member
+       0's ``l0`` and ``l1`` SRAMs
+     - 0.48% (estimate)
+     - 1.52%
    * - VSS
-     - 4.38 mV
+     - 4.33 mV
      - ``clkbuf_leaf_21_core_clk_regs`` (60.1, 158.2 um), at the north edge
        above the pin channel
-     - 0.63% (estimate)
-     - 1.37%
+     - 0.62% (estimate)
+     - 1.38%
 
 Every row end, at an SRAM's halo or at the core's edge, has an M5 strap of
 each rail within 1.35 um (half the M5 pitch) inside the row, so no row is fed
@@ -912,7 +937,7 @@ view. Release 1.2's ir report (``runs/018/ir_power_run018.rpt``, ``make
 ir-report``) split its drop by layer, tile and region: the M7 straps carried
 about 2 to 3 mV of the worst drop over the SRAMs, the SRAMs' M5 straps 0.4 to
 1.4 mV and the via stacks from M5 to the M2 followpins up to 1.4 mV under the
-standard cells. That split was not made again for release 1.4 or 1.5.
+standard cells. That split was not made again for releases 1.4 to 1.7.
 
 Power on the workload and on its steady-state window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -924,12 +949,12 @@ members are aligned at full rate (``make power-window`` finds the window's
 times). ``make power-groups`` splits each figure by group. Both rest on the
 macro's typical view, with 3 mW added for each SRAM, and are estimates.
 
-.. list-table:: Power at TT by group, mW (``runs/025/power_groups_workload.rpt``, ``runs/025/power_groups_window.rpt``)
+.. list-table:: Power at TT by group, mW (``runs/026/power_groups_workload.rpt``, ``runs/026/power_groups_window.rpt``)
    :header-rows: 1
 
    * - Group
-     - Workload, release 1.6
-     - Window, release 1.6
+     - Workload, release 1.7
+     - Window, release 1.7
      - Workload, release 1.2 (run 018)
    * - SRAM read clock pins
      - 11.9
@@ -948,7 +973,7 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      - 2.3
      -
    * - registers
-     - 15.3
+     - 15.4
      - 16.5
      -
    * - clock trees and clock gates
@@ -957,7 +982,7 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      -
    * - hold cells and other logic
      - 12.9
-     - 13.4
+     - 13.3
      -
    * - total
      - 110.4
@@ -965,7 +990,7 @@ macro's typical view, with 3 mW added for each SRAM, and are estimates.
      - 132.6
 
 On the window, release 1.2's final database (run 018's) measured 135.1 mW
-with the same configuration, so release 1.6 draws 11.4 mW less there and
+with the same configuration, so release 1.7 draws 11.4 mW less there and
 22.2 mW less on the workload. On the window the members are aligned at full
 rate and the macros read in about two core cycles of three, so the read gates save
 less than on the workload.
@@ -975,7 +1000,7 @@ Gray bus report
 
 The eight Gray pointer buses between the member domains and the core are
 inside the block, but their report is part of the hand-off.
-``runs/025/gray_report.rpt`` reports every bus on the final database and SPEF
+``runs/026/gray_report.rpt`` reports every bus on the final database and SPEF
 at SS with 5% derates. The worst delay is that of any bit from the launch
 register's clock pin to the first synchronizer stage, without clock latency,
 as ``set_max_delay -ignore_clock_latency`` times it. The bit skew is the
@@ -995,22 +1020,22 @@ pointer K is launched on ``clk_core`` and captured on ``clk_rxK``.
      - Write pointer, delay and skew
      - Read pointer, delay and skew
    * - 0
-     - 100.8 ps, 29.2 ps
-     - 112.3 ps, 23.3 ps
+     - 100.0 ps, 27.3 ps
+     - 114.7 ps, 25.5 ps
    * - 1
-     - 101.3 ps, 31.2 ps
-     - 109.9 ps, 26.7 ps
+     - 107.8 ps, 38.5 ps
+     - 110.8 ps, 23.8 ps
    * - 2
-     - 186.1 ps, 115.8 ps
-     - 109.7 ps, 33.1 ps
+     - 169.3 ps, 99.9 ps
+     - 109.3 ps, 30.3 ps
    * - 3
-     - 88.6 ps, 19.1 ps
-     - 162.2 ps, 71.4 ps
+     - 90.0 ps, 20.8 ps
+     - 170.4 ps, 79.8 ps
 
 All eight buses are within both limits. One bit each sets the larger
-figures of write pointer 2 (``g_member[2].u_deskew_write.gray[4]``, 186.1
+figures of write pointer 2 (``g_member[2].u_deskew_write.gray[4]``, 169.3
 ps) and read pointer 3 (``g_member[3].u_deskew_write.rptr_gray_async[0]``,
-162.2 ps); no other bit takes more than 112.3 ps.
+170.4 ps). No other bit takes more than 114.7 ps.
 
 Estimates
 ---------
@@ -1047,8 +1072,9 @@ Known weaknesses
   metal-only change must map its logic onto the spares by hand.
 - The core chains hold 491 and 492 flops, so a change can add at most 8 or
   9 flops to each before a chain passes 500 flops.
-- Hold at FF is the smallest slack in both modes: +8.6 ps in
-  ``func`` and +9.3 ps in ``shift`` (see Hold margin).
+- Hold at FF is the smallest slack in both modes: +9.6 ps in
+  ``func`` and +7.9 ps in ``shift``, which is 1.9 ps above the chip margin
+  of 6 ps (see Hold margin).
 - The tree stage repairs hold on parasitics estimated from placement, which
   undercount long port wires and overcount the hold that the routed
   feed-through inputs need; the hold trim stage takes the surplus back where
@@ -1065,46 +1091,40 @@ Known weaknesses
   followed by one with those nets unrouted too, the third try lays every
   signal net but the clock nets again from its guides, and the stage fails
   unless a try ends clean. In run 023 the first try stopped on a pin without
-  an access point and the second was clean, and in run 025 the grid ECO's
-  route (the same script, 3,053 nets) was clean at its first try; the paths
-  for violations and for a whole route have run only on the flow's sample
-  design. The hold trim
-  stage's own route still runs up to two tries in one session (its first was
-  clean in run 024).
+  an access point and the second was clean. In run 026 the first try was
+  clean, as was the grid ECO's route (the same script, 3,024 nets). The
+  paths for violations and for a whole route have run only on the flow's
+  sample design. The hold trim stage's own route still runs up to two tries
+  in one session (its first was clean in runs 024 and 026).
 - The members' scan paths scale from FF to SS unlike the core's; the tree
   stage balances the scan clock on placement parasitics, with the core
   tree's mean as the target.
-- Three SRAM write clock pins are over the 60 ps bar for macro clock pins
-  at TT (``u_sram_m0_l1`` 81.7 ps, ``u_sram_m0_l0`` 80.7 ps and
-  ``u_sram_m1_l2`` 71.2 ps in run 025; 81.8, 80.7 and 70.7 ps in run 024).
-  Each write clock pin hangs one stage
-  ahead of its leaf at the end of a long tree net, whose transition the
-  wire sets. The post-route ECO sizes no clock driver: a larger driver is
-  moved by legalization and its nets are routed again, which moves the
-  other leaves on them (``clk_rx0``'s skew rose from 37.7 ps at detailed
-  route to 56.6 ps in run 018 that way, as run 020's record traced), so its
-  func round only names the clock pins over 75 ps at SS in its log. A clock
-  buffer of its own beside each macro brought every pin under 40 ps at the
-  tree stage (run 021a), but moved the shift hold repair to the post-route
-  ECO, whose route could not lay the new cells at the west edge (*Run 021:
-  release 1.4*, section Write clock buffers).
+- The write clock buffers are sized at the tree stage on placement
+  parasitics, and nothing after that stage sizes them again. The
+  post-route ECO sizes no clock driver, because a larger driver is moved by
+  legalization and its nets are routed again, which moves the other leaves
+  on them (``clk_rx0``'s skew rose from 37.7 ps at detailed route to 56.6 ps
+  in run 018 that way, as run 020's record traced). Its func round only
+  names the clock pins over 75 ps at SS in its log. The routed write clock
+  pins read 24.2 to 42.4 ps at TT in run 026, against the 60 ps bar.
 - The mended grid comes from the grid ECO stage after routing; the
   floorplan stage still draws the earlier grid, and a layout from RTL with
-  the mended grid at the floorplan was not run. The ECO laid 3,053 nets
-  again, 108 of them clock nets, which took func setup at SS from +66.2 to
-  +57.7 ps and added 1,068 stock-rule DRC markers at the new via stacks.
-  Both rails' drops (0.49% and 0.63%) rest on the SRAMs' typical view with
+  the mended grid at the floorplan was not run. In run 025 the ECO laid
+  3,053 nets again, 108 of them clock nets, which took func setup at SS from
+  +66.2 to +57.7 ps and added 1,068 stock-rule DRC markers at the new via
+  stacks. In run 026 it laid 3,024 nets again, 109 of them clock nets.
+  Both rails' drops (0.48% and 0.62%) rest on the SRAMs' typical view with
   3 mW added for each SRAM and are estimates.
 - The threshold recovery spends the setup slack of the member domains and
   ``clk_mgmt`` at SS, which no target asks for but a later change may want
-  (see the risk report, ``runs/025/risk_report.rpt``).
+  (see the risk report, ``runs/026/risk_report.rpt``).
 
 The sign-off command ran these checks only in part, or not at all:
 
-- The DRC deck ran on 48 of the die's 238 windows (run 025).
-- The DRC's 31,517 markers in 15 rules that stock blocks also break were
-  not judged (30,449 in run 024, 30,480 in run 021, 40,709 in release 1.2's
-  run 018).
+- The DRC deck ran on 48 of the die's 238 windows (run 026).
+- The DRC's 31,551 markers in 15 rules that stock blocks also break were
+  not judged (31,517 in run 025, 30,449 in run 024, 30,480 in run 021,
+  40,709 in release 1.2's run 018).
 - The kit has no LVS deck.
 - The GDS's metal and vias were traced to the cells' pins without extracting
   any device.
