@@ -82,8 +82,12 @@ among them. Every SRAM write clock pin is at most 42.4 ps at TT
 clock gates and write clocks). The block's own static drop is 0.48% on VDD
 and 0.62% on VSS (see Power).
 
-The release bars (``signoff run signoff/aralia_foht.toml --release``) were
-run on the same build after ``make signoff``.
+The release bars (``signoff run signoff/aralia_foht.toml --release``) on
+the same build gave SIGNOFF FAIL with 29 checks passed and ``faults``
+failed: seven of its eight planted faults were caught, and the clock report
+passed with ``clock_leaf_downsized`` planted (one core leaf buffer on BUFx2,
+``clk_core`` skew 69.1 ps against 80). Release 1.7 is therefore not signed
+off at its release bars.
 
 ECO 1 and the next change
 -------------------------

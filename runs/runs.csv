@@ -35,3 +35,4 @@ run,commit,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 023,dbe3b7f (clean clone; stages to the tree stage from 4b0208f),post-route ECO routed one try a session; stopped at the threshold recovery,78.2 (func SS after the hold trim),0.0,8.9 (func FF after the hold trim),0,0,,NOT BUILT: ECO route try 1 stopped on DRT-1231 and try 2 was clean; hold trim took out 50 cells and routed clean; the threshold recovery crashed in the timer twice (signal 11; then an assertion and signal 6)
 024,e8c6b8b (run 023 build; stages to the hold trim from dbe3b7f),sign-off; release bars,66.2 (func SS),0.0,8.6 (func FF),0,0,8945.2,SIGNOFF PASS (29 checks): threshold recovery mended and run; own clock report fails on three SRAM write clock pins (81.8 80.7 70.7 ps at TT); VSS drop 1.03% over the 1.0% block share; release bars failed faults (clock_leaf_downsized an error while the clock report fails)
 025,bda06fc (runs 023 and 024 build; stages to the threshold recovery from dbe3b7f and e8c6b8b),sign-off; release bars,57.7 (func SS),0.0,8.7 (shift FF),0,0,8945.2,SIGNOFF PASS (29 checks) with the 1.0% IR share as limit: grid ECO (edge straps and 0.1 um SRAM grid halo) on release 1.5's recovered database; 3053 nets laid again with a clean first try; block drop VDD 0.49% VSS 0.63% (run 024 1.03% fails the same check); own clock report fails on three SRAM write clock pins (81.7 80.7 71.2 ps at TT)
+026,ee86eff (clean clone of 70c87ef with the tree stage of ee86eff; ten threads),sign-off; release bars,58.9 (func SS),0.0,7.9 (shift FF),0,0,8938.0,SIGNOFF PASS (29 checks) and every own check: write clock buffer per SRAM at the tree stage; write clock pins at most 42.4 ps at TT (were 81.7 80.7 71.2); make signoff exit 0; release bars failed faults (clock_leaf_downsized not caught: clk_core skew 69.1 ps with the fault)

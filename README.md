@@ -11,9 +11,9 @@ RPF for the transmit framer, recovers the FCC and OSMC bytes with a time-of-day
 stamp per multiframe, and carries a 544-bit transmit bus through two register
 stages. It is one flat ASAP7 block of about 50,000 cells and 12 SRAM macros.
 
-![routed block of release 1.6 without its supply nets](runs/routed.png)
+![routed block of release 1.7 without its supply nets](runs/routed.png)
 
-The routed block of release 1.6 (run 025), 136.62 x 163.35 um, drawn
+The routed block of release 1.7 (run 026), 136.62 x 163.35 um, drawn
 from its DEF without the supply nets: the M2 rails and the M5 to M7 straps
 are left out, so that the column of twelve SRAMs (dark), the cells and the
 M4 to M7 signal and clock wiring show. Registers are coloured by unit:
@@ -21,21 +21,46 @@ members 0 to 3 in bands from north to south (red, blue, green, orange), the
 group aligner (violet), the output stage (cyan), the overhead unit (pink),
 the feed-through along the north and south edges (olive) and the register
 port (grey); other cells are light grey (`scripts/routed_picture.py`).
-[runs/024/routed_marked.png](runs/024/routed_marked.png) marks the 640 spare
-cells in red and the 12 read gates in blue on release 1.5, whose placement
-release 1.6 keeps (`make marked-picture`). The block's own static drop on
-each rail, before and after the grid ECO, is drawn in
+[runs/026/routed_marked.png](runs/026/routed_marked.png) marks the 640 spare
+cells in red and the 12 read gates in blue (`make marked-picture`). The
+block's own static drop on each rail in release 1.6, before and after the
+grid ECO, is drawn in
 [runs/025/ir_VSS_run024.png](runs/025/ir_VSS_run024.png),
 [runs/025/ir_VSS_run025.png](runs/025/ir_VSS_run025.png) and their VDD
 twins (`scripts/ir_map.py`: worst drop in each 0.5 um tile, blue none, red
 7 mV).
 
-## Since release 1.6
+## Release 1.7
 
-The layout is release 1.6's (run 025); no stage input has changed since.
-The commits after it change the bench and two make targets:
+Release 1.7 is release 1.6 built again from RTL with one change to the tree
+stage: each SRAM write clock pin gets a clock buffer of its own
+(`flow/cts.tcl`, commit `ee86eff`). Before it, each write clock pin hung
+one tree stage ahead of its leaf at the far end of a long member tree net,
+and three of them were over the 60 ps slew bar for macro clock pins at TT
+(81.7, 80.7 and 71.2 ps in run 025), so the own clock report failed and
+`make signoff` exited with status 2 on every build since release 1.4. The
+buffer is placed on the tree net's driver and fed from the driver's input
+net, and its size (BUFx4 to BUFx16f) is the one within 45 ps of transition
+at SS on placement parasitics that brings the pin nearest its former
+arrival; eleven came out BUFx8 and one BUFx12.
 
-- The bench's `offsets` run now checks the miss count at a fresh lock: after
+Run 026 (`runs/026-release-1-7.rst`) built it in a clean clone with ten
+threads (`make signoff THREADS=10`; the detailed routes repeat exactly only
+at the same thread count), every routing stage clean on its first try, and `make signoff
+SIGNOFF_FLAGS=--record THREADS=10` then ran from the project on that build.
+Every step passed: SIGNOFF PASS with 29 checks, and every own check,
+the clock report among them (worst write clock pin 42.4 ps at TT, on
+`u_sram_m1_l2`). Every target of release 1.6 stays met (see Targets); shift
+hold at FF is +7.9 ps (+8.7 in run 025) and func hold at FF +9.6 ps (+11.5).
+The release bars on the same build failed only `faults`: the fault
+`clock_leaf_downsized`, which could not be judged while the clock report
+failed on the write clock pins, is now judged and is not caught (see
+Status), so release 1.7 is not signed off at its release bars.
+
+The bench and two make targets changed with it (none of them is a stage
+input):
+
+- The bench's `offsets` run checks the miss count at a fresh lock: after
   the members lock again, the first two markers miss (one error too many)
   and the third matches, and every member must stay in frame with no new
   loss-of-frame event (*Aralia-FOHT specification*, section Frame lock:
@@ -48,23 +73,16 @@ The commits after it change the bench and two make targets:
   lock STATUS`). `make bench-faults`, part of `make ci`, plants that fault
   in a copy of the RTL (`tests/bench_faults/framer_miss_count_at_lock.patch`)
   and fails unless the run fails with that text. On the bench before the
-  new test, `make bench-faults` failed, since the run passed. The function
-  checks (`signoff run --only lock,design,bench,coverage,mutants`) pass with
-  the new test: 99.6% of lines and 98.9% of branches, 29 of 30 mutants,
-  28.5 s of bench simulation with a layout run beside them.
+  new test, `make bench-faults` failed, since the run passed.
 - `make signoff` ends with a list of its steps, each with PASS or FAIL
-  (`build/reports/signoff_steps.txt`), and the FAIL lines of the clock,
-  Gray, risk and cell share reports; it exits non-zero if any step failed.
-  At this commit `make signoff` fails (make exits with status 2): the
-  sign-off command gives SIGNOFF PASS and every other own check passes, but
-  the final clock report fails on three SRAM write clock pins over the 60
-  ps slew bar at TT, 81.7, 80.7 and 71.2 ps (run 025; see Status). The bar
-  stays and so does the check; the miss is open.
+  (`build/reports/signoff_steps.txt`, `runs/026/signoff_steps.txt`), and
+  the FAIL lines of the clock, Gray, risk and cell share reports, and exits
+  non-zero if any step failed.
 - `make read-gating` says, before the runs on its planted bad gates
   (`tests/faults/read_gate_enable_and_se.patch`), that they must fail on
-  `u_sram_m2_l1` and `u_sram_m1_l0`; their `READ-GATE FAIL` lines in the
-  output of `make signoff` are expected, and the check's last line says
-  whether both modes passed and both bad gates failed.
+  `u_sram_m2_l1` and `u_sram_m1_l0`, so their `READ-GATE FAIL` lines in the
+  output of `make signoff` are expected; the check's last line says whether
+  both modes passed and both bad gates failed.
 
 ## Release 1.6
 
@@ -287,76 +305,81 @@ record.
 
 ## Targets
 
-The RTL of releases 1.5 and 1.6 is that of commit `a26c6d8` (release 1.4's
+The RTL of releases 1.5 to 1.7 is that of commit `a26c6d8` (release 1.4's
 at `90438d1`, release 1.0 to 1.2's at `9c1e44c`; release 1.3's ECO 1 was a
 patch in `eco/`). The die outline is 136.62 x 163.35 um (22,317 um2),
-fixed at the first RTL freeze. Figures are from run 025 (release 1.6, the
-grid ECO at commit `bda06fc` on release 1.5's stages), runs 023 and 024
-(release 1.5; commit `dbe3b7f` to the hold trim, `e8c6b8b` from the
-threshold recovery on), run 021 (release 1.4, commit `4ddbc21`) and run 019
-(release 1.3, ECO 1 on release 1.2, commit `374234c`); release 1.2's are in
-run 018's record and release 1.1's in run 017's. A limit marked with a
-release is that release's own target. The IR limit is the block's own share
-of the 2% static drop (*Aralia-FOHT specification*, section Power grid),
-which the sign-off command's limits file holds since release 1.6; releases
-1.2 to 1.5 were judged against 2% and the share was compared by hand.
+fixed at the first RTL freeze. Figures are from run 026 (release 1.7, built
+from RTL at commit `ee86eff`'s stage inputs with ten threads), run 025
+(release 1.6, the grid ECO at commit `bda06fc` on release 1.5's stages),
+runs 023 and 024 (release 1.5; commit `dbe3b7f` to the hold trim,
+`e8c6b8b` from the threshold recovery on) and run 021 (release 1.4, commit
+`4ddbc21`); release 1.3's are in run 019's record, release 1.2's in run
+018's and release 1.1's in run 017's. A limit marked with a release is that
+release's own target. The IR limit is the block's own share of the 2%
+static drop (*Aralia-FOHT specification*, section Power grid), which the
+sign-off command's limits file holds since release 1.6; releases 1.2 to
+1.5 were judged against 2% and the share was compared by hand.
 
-| Target | Limit | Release 1.6 (run 025, grid ECO) | Release 1.5 (runs 023 and 024) | Release 1.4 (run 021) | Release 1.3 (run 019, ECO 1) |
+| Target | Limit | Release 1.7 (run 026) | Release 1.6 (run 025, grid ECO) | Release 1.5 (runs 023 and 024) | Release 1.4 (run 021) |
 |---|---|---|---|---|---|
-| Cells at first synthesis | about 50,000 | release 1.5's netlist | 50,257 (with the 12 read gates and 640 spare cells) | 50,239 (with the 12 read gates and 640 spare cells) | 49,633 (release 1.2's netlist; the patched RTL synthesizes to 49,690) |
-| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s | 447.24 Gb/s | 447.24 Gb/s (patched bench) |
-| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | release 1.5's placement | +177.7 ps | +168.8 ps | release 1.2's placement |
-| Member WNS at placement | at least -72 ps | release 1.5's placement | +401.1 ps (worst member) | +402.0 ps (worst member) | release 1.2's placement |
-| Utilization at floorplan | 54% | release 1.5's floorplan | 54.34% | 54.32% (the spares and read gates added) | release 1.2's floorplan |
-| Static IR drop, block's own, per rail | at most 1.0% (the block's share of 2%) | met, VDD 0.49%, VSS 0.63% | met at 2%, VDD 0.48%, VSS 1.03% (over the block's 1.0% share) | met, VDD 0.45%, VSS 0.71% | met, VDD 0.56%, VSS 0.72% |
-| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 110.4 mW | met, 110.4 mW | met, 110.4 mW (target of release 1.4: at most 112 mW) | met, 132.6 mW (132.567, run 018 132.565) |
-| Hold cells | at most 5,500 (release 1.1) | met, 4,446 (the ECO added none) | met, 4,446 | met, 4,812 | met, 4,654 (the ECO added none) |
-| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +57.7 ps (+175.4 at TT, +238.9 at FF) | met, +66.2 ps (+185.0 at TT, +242.5 at FF) | met, +63.5 ps (+184.2 at TT, +243.2 at FF) | met, +66.4 ps (+179.0 at TT, +238.6 at FF) |
-| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +11.5 ps at FF (+24.6 at TT, +42.9 at SS) | met, +8.6 ps at FF (+21.5 at TT, +39.5 at SS) | met, +8.2 ps at FF (+24.9 at TT, +43.7 at SS) | met, +12.1 ps at FF (+23.5 at TT, +41.5 at SS) |
-| Setup, shift | no violation | met, +376.8 ps (SS) | met, +376.3 ps (SS) | met, +379.6 ps (SS) | met, +388.6 ps (SS) |
-| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +8.7 ps at FF (+14.7 at TT, +25.4 at SS) | met, +9.3 ps at FF (+15.1 at TT, +25.7 at SS) | met, +8.1 ps at FF (+16.7 at TT, +30.2 at SS) | met, +9.1 ps at FF (+16.6 at TT, +30.8 at SS) |
-| Clock skew per domain | at most 80 ps | members 39.5 to 47.4, mgmt 10.2, core 63.7 ps (macro pins included) | members 40.7 to 48.0, mgmt 10.4, core 63.2 ps (macro pins included) | members 38.0 to 47.2, mgmt 12.3, core 73.0 ps (macro pins included) | members 38.4 to 56.6, mgmt 10.2, core 59.6 ps |
-| Insertion delay, core and members | at most 350 ps | members at most 237.3, core 313.7 ps | members at most 236.5, core 312.2 ps | members at most 228.4, core 328.7 ps | members at most 232.2, core 310.4 ps |
-| Port register spread, per clock | at most 5% of the period | core at most 39.5 ps (FF; limit 47.05), members at most 25.3 ps | core at most 39.6 ps (FF; limit 47.05), members at most 25.2 ps | core at most 45.6 ps (FF; limit 47.05), members at most 20.1 ps | core at most 39.1 ps (FF; limit 47.05), members at most 16.4 ps |
-| Gray buses, launch to first synchronizer | at most 600 ps | at most 186.1 ps | at most 186.1 ps | at most 109.7 ps | at most 112.7 ps |
-| Gray buses, bit skew | at most 250 ps | at most 115.8 ps | at most 115.8 ps | at most 40.1 ps | at most 38.0 ps |
-| SLVT share of cells | at most 28% | 2.70% of 58,032 cells | 2.70% of 58,032 cells | 2.67% of 58,361 cells | 2.33% of 57,584 cells |
-| Clock pin slew at TT | at most 60 ps | registers at most 34.9 ps; macro pins: not met, 3 of 24 over (81.7, 80.7 and 71.2 ps, own clock report) | registers at most 35.1 ps; macro pins: not met, 3 of 24 over (81.8, 80.7 and 70.7 ps, own clock report) | registers at most 35.1 ps; macro pins: not met, 2 of 24 over (84.0 and 63.0 ps, own clock report) | at most 55.4 ps |
-| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.294 ns at SS, capacitance 16.5 fF | met, worst slew 0.294 ns at SS, capacitance 16.5 fF | met, worst slew 0.296 ns at SS | met, worst slew 0.307 ns at SS, capacitance 16.1 fF |
+| Cells at first synthesis | about 50,000 | 50,257 (release 1.5's RTL) | release 1.5's netlist | 50,257 (with the 12 read gates and 640 spare cells) | 50,239 (with the 12 read gates and 640 spare cells) |
+| Group throughput (bench) | at least 447.0 Gb/s | 447.24 Gb/s | 447.24 Gb/s | 447.24 Gb/s | 447.24 Gb/s |
+| Core WNS at placement (SS, 5% OCV, ideal clocks) | at least -47 ps | +177.7 ps | release 1.5's placement | +177.7 ps | +168.8 ps |
+| Member WNS at placement | at least -72 ps | +401.1 ps (worst member) | release 1.5's placement | +401.1 ps (worst member) | +402.0 ps (worst member) |
+| Utilization at floorplan | 54% | 54.34% | release 1.5's floorplan | 54.34% | 54.32% (the spares and read gates added) |
+| Static IR drop, block's own, per rail | at most 1.0% (the block's share of 2%) | met, VDD 0.48%, VSS 0.62% | met, VDD 0.49%, VSS 0.63% | met at 2%, VDD 0.48%, VSS 1.03% (over the block's 1.0% share) | met, VDD 0.45%, VSS 0.71% |
+| Power (bench workload, TT) | reported; at most 132.7 mW (release 1.2) | met, 110.4 mW | met, 110.4 mW | met, 110.4 mW | met, 110.4 mW (target of release 1.4: at most 112 mW) |
+| Hold cells | at most 5,500 (release 1.1) | met, 4,354 | met, 4,446 (the ECO added none) | met, 4,446 | met, 4,812 |
+| Setup, func, SS, routed | no violation; at least +50 ps (release 1.1) | met, +58.9 ps (+175.5 at TT, +238.7 at FF) | met, +57.7 ps (+175.4 at TT, +238.9 at FF) | met, +66.2 ps (+185.0 at TT, +242.5 at FF) | met, +63.5 ps (+184.2 at TT, +243.2 at FF) |
+| Hold, func, routed | no violation; at least +6 ps at FF (release 1.1) | met, +9.6 ps at FF (+24.3 at TT, +43.6 at SS) | met, +11.5 ps at FF (+24.6 at TT, +42.9 at SS) | met, +8.6 ps at FF (+21.5 at TT, +39.5 at SS) | met, +8.2 ps at FF (+24.9 at TT, +43.7 at SS) |
+| Setup, shift | no violation | met, +362.9 ps (SS) | met, +376.8 ps (SS) | met, +376.3 ps (SS) | met, +379.6 ps (SS) |
+| Hold, shift | no violation; at least +6 ps at FF (release 1.1) | met, +7.9 ps at FF (+17.0 at TT, +31.4 at SS) | met, +8.7 ps at FF (+14.7 at TT, +25.4 at SS) | met, +9.3 ps at FF (+15.1 at TT, +25.7 at SS) | met, +8.1 ps at FF (+16.7 at TT, +30.2 at SS) |
+| Clock skew per domain | at most 80 ps | members 33.9 to 49.4, mgmt 10.9, core 68.3 ps (macro pins included) | members 39.5 to 47.4, mgmt 10.2, core 63.7 ps (macro pins included) | members 40.7 to 48.0, mgmt 10.4, core 63.2 ps (macro pins included) | members 38.0 to 47.2, mgmt 12.3, core 73.0 ps (macro pins included) |
+| Insertion delay, core and members | at most 350 ps | members at most 238.3, core 305.6 ps | members at most 237.3, core 313.7 ps | members at most 236.5, core 312.2 ps | members at most 228.4, core 328.7 ps |
+| Port register spread, per clock | at most 5% of the period | core at most 41.3 ps (FF; limit 47.05), members at most 22.6 ps | core at most 39.5 ps (FF; limit 47.05), members at most 25.3 ps | core at most 39.6 ps (FF; limit 47.05), members at most 25.2 ps | core at most 45.6 ps (FF; limit 47.05), members at most 20.1 ps |
+| Gray buses, launch to first synchronizer | at most 600 ps | at most 170.4 ps | at most 186.1 ps | at most 186.1 ps | at most 109.7 ps |
+| Gray buses, bit skew | at most 250 ps | at most 99.9 ps | at most 115.8 ps | at most 115.8 ps | at most 40.1 ps |
+| SLVT share of cells | at most 28% | 2.91% of 57,953 cells | 2.70% of 58,032 cells | 2.70% of 58,032 cells | 2.67% of 58,361 cells |
+| Clock pin slew at TT | at most 60 ps | met, registers at most 34.8 ps, macro pins at most 42.4 ps (24 of 24, own clock report) | registers at most 34.9 ps; macro pins: not met, 3 of 24 over (81.7, 80.7 and 71.2 ps, own clock report) | registers at most 35.1 ps; macro pins: not met, 3 of 24 over (81.8, 80.7 and 70.7 ps, own clock report) | registers at most 35.1 ps; macro pins: not met, 2 of 24 over (84.0 and 63.0 ps, own clock report) |
+| Slew, capacitance, fanout | within Liberty's and the SDC's limits | met, worst slew 0.296 ns at SS, capacitance 16.4 fF | met, worst slew 0.294 ns at SS, capacitance 16.5 fF | met, worst slew 0.294 ns at SS, capacitance 16.5 fF | met, worst slew 0.296 ns at SS |
 | Ports behind a buffer | every port | met | met | met | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass |
-| Global route | no overflow | release 1.5's; the grid ECO's route laid its nets from the database's guides | met, 0 (M7 6.3% used) | met, 0 (M7 5.1% used) | release 1.2's; the ECO's incremental global route wrote no congestion report |
-| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | `make eco1-check-views` passes 40 items, and its self-test catches eight known defects |
-| Cells and cell area (taps, fill and macros aside) | reported | 58,032 cells, 8,945.2 um2 | 58,032 cells, 8,945.2 um2 | 58,361 cells, 8,970.9 um2 | 57,584 cells, 8,867.0 um2 |
-| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | in the RTL; no ECO stage | in the RTL; no ECO stage | in the RTL; no ECO stage | met, 0 moved, 0 resized, 20 added, 5 removed, 94 nets rerouted |
-| Wire length | reported | 419,592 um | 419,463 um | 424,110 um | 417,288 um |
-| Power on the steady-state window of the sustained run (TT) | at least 10 mW below release 1.2's 135.1 mW (release 1.4) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | |
-| SRAM read gate enables, setup at SS | at least +50 ps (release 1.4) | met, +205.3 ps | met, +213.0 ps | met, +193.8 ps | |
-| Stock-rule DRC markers, V6.M7.AUX.2 | at most 2,166 (release 1.4) | met, 0 (31,517 in all stock rules) | met, 0 (30,449 in all stock rules) | met, 0 (30,480 in all stock rules, 40,709 in run 018) | |
-| M6 strap width | in the kit's M6 width table (release 1.4) | met, 0.416 um | met, 0.416 um | met, 0.416 um | 0.576 um |
-| Spare cells | about 1% of the cells (release 1.4) | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups | none |
+| Routing, DRC, LVS | clean | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, 0 open nets, drc and lvs pass | 0 router violations, drc and lvs pass |
+| Global route | no overflow | met, 0 (M7 6.0% used) | release 1.5's; the grid ECO's route laid its nets from the database's guides | met, 0 (M7 6.3% used) | met, 0 (M7 5.1% used) |
+| Hand-off views against the layout | consistent | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects | `make check-views` passes 40 items, and its self-test catches eight known defects |
+| Cells and cell area (taps, fill and macros aside) | reported | 57,953 cells, 8,938.0 um2 | 58,032 cells, 8,945.2 um2 | 58,032 cells, 8,945.2 um2 | 58,361 cells, 8,970.9 um2 |
+| ECO 1 size | cells moved 0, added at most 40, removed at most 20, nets rerouted at most 150; the configuration's goals 0, 20, 5 and 100 | in the RTL; no ECO stage | in the RTL; no ECO stage | in the RTL; no ECO stage | in the RTL; no ECO stage |
+| Wire length | reported | 420,034 um | 419,592 um | 419,463 um | 424,110 um |
+| Power on the steady-state window of the sustained run (TT) | at least 10 mW below release 1.2's 135.1 mW (release 1.4) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) | met, 123.7 mW, 11.4 mW below (estimates on the macro's typical view) |
+| SRAM read gate enables, setup at SS | at least +50 ps (release 1.4) | met, +208.1 ps | met, +205.3 ps | met, +213.0 ps | met, +193.8 ps |
+| Stock-rule DRC markers, V6.M7.AUX.2 | at most 2,166 (release 1.4) | met, 0 (31,551 in all stock rules) | met, 0 (31,517 in all stock rules) | met, 0 (30,449 in all stock rules) | met, 0 (30,480 in all stock rules, 40,709 in run 018) |
+| M6 strap width | in the kit's M6 width table (release 1.4) | met, 0.416 um | met, 0.416 um | met, 0.416 um | met, 0.416 um |
+| Spare cells | about 1% of the cells (release 1.4) | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups | 640 cells, 1.10% of the standard cells, 64 groups |
 
 The IR figures are the sign-off command's, fed at the points of
 `signoff/power_sources.toml`, and rest on the SRAMs' typical view with 3 mW
 added for each; they are estimates. The setup slack at SS of the named risks
-(`make risk-report`, `runs/025/risk_report.rpt`) is +79.3 ps for the
-lockstep read loop (+146.5 ps through the common enable), +57.7 ps for the
-feed-through, +255.5 to +350.0 ps for the members' worst paths and +731.3
+(`make risk-report`, `runs/026/risk_report.rpt`) is +76.0 ps for the
+lockstep read loop (+148.1 ps through the common enable), +58.9 ps for the
+feed-through, +243.9 to +352.2 ps for the members' worst paths and +723.0
 ps for `clk_mgmt`; the threshold recovery spent member and `clk_mgmt` slack
 that no target asks for. The cells that each stage adds, from 50,257 after
-the floorplan to 58,032 at the end, are in `runs/025/cell_counts.rpt`; the
+the floorplan to 57,953 at the end, are in `runs/026/cell_counts.rpt`; the
 grid ECO stage adds none.
 
-| Stage | Cells added, runs 023 and 024 | Run 018 |
+| Stage | Cells added, run 026 | Runs 023 and 024 |
 |---|---|---|
-| placement | 2,780 port buffers, 1,529 repair buffers (and 2,391 logic cells and 26 ties fewer) | 2,790 port buffers, 1,541 repair buffers (and 2,429 logic cells and 26 ties fewer) |
-| tree stage, func session | 661 tree buffers, 528 dummy loads, 25 scan delay cells, 215 repair buffers, 2,928 hold cells | 652 tree buffers, 519 dummy loads, 24 scan delay cells, 209 repair buffers, 2,943 hold cells |
-| tree stage, shift session | 1,426 hold cells | 1,358 hold cells |
-| routing (global route repair) | 113 hold cells | 274 hold cells, 2 repair buffers |
-| ECO, shift round | 29 hold cells (and 510 hold cells one flavor up) | 76 hold cells |
-| ECO, func round | 3 repair buffers | 3 hold cells |
-| hold trim | 50 hold cells fewer | no such stage |
-| threshold recovery | none (4,756 cells from SLVT to LVT and 7,961 from LVT to RVT) | none (5,424 cells from SLVT to LVT and 8,736 from LVT to RVT, and one more for hold) |
+| placement | 2,780 port buffers, 1,529 repair buffers (and 2,391 logic cells and 26 ties fewer) | 2,780 port buffers, 1,529 repair buffers (and 2,391 logic cells and 26 ties fewer) |
+| tree stage, func session | 661 tree buffers, 12 write clock buffers, 528 dummy loads, 25 scan delay cells, 215 repair buffers, 3,046 hold cells | 661 tree buffers, 528 dummy loads, 25 scan delay cells, 215 repair buffers, 2,928 hold cells |
+| tree stage, shift session | 1,241 hold cells | 1,426 hold cells |
+| routing (global route repair) | 97 hold cells | 113 hold cells |
+| ECO, shift round | 23 hold cells (and 426 hold cells one flavor up) | 29 hold cells (and 510 hold cells one flavor up) |
+| ECO, func round | 4 repair buffers | 3 repair buffers |
+| hold trim | 53 hold cells fewer | 50 hold cells fewer |
+| threshold recovery | none (4,527 cells from SLVT to LVT and 7,881 from LVT to RVT) | none (4,756 cells from SLVT to LVT and 7,961 from LVT to RVT) |
+
+The write clock buffers are counted among the logic cells in
+`runs/026/cell_counts.rpt`, since their names are not those of the tree
+builder's buffers.
 
 ## Build and test
 
@@ -406,7 +429,11 @@ about two hours from synthesis to routing, 81 minutes for the post-route
 ECO, 46 for the hold trim, 7 for the recovery and fill, and 72 for the
 final timing, GDS, sign-off command and own checks. Release 1.6's grid ECO
 stage took 60 minutes (54 of them its route, about 19.5 GB) and the steps
-after it 69 (run 025). A whole build needs about 25 GB of memory during
+after it 69 (run 025). Run 026 at ten threads, on this machine, took 2
+hours 15 minutes from synthesis to the final timing (51 minutes to the
+end of routing, 56 for the post-route ECO and the hold trim, 25 for the
+grid ECO with its 18 minute route) and 45 minutes for the sign-off command
+and own checks; the release bars came after. A whole build needs about 25 GB of memory during
 detailed routing. `make ir-report` runs OpenROAD with its GUI library on Qt's offscreen
 platform, for the solver's per-layer drop, and needs no display.
 
@@ -435,42 +462,54 @@ committed. `.ci/run` installs what CI needs and calls `make ci`.
 
 ## Status
 
-At this commit (release 1.6; layout figures from run 025 at build commit
-`bda06fc`, on runs 023 and 024's stages up to the threshold recovery, build
-commits `dbe3b7f` and `e8c6b8b`; the commits after `bda06fc` add records,
-documents, `scripts/ir_map.py`, which draws the record's drop maps, the
-bench's new test, `make bench-faults` and `make signoff`'s list of steps,
-none of which is a stage input):
+At this commit (release 1.7; layout figures from run 026, whose stage
+inputs are those of commit `ee86eff`; the commits after it add records and
+documents only):
 
+- closed: every SRAM write clock pin within the 60 ps slew bar at TT (at
+  most 42.4 ps), by a clock buffer of its own for each at the tree stage;
+  the own clock report passes, and `make signoff SIGNOFF_FLAGS=--record
+  THREADS=10` passed every step in run 026 (SIGNOFF PASS, 29 checks, and
+  every own check), where a clean checkout of release 1.6 exited with
+  status 2
+- closed: every target of release 1.6 met on a build from RTL (see
+  Targets), with the mended grid from the grid ECO stage
 - closed: the bench catches a framer whose miss count rests at 1 out of
-  frame (the `offsets` run, see Since release 1.6); `make bench-faults` in
-  CI holds it
-- open: `make signoff` exits non-zero at this commit, because the final
-  clock report fails on the three write clock pins below; its last lines
-  name the failing step and the report's FAIL line
-
-- closed: the block's own static drop within its 1.0% share on both rails,
-  which the limits file now holds: VDD 0.49%, VSS 0.63% (1.03% in release
-  1.5), by the mended grid (`flow/grid_mended.tcl`) drawn on release 1.5's
-  routed database by the grid ECO stage (`flow/grid_eco.tcl`); SIGNOFF PASS
-  of `make signoff` (29 checks) in run 025; the ir check with the 1.0% limit
-  fails on run 024's database (`runs/025/ir_run024_share.txt`)
-- closed: the specification's Power grid section and strap table describe
-  the grid as built (M6 straps 0.416 um, the edge straps, the 0.1 um halo
-  above and below each SRAM, and the grid ECO)
+  frame (the `offsets` run, see Release 1.7); `make bench-faults` in CI
+  holds it
+- open: the release bars (run 026) failed `faults`: seven of eight faults
+  were caught, and with the write clock pins mended `clock_leaf_downsized`
+  can be judged and is missed; its core leaf on BUFx2 makes its 25
+  registers 18.1 ps later, but the core skew only goes from 68.3 to 69.1
+  ps, within 80, and the clock report has no item that one slow leaf must
+  fail; no release bars have passed since release 1.3
+- open: the comment above the write clock buffers in `flow/cts.tcl` tells
+  of runs 021 and 021a and blames run 021a's unroutable hold cells on a
+  place beside its buffers, which run 022 found elsewhere; left, since a
+  change reruns every stage from the tree stage
 - open: the floorplan stage still draws the earlier grid; a layout from RTL
   with the mended grid at the floorplan was not run (see Known weaknesses)
-- open: three SRAM write clock pins over the 60 ps slew bar at TT (81.7,
-  80.7 and 71.2 ps), so the own clock report fails; `u_sram_m1_l2` rose from
-  70.7 ps in release 1.5 after the ECO laid 108 clock nets again
-- open: the release bars (run 025) failed `faults`: seven of eight faults
-  were caught, and `clock_leaf_downsized` is an error while the clock report
-  fails without the fault; no release bars have passed since release 1.3
 - open: the comment in `flow/grid_mended.tcl` gives a guessed reason for the
   straps that pdngen drops; left, since a change reruns the grid ECO stage
 - open: the ECO route's paths for violations and for the whole route from
   the guides ran only on the flow's sample design, not on the block; the
   hold trim's own route still runs its two tries in one session
+
+Release 1.6 (run 025, build commit `bda06fc` on runs 023 and 024's stages):
+
+- closed: the block's own static drop within its 1.0% share on both rails,
+  which the limits file now holds: VDD 0.49%, VSS 0.63% (1.03% in release
+  1.5), by the mended grid (`flow/grid_mended.tcl`) drawn on release 1.5's
+  routed database by the grid ECO stage (`flow/grid_eco.tcl`); SIGNOFF PASS
+  of the sign-off command (29 checks) in run 025; the ir check with the
+  1.0% limit fails on run 024's database (`runs/025/ir_run024_share.txt`)
+- closed: the specification's Power grid section and strap table describe
+  the grid as built (M6 straps 0.416 um, the edge straps, the 0.1 um halo
+  above and below each SRAM, and the grid ECO)
+- open then: three SRAM write clock pins over the 60 ps slew bar at TT
+  (81.7, 80.7 and 71.2 ps), so the own clock report and `make signoff`
+  failed, and the release bars failed `faults` (`clock_leaf_downsized` an
+  error while the clock report fails without the fault)
 
 Release 1.5 (runs 023 and 024, build commits `dbe3b7f` and `e8c6b8b`):
 
@@ -699,8 +738,9 @@ condition.
   onto the spares by hand.
 - The core scan chains hold 491 and 492 flops, so a change can add at most
   8 or 9 flops to each before a chain passes 500.
-- Hold at FF is the smallest slack in both modes: +11.5 ps in func and
-  +8.7 ps in shift in run 025, the chip's 6 ps and a little more. The margin
+- Hold at FF is the smallest slack in both modes: +9.6 ps in func and
+  +7.9 ps in shift in run 026 (+11.5 and +8.7 in run 025), the chip's 6 ps
+  and a little more. The margin
   rests on the kit's experience that flat timing reads hold inside a block
   4 to 6 ps worse; a chip whose flat timing reads more than that margin
   worse must repair inside the block.
@@ -708,8 +748,8 @@ condition.
   overcount the hold that the routed feed-through inputs need: in run 020a
   the worst `ft_in` path had +5.2 ps of setup with +116.2 ps of hold at FF.
   The hold trim stage takes the surplus back where setup is short, and
-  func setup at SS is still worst on `ft_in` paths (+57.7 ps at SS, `ft_in[286]`, run 025,
-  after the grid ECO laid its input buffer's net again; +66.2 ps in run 024).
+  func setup at SS is still worst on `ft_in` paths (+58.9 ps at SS, `ft_in[286]`, run 026;
+  +57.7 ps in run 025, after the grid ECO laid its input buffer's net again).
   For that reason the hold repair keeps the SLVT delay cells, which cost the
   least SS delay for each ps of hold.
 - The post-route ECO repairs hold before its own detailed route, whose new
@@ -717,22 +757,17 @@ condition.
   left below 8 ps at FF by a cell's flavor.
 - The members' scan paths scale from FF to SS unlike the core's, and the
   tree stage balances the scan clock on placement parasitics.
-- SRAM write clock pins miss the 60 ps slew bar for macro clock pins at
-  TT (three in run 025, 81.7, 80.7 and 71.2 ps, own clock report; 81.8,
-  80.7 and 70.7 ps in run 024; two in
-  run 021, after the post-route ECO had sized their drivers). They hang one stage ahead of their
-  leaves at the end of long member tree nets. The post-route ECO no longer
-  sizes their drivers, because the wider buffer's nets, a member root net
-  among them, could not be routed again with the other nets frozen (run
-  022e). A clock buffer of its own for each pin at the tree stage, on its
-  tree net's driver, brought every pin to 34 to 45 ps at SS on placement
-  parasitics (commit `6ea25a3`, run 022's record); it was taken out again
-  before routing. The sign-off command's clocks check counts register
-  clock pins only.
+- Each SRAM write clock pin is on a clock buffer of its own, placed at the
+  tree stage on placement parasitics (at most 44.9 ps of transition at SS
+  there, 42.4 ps at TT once routed in run 026). The post-route ECO's func
+  round sizes no buffer that drives a write clock pin and only names a pin
+  over its bar, because a wider cell's nets had to be routed again among
+  frozen wires (run 022e). The sign-off command's clocks check counts
+  register clock pins only; the own clock report judges the macro pins.
 - The floorplan stage draws `flow/grid.tcl`'s grid, and the mended grid
   (`flow/grid_mended.tcl`) comes from the grid ECO stage after routing,
-  which lays again the nets that its new shapes displace (3,053 in run
-  025, 108 of them clock nets). A layout from RTL with the mended grid at
+  which lays again the nets that its new shapes displace (3,024 in run
+  026, 109 of them clock nets; 3,053 and 108 in run 025). A layout from RTL with the mended grid at
   the floorplan was not run. `flow/grid_mended.tcl` repeats `flow/grid.tcl`'s
   specification and bar via code, because a change to `flow/grid.tcl`
   rebuilds every stage. The edge straps' places and the 0.1 um halo were
@@ -768,10 +803,11 @@ condition.
   for at least 32 `clk_core` cycles after the clock runs again
   (*Aralia-FOHT specification*, section Clocks).
 - The sign-off command's DRC leaves the markers of rules that stock blocks
-  break unjudged: 31,517 in run 025 (30,449 in run 024, 40,709 in run 018);
-  the grid ECO's via stacks added 1,068 in three via rules.
-- The M7 straps cover 40% of M7. Global routing used 6.3% of M7's capacity
-  in run 023; a change that needs more M7 for signals has less room.
+  break unjudged: 31,551 in run 026 (31,517 in run 025, 30,449 in run 024,
+  40,709 in run 018); the grid ECO's via stacks added about 1,070 in three
+  via rules.
+- The M7 straps cover 40% of M7. Global routing used 6.0% of M7's capacity
+  in run 026 (6.3% in run 023); a change that needs more M7 for signals has less room.
 - The threshold recovery spends the setup slack of the member domains and
   `clk_mgmt`, which no target asks for but a later change may want.
 - The chain order by clock leaf runs after the trees are built, so the
